@@ -1,0 +1,174 @@
+.. ==========================================================================
+.. design_review.rst
+.. Design review findings and their coverage
+.. ==========================================================================
+
+=======================================
+Wismar-BSR Design Review of the Plan
+=======================================
+
+1. Scope
+========
+
+The architecture plan and its sign-off limits were reviewed against the
+requirements before design work began, by working concrete cases through the
+plan: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second review of the plan added findings R17 to R19. Every finding
+below was corrected in the specification where a fix is given. The last
+column names the test or run that covers it, and section 3 gives its current
+result.
+
+2. Findings
+===========
+
+The findings are listed with the failing case, the severity, the fix and the
+covering test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A pixel-pitch checkerboard of 0 and 1023 drives the column causal
+       values to +2499.6 and -1692.8 and the 2-D coefficients to -4092 and
+       +5115, beyond a 16-bit row format.
+     - high
+     - Every column-side format is widened (specification section 3.2).
+     - ``make model`` range test; bench run ``test=checker``
+   * - R2
+     - With column groups on 4-column core boundaries the horizontal taps
+       need five past columns a row, 70 bits against the 64-bit
+       previous-column word.
+     - medium
+     - Transpose words hold tile columns 4m+3 to 4m+6, so a core group needs
+       exactly the previous and the current word group (section 4.3).
+     - bench run ``test=offsets`` (0, 1/64, 32/64, 63/64)
+   * - R3
+     - With every flop a scan flop, ``trst_n`` acted only through ``tck``; at
+       power-up with ``tck`` stopped the TAP could hold the macros in BIST.
+     - high
+     - TAP state and instruction registers have an asynchronous clear; the
+       BIST request is qualified by the decoded instruction; the ``clk``-side
+       select is cleared by ``rst_n``.
+     - bench run ``test=bist`` (``trst_n`` with ``tck`` stopped); gate-level
+       runs of sign-off from random starts
+   * - R4
+     - With synchronous resets a ready output stayed high through the first
+       edge after reset assertion, and a beat counted as sent was lost.
+     - medium
+     - Ready, acknowledge and ``dfct_valid`` are gated by the domain's
+       synchronized reset (see also R18).
+     - bench run ``test=resets`` with its port monitors
+   * - R5
+     - Registers on ``clk_reg`` with copies on ``clk`` went out of step under
+       a lone ``rst_n``.
+     - medium
+     - Every register lives on ``clk``; ``clk_reg`` holds only a four-phase
+       bridge, so an access waits for the core.
+     - bench runs ``test=resets`` and ``test=regs``
+   * - R6
+     - A lone ``rst_n`` with the capture source in mid-set shifted every later
+       comparison by the beats already sent.
+     - medium
+     - ``cap_first`` frames each set; after reset both streams wait for their
+       flags; an off-boundary flag sets a sticky framing error (extended by
+       R17).
+     - bench run ``test=framing``
+   * - R7
+     - The IR-drop split put the margin at the wrong level: the top's drop
+       was estimated at about 1.9% against a 1.6% share.
+     - medium, estimate
+     - Shares of 0.4% for the partition and 2.0% for the top at the virus
+       power.
+     - sign-off ``ir`` at both levels (not yet run)
+   * - R8
+     - A carry-save loop state truncates differently from the model.
+     - medium
+     - The row loop closes in one cycle with one carry-propagate adder; no
+       carry-save state is kept.
+     - placed timing of the row loop; bit-exact bench runs
+   * - R9
+     - Partition flops clocked about 250 ps after the top's cost that much
+       setup on ``res_data`` and hold padding on every top-to-partition bit.
+     - medium
+     - Partition insertion budget of 250 ps and the top's own tree given the
+       same insertion.
+     - flat timing script at SS and FF (not yet run)
+   * - R10
+     - ``tck`` at 20 ns in ``shift`` missed the required 100 MHz shift.
+     - low
+     - ``tck`` is 10 ns in ``shift``.
+     - sign-off timing in ``shift``
+   * - R11
+     - The throughput goal equals the ideal 2250, and its window was
+       undefined.
+     - low
+     - The figure is measured between the first comparisons of two tile sets
+       with both sources offering data every cycle; ``ref_ready`` low in the
+       window fails the run.
+     - bench run ``test=virus``
+   * - R12
+     - The kit's models of the two-clock macros have the wrong ports, and its
+       single-port models OR the write data.
+     - low
+     - The project's own behavioural models with the Liberty's pins.
+     - every bench run; gate-level runs
+   * - R13
+     - A BIST run started in mid-traffic overwrote slots already granted.
+     - low
+     - BIST starts only with the engine idle and is followed by ``rst_n``.
+     - bench run ``test=bist``
+   * - R14
+     - The anticausal row read has one cycle of slack against the row after
+       next.
+     - low
+     - The read starts on the cycle after the row's last write and runs free
+       (section 4.2).
+     - bench run ``test=backpressure``; partition test with bubbles
+   * - R15
+     - The size ceilings allow three times the plan.
+     - none
+     - Kept; the utilization target and the die area hold an oversized
+       netlist.
+     - synthesis cell counts in ``runs/``
+   * - R16
+     - The tile edge has no usable range around 64.
+     - none
+     - Kept at 64 (section 2).
+     - first synthesis
+   * - R17
+     - A ``rst_n`` pulse while captured set n+1 is arriving and reference
+       tile n is still entering made the reference restart at set n+1 and the
+       captured stream at set n+2, so every later tile was compared with the
+       wrong image without an error. A truncated reference tile shifted the
+       pairing the same way.
+     - high
+     - Both streams carry a 6-bit set number (reference side channel,
+       ``cap_set``), and the dispatcher pairs them by number, drops stale
+       captured sets and skips reference sets whose captured data was lost
+       (interface section 4); a framing error abandons the set in all four
+       partitions.
+     - bench run ``test=framing``
+   * - R18
+     - With asynchronous reset assertion, ``dfct_valid``, ``ref_ready``,
+       ``cap_ready`` and ``reg_ack`` could fall inside the setup window of a
+       running neighbour's flops, a path no port budget covers.
+     - medium
+     - ``rst_n`` and ``rst_reg_n`` are synchronized in assertion as well as
+       release, so these outputs change only at a clock edge; the latency and
+       minimum lengths are in interface section 6.
+     - bench run ``test=resets``; sign-off timing of the port paths
+   * - R19
+     - A threshold written while tile set 6 enters either changed set 6 too
+       or, with partitions comparing different sets at one time, gave one
+       partition's tile two thresholds.
+     - medium
+     - Thresholds are sampled at each set's first reference beat and carried
+       with the set in its slots (specification section 5.3).
+     - bench run ``test=regs`` with partition 3's captured tile delayed

@@ -1,0 +1,359 @@
+.. ==========================================================================
+.. interface.rst
+.. Ports, registers and protocols of the engine
+.. ==========================================================================
+
+=====================================
+Wismar-BSR Interface Specification
+=====================================
+
+1. Ports
+========
+
+The engine's ports are grouped by interface, and every port of an interface
+carries its prefix. Budgets count from the mean clock arrival at the
+registers. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with
+10 fF.
+
+================== ====== ========= ======== ========================== =======
+Port               Dir    Width     Clock    Function                   Budget
+================== ====== ========= ======== ========================== =======
+``clk``            in     1                  core clock
+``rst_n``          in     1         ``clk``  core reset, active low
+``ref_valid``      in     1         ``clk``  reference beat valid       400 ps
+``ref_ready``      out    1         ``clk``  reference beat accepted    400 ps
+``ref_data``       in     64        ``clk``  four reference lanes       400 ps
+``cap_valid``      in     1         ``clk``  captured beat valid        445 ps
+``cap_ready``      out    1         ``clk``  captured beat accepted     445 ps
+``cap_first``      in     1         ``clk``  first beat of a tile set   445 ps
+``cap_set``        in     6         ``clk``  set number, with cap_first 445 ps
+``cap_data``       in     32        ``clk``  four captured pixels       445 ps
+``dfct_valid``     out    1         ``clk``  defect record valid        355 ps
+``dfct_ready``     in     1         ``clk``  defect record accepted     355 ps
+``dfct_data``      out    64        ``clk``  defect record              355 ps
+``pt_in``          in     256       ``clk``  review-image bus in        320 ps
+``pt_out``         out    256       ``clk``  review-image bus out       320 ps
+``clk_reg``        in     1                  register port clock
+``rst_reg_n``      in     1         ``clk_reg`` register port reset
+``reg_req``        in     1         ``clk_reg`` access request          5 ns
+``reg_write``      in     1         ``clk_reg`` 1 write, 0 read         5 ns
+``reg_addr``       in     12        ``clk_reg`` byte address            5 ns
+``reg_wdata``      in     32        ``clk_reg`` write data              5 ns
+``reg_ack``        out    1         ``clk_reg`` access complete         5 ns
+``reg_rdata``      out    32        ``clk_reg`` read data               5 ns
+``tck``            in     1                  test access port clock
+``trst_n``         in     1                  TAP reset, asynchronous
+``tms``            in     1         ``tck``  TAP mode select
+``tdi``            in     1         ``tck``  TAP data in
+``tdo``            out    1         ``tck``  TAP data out, falling edge
+``test_mode``      in     1                  static, 1 in scan test
+``scan_en``        in     1         ``clk``  scan shift enable
+``scan_in``        in     42        each     scan chain inputs
+``scan_out``       out    42        each     scan chain outputs
+================== ====== ========= ======== ========================== =======
+
+Scan chains 0 to 31 are the partitions' (chain 8p + i is chain i of partition
+p), 32 to 39 the top's ``clk`` chains, 40 its ``clk_reg`` chain and 41 its
+``tck`` chain.
+
+2. Reference stream
+===================
+
+A beat is transferred at a rising edge of ``clk`` where ``ref_valid`` and
+``ref_ready`` are both 1. A beat holds four 16-bit lanes, lane i in bits
+16i+15 to 16i for partition i.
+
+=========== =================================================================
+Lane bits   Content
+=========== =================================================================
+9:0         pixel, U10.0
+11:10       care-area class
+12          first pixel of a tile
+15:13       side channel
+=========== =================================================================
+
+A tile is 4096 pixels in row order, row 0 first, 64 pixels a row. The four
+lanes carry the four tiles of one tile set in lockstep, so the first-pixel
+flags of a tile set's first beat are set in all four lanes. The side channel
+carries these fields in the first six pixels of each tile, lane 0's being
+the ones used for the set number. The side channel of every later pixel is
+ignored.
+
+=========== =================================================================
+Pixel       Side channel bits 15:13
+=========== =================================================================
+0           dx[2:0], horizontal offset in 1/64 pixel
+1           dx[5:3]
+2           dy[2:0], vertical offset in 1/64 pixel
+3           dy[5:3]
+4           set number [2:0]
+5           set number [5:3]
+=========== =================================================================
+
+The reference stream is framed by the first-pixel flags. A beat whose four
+flags are not all equal, a beat with the flags set that is not pixel 0 of a
+tile, and a beat at pixel 0 without the flags are framing errors. Each sets
+the sticky bit STATUS.REF_FRAME. The tile set in progress is then abandoned in
+all four partitions, and beats are accepted and dropped up to the next beat
+with all four flags set, which starts a new tile set. After a reset the
+stream is discarded in the same way up to the first such beat, without a
+framing error.
+
+``ref_ready`` is low while the engine is in reset, while a lane buffer is
+full, and at the first core pixel of a tile set (row 8, column 8) while the
+captured-image slot of that set is still in use by the set two before it. At
+full rate with both sources keeping up it never falls.
+
+3. Captured stream
+==================
+
+A beat is transferred at a rising edge of ``clk`` where ``cap_valid`` and
+``cap_ready`` are both 1. A beat holds four consecutive core pixels of one
+row, the leftmost in bits 7:0. A tile set's captured stream is the core of
+partition 0's tile, then partitions 1, 2 and 3, 576 beats each (48 rows of 12
+beats, row 0 first). ``cap_first`` marks the first beat of a tile set, and
+``cap_set`` gives its set number on that beat; both are ignored on other
+beats.
+
+``cap_first`` on a beat that is not the first of a set, or its absence on
+the beat after a complete set, is a framing error and sets STATUS.CAP_FRAME.
+The captured tiles of the set that were complete keep their data, the
+others of that set are marked as having none, and beats are dropped up to the
+next ``cap_first``. After a reset captured beats are dropped up to the first
+``cap_first`` without a framing error.
+
+``cap_ready`` is low while the engine is in reset, while the stream waits for
+the reference set that it belongs to (section 4), and while the slot of the
+tile that the beat belongs to is still in use.
+
+4. Tile-set pairing
+===================
+
+A reference tile set is accepted once it reaches its first core row; its set
+number is then placed in a list of sets that await captured data, in order.
+When a captured set starts (``cap_first``) with number C, the set at the head
+of that list has number E, and the last set accepted has number L, the
+dispatcher does the following. Here "C is ahead of X" means that
+(C - X) mod 64 lies in 1 to 31.
+
+============================== ===============================================
+Case                           Outcome
+============================== ===============================================
+C = E                          the set's beats fill the slots of set E
+C ahead of E                   set E gets no captured data; its results are
+                               dropped, SKIPPED counts it, and C is taken
+                               against the next entry
+C not ahead of E, not equal    the captured set is stale and dropped, and
+                               DISCARDED counts it
+list empty, C ahead of L       the stream waits with ``cap_ready`` low
+list empty, C not ahead of L   the captured set is stale and dropped
+============================== ===============================================
+
+A reference set abandoned by a framing error leaves the list. Sets are
+numbered by the sources; the engine never checks that numbers increase by
+one. After a reset the list is empty and L is taken as unknown, so the first
+captured set waits for the first accepted reference set, and is dropped if
+it turns out to be behind it.
+
+5. Defect records
+=================
+
+A record is transferred at a rising edge where ``dfct_valid`` and
+``dfct_ready`` are both 1. ``dfct_data`` holds the following fields.
+
+=========== =================================================================
+Bits        Field
+=========== =================================================================
+11:0        result r, U10.2
+19:12       captured pixel, U8.0
+31:20       difference, U10.2
+33:32       care-area class
+39:34       core column, 0 to 47
+45:40       core row, 0 to 47
+47:46       partition
+53:48       set number
+63:54       record count of the partition, modulo 1024
+=========== =================================================================
+
+The record count numbers every record that the partition's comparator
+produced, dropped ones too, so a gap in it shows dropped records. Records of
+one partition leave in result order: column group 0 to 11, within a group
+core row 47 down to 0, within a result core column ascending. Between
+partitions the order is that of a round-robin merge, starting after the
+partition that sent last, and is otherwise free.
+
+6. Resets
+=========
+
+Every reset is active low. ``rst_n`` and ``rst_reg_n`` are synchronized in
+assertion and release, with three stages, so their effect starts and ends at
+a clock edge of their own domain.
+
+============= ========================== ================================= ========================
+Reset         Clears                     Ports while asserted              Minimum length
+============= ========================== ================================= ========================
+``rst_n``     every ``clk`` register:    ``ref_ready``, ``cap_ready`` and  8 ``clk`` cycles, with
+              partitions, buffers,       ``dfct_valid`` low; register      ``clk`` running
+              queues, registers, BIST    accesses wait
+              controller and BIST select
+``rst_reg_n`` the register bridge's      ``reg_ack`` low; a request is not 8 ``clk_reg`` cycles,
+              ``clk_reg`` side           taken                             with ``clk_reg`` running
+``trst_n``    TAP state (Test-Logic-     ``tdo`` not driven by a register  20 ns; ``tck`` may be
+              Reset) and instruction     (held low)                        stopped
+              (IDCODE), asynchronously
+============= ========================== ================================= ========================
+
+The internal reset of a domain is asserted from the third rising edge of its
+clock after the pin falls and released from the third rising edge after the
+pin rises. A transfer at an earlier edge is accepted and then lost to the
+reset. From the edge where the internal reset is asserted, no port of the
+domain accepts a transfer. At the first edge after the internal reset ends,
+every port is ready for a new transfer as stated above; the reference and
+captured streams then look for their first flags.
+
+A lone ``rst_n`` loses the tiles in flight, the queues and every register's
+value, and leaves the TAP alone. A request on the register port at that time
+waits and is carried out once the reset ends, so a write issued during the
+reset lands in the freshly reset register. A lone ``rst_reg_n`` abandons an
+access in progress: the ``clk`` side may still carry out a write that it had
+taken, and its acknowledge is discarded. A lone ``trst_n`` returns the TAP
+to Test-Logic-Reset with the IDCODE instruction, which withdraws a BIST
+request; the BIST controller stops at once and must be followed by ``rst_n``
+before tiles are compared again.
+
+7. Register port
+================
+
+7.1 Handshake
+-------------
+
+An access is a four-phase handshake on ``clk_reg``. The master raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and
+holds them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while
+``reg_ack`` is 1. The master then lowers ``reg_req``, and the engine lowers
+``reg_ack``. A new request may be raised once ``reg_ack`` is 0. An access
+takes about six ``clk_reg`` cycles. Addresses are byte addresses of 32-bit
+registers; bits 1:0 are ignored. An address that holds no register reads 0,
+and a write to it or to a read-only register has no effect. Both are
+acknowledged.
+
+7.2 Register map
+----------------
+
+The registers are listed below. W1C bits are cleared by writing 1.
+
+======= ============== ====== ============== ===================================
+Address Name           Access Reset          Content
+======= ============== ====== ============== ===================================
+0x000   ID             RO     0x42535201     engine identifier
+0x004   STATUS         W1C    0              [0] REF_FRAME, [1] CAP_FRAME,
+                                             [5:2] OVERFLOW of queues 0 to 3
+0x008   STATE          RO     see text       [0] BIST_BUSY, [1] BIST_DONE,
+                                             [2] IDLE
+0x010   THRESHOLD0     RW     0xFFF          [11:0] threshold of class 0, U10.2
+0x014   THRESHOLD1     RW     0xFFF          [11:0] class 1
+0x018   THRESHOLD2     RW     0xFFF          [11:0] class 2
+0x01C   THRESHOLD3     RW     0xFFF          [11:0] class 3
+0x020   DROPPED0       RC     0              [15:0] records dropped by queue 0,
+                                             saturating; a write clears it
+0x024   DROPPED1       RC     0              queue 1
+0x028   DROPPED2       RC     0              queue 2
+0x02C   DROPPED3       RC     0              queue 3
+0x030   SETS           RO     0              [31:0] tile sets fully compared
+0x034   RECORDS        RO     0              [31:0] records sent on dfct_*
+0x038   PAIRING        RO     0              [15:0] SKIPPED reference sets,
+                                             [31:16] DISCARDED captured sets
+0x040   MBIST_FAIL0    RO     0              fail bits 31:0
+0x044   MBIST_FAIL1    RO     0              [19:0] fail bits 51:32
+======= ============== ====== ============== ===================================
+
+STATE.IDLE is 1 when no tile is in a partition, no slot is in use and every
+queue is empty; it reads 1 after reset. A threshold write takes effect with
+the first reference beat of the next tile set: every tile is compared with the
+thresholds that were in the registers when its set's first beat was taken.
+Where a write and that beat fall into one cycle, the beat takes the old value.
+Where a register write and a hardware update of one counter or status bit
+fall into one cycle, the write wins for W1C and RC registers.
+
+8. Test access port
+===================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, no boundary
+scan and the instructions below. ``tdo`` changes on the falling edge of
+``tck`` and is 0 outside Shift-IR and Shift-DR. The instruction register
+captures 0b0001.
+
+=========== ============ ========= ==========================================
+Instruction Code         DR length Data register
+=========== ============ ========= ==========================================
+IDCODE      0001         32        0x1B5A0001 (reset instruction)
+MBIST       1000         54        capture: [0] BUSY, [1] DONE,
+                                   [53:2] fail bits 51:0; update: [0] RUN
+BYPASS      1111, others 1         0
+=========== ============ ========= ==========================================
+
+BIST is requested by shifting RUN = 1 into the MBIST register and leaving the
+instruction in place. The controller starts at the rising edge of the request
+in the ``clk`` domain, and only with the engine idle (STATE.IDLE); a request
+with the engine busy is ignored until it is withdrawn and made again. A run
+takes 2,570 ``clk`` cycles. DONE stays 1 and the fail bits hold until the next
+run or ``rst_n``. While BIST runs, the engine drops ``ref_ready`` and
+``cap_ready``. BIST overwrites every buffer, so it must be followed by
+``rst_n`` before tiles are sent again. The BIST select in the ``clk`` domain
+is cleared by ``rst_n`` and by withdrawing the request.
+
+9. Scan
+=======
+
+In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) every chain shifts on
+the rising edge of its clock, ``scan_in`` first. The chains are built from
+SDFH flip-flops, whose output is QN, so a chain delivers ``scan_in`` inverted
+or not depending on its number of inversions; the pattern files say which.
+With ``test_mode`` = 1 the reset synchronizers are bypassed.
+
+10. Partition ports
+===================
+
+The partition's ports are internal to the engine and listed here for its own
+sign-off. Pixels enter on the west edge and results leave on the east edge.
+
+================= ====== ===== ==============================================
+Port              Dir    Width Function
+================= ====== ===== ==============================================
+``clk``           in     1     core clock
+``rst_n``         in     1     synchronous reset from the top, active low
+``pix_valid``     in     1     pixel valid
+``pix_ready``     out    1     pixel accepted, from a register
+``pix_data``      in     14    [9:0] pixel, [10] first, [13:11] side channel
+``res_valid``     out    1     result valid, at most one cycle in four
+``res_data``      out    64    result, from registers
+``res_grant``     in     1     one-cycle grant of one tile
+``mbist_en``      in     1     BIST owns the macros
+``mbist_addr``    in     8     BIST address
+``mbist_write``   in     1     BIST write
+``mbist_read``    in     1     BIST read
+``mbist_data``    in     1     BIST data bit, written to every bit
+``mbist_fail``    out    11    one-cycle mismatch per macro
+``scan_en``       in     1     scan shift enable
+``test_mode``     in     1     bypasses the reset retiming register
+``scan_in``       in     8     scan chain inputs
+``scan_out``      out    8     scan chain outputs
+================= ====== ===== ==============================================
+
+``res_data`` holds the following fields.
+
+=========== =================================================================
+Bits        Field
+=========== =================================================================
+47:0        four results, U10.2, core column 4g + i in bits 12i+11 to 12i
+53:48       core row Y, 0 to 47
+57:54       column group g, 0 to 11
+58          last result of the tile
+59          first result of the tile
+63:60       tile count modulo 16, from reset
+=========== =================================================================
+
+The partition retimes ``rst_n`` through one register. After ``rst_n`` it
+drops pixels up to the first one with the first flag. A first flag in the
+middle of a tile abandons that tile and starts a new one in the same buffer.
+The partition holds no more than two grants.
