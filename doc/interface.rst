@@ -212,11 +212,14 @@ every port is ready for a new transfer as stated above; the reference and
 captured streams then look for their first flags.
 
 A lone ``rst_n`` loses the tiles in flight, the queues and every register's
-value, and leaves the TAP alone. A request on the register port at that time
-waits and is carried out once the reset ends, so a write issued during the
-reset lands in the freshly reset register. A lone ``rst_reg_n`` abandons an
-access in progress: the ``clk`` side may still carry out a write that it had
-taken, and its acknowledge is discarded. A lone ``trst_n`` returns the TAP
+value, and leaves the TAP alone. An access that the ``clk`` side has carried
+out before the reset is not repeated, so its write is lost to the reset. One
+not yet carried out waits and is carried out once the reset ends, so a write
+issued during the reset lands in the freshly reset register. A lone
+``rst_reg_n`` abandons an access in progress: the ``clk`` side may still carry
+out a write that it had taken, and its acknowledge is discarded. The bridge
+takes no new request until the ``clk`` side's acknowledge has fallen, so
+``clk`` must run while ``rst_reg_n`` is asserted. A lone ``trst_n`` returns the TAP
 to Test-Logic-Reset with the IDCODE instruction, which withdraws a BIST
 request; the BIST controller stops at once and must be followed by ``rst_n``
 before tiles are compared again.
@@ -255,7 +258,8 @@ Address Name           Access Reset          Content
 0x018   THRESHOLD2     RW     0xFFF          [11:0] class 2
 0x01C   THRESHOLD3     RW     0xFFF          [11:0] class 3
 0x020   DROPPED0       RC     0              [15:0] records dropped by queue 0,
-                                             saturating; a write clears it
+                                             saturating; a read or a write
+                                             clears it
 0x024   DROPPED1       RC     0              queue 1
 0x028   DROPPED2       RC     0              queue 2
 0x02C   DROPPED3       RC     0              queue 3
@@ -273,7 +277,10 @@ the first reference beat of the next tile set: every tile is compared with the
 thresholds that were in the registers when its set's first beat was taken.
 Where a write and that beat fall into one cycle, the beat takes the old value.
 Where a register write and a hardware update of one counter or status bit
-fall into one cycle, the write wins for W1C and RC registers.
+fall into one cycle, the write wins for W1C and RC registers. Where a read of
+DROPPEDn and a dropped record fall into one cycle, the read returns the count
+before that record and the counter restarts at 1. SETS and RECORDS wrap
+modulo 2^32, and both PAIRING fields saturate at 0xFFFF.
 
 8. Test access port
 ===================
@@ -296,8 +303,11 @@ BIST is requested by shifting RUN = 1 into the MBIST register and leaving the
 instruction in place. The controller starts at the rising edge of the request
 in the ``clk`` domain, and only with the engine idle (STATE.IDLE); a request
 with the engine busy is ignored until it is withdrawn and made again. A run
-takes 2,570 ``clk`` cycles. DONE stays 1 and the fail bits hold until the next
-run or ``rst_n``. While BIST runs, the engine drops ``ref_ready`` and
+holds BUSY at 1 for 2,568 ``clk`` cycles (2,560 operations and 8 cycles that
+drain the fail pulses), and DONE rises 2,570 cycles after the first ``clk``
+edge that samples the request. DONE stays 1 and the fail bits hold until the
+next run or ``rst_n``. A scan of the MBIST register that is to keep the
+request must shift RUN = 1, because every Update-DR reloads it. While BIST runs, the engine drops ``ref_ready`` and
 ``cap_ready``. BIST overwrites every buffer, so it must be followed by
 ``rst_n`` before tiles are sent again. The BIST select in the ``clk`` domain
 is cleared by ``rst_n`` and by withdrawing the request.
@@ -350,10 +360,15 @@ Bits        Field
 57:54       column group g, 0 to 11
 58          last result of the tile
 59          first result of the tile
-63:60       tile count modulo 16, from reset
+63:60       tile count modulo 16: tiles whose column pass started since
+            reset, the first being 0; abandoned tiles are not counted
 =========== =================================================================
 
-The partition retimes ``rst_n`` through one register. After ``rst_n`` it
-drops pixels up to the first one with the first flag. A first flag in the
+The partition retimes ``rst_n`` through one register. After ``rst_n``, and
+after a tile's last pixel, it drops pixels up to the next one with the first
+flag. A first flag in the
 middle of a tile abandons that tile and starts a new one in the same buffer.
-The partition holds no more than two grants.
+The partition counts up to three grants; the top never has more than two
+outstanding, one per slot. A BIST access reaches the macros at the third
+clock edge after it is presented, and a read's ``mbist_fail`` bit rises at the
+fourth edge for one cycle. On a read, ``mbist_data`` is the expected bit.

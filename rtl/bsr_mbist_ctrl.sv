@@ -1,0 +1,212 @@
+// ============================================================================
+// bsr_mbist_ctrl.sv
+// March C- memory BIST controller for all macros
+// ============================================================================
+
+module bsr_mbist_ctrl (
+  input  logic        clk,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+  input  logic        bist_request,
+  input  logic        engine_idle,
+
+  output logic        mbist_en,
+  output logic [7:0]  mbist_addr,
+  output logic        mbist_write,
+  output logic        mbist_read,
+  output logic        mbist_data,
+
+  input  logic [10:0] part_fail0,
+  input  logic [10:0] part_fail1,
+  input  logic [10:0] part_fail2,
+  input  logic [10:0] part_fail3,
+  input  logic [7:0]  capbuf_fail,
+
+  output logic        bist_busy,
+  output logic        bist_done,
+  output logic [51:0] bist_fail
+);
+
+  // March elements: 0 w0 up, 1 r0 w1 up, 2 r1 w0 up, 3 r0 w1 down,
+  // 4 r1 w0 down, 5 r0 up
+  localparam logic [2:0] ELEMENT_LAST = 3'd5;
+  localparam logic [2:0] DRAIN_LAST   = 3'd7;
+
+  // --------------------------------------------------------------------------
+  // Request
+  // --------------------------------------------------------------------------
+
+  logic request_sync;
+  logic request_previous;
+  logic start;
+
+  // Not cleared by core_rst_n, so that the edge detector sees the true
+  // request level in the first cycle after the reset
+  bsr_sync u_request_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (bist_request),
+    .sync_out (request_sync)
+  );
+
+  // Reset to 1, so a request still high after rst_n starts no run
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      request_previous <= 1'b1;
+    end else begin
+      request_previous <= request_sync;
+    end
+  end
+
+  assign start = core_rst_n & request_sync & ~request_previous & engine_idle;
+
+  // BIST select
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || !request_sync) begin
+      mbist_en <= 1'b0;
+    end else if (start) begin
+      mbist_en <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequencer
+  // --------------------------------------------------------------------------
+
+  logic [2:0] element;
+  logic [2:0] element_next;
+  logic [7:0] address_next;
+  logic       write_next;
+  logic       read_next;
+  logic       draining;
+  logic       draining_next;
+  logic [2:0] drain_count;
+  logic [2:0] drain_count_next;
+  logic       busy_next;
+  logic       done_next;
+
+  logic       two_operations;
+  logic       ascending;
+  logic       turn;
+  logic       last_address;
+  logic       step_address;
+  logic [7:0] address_stepped;
+
+  // Element decode
+  assign two_operations = (element != 3'd0) & (element != ELEMENT_LAST);
+  assign ascending      = (element != 3'd3) & (element != 3'd4);
+  assign turn           = (element == 3'd2) | (element == 3'd4);
+
+  // Address step
+  assign last_address    = ascending ? (mbist_addr == 8'hFF) : (mbist_addr == 8'h00);
+  assign step_address    = ~two_operations | mbist_write;
+  assign address_stepped = ascending ? mbist_addr + 8'd1 : mbist_addr - 8'd1;
+
+  always_comb begin
+    element_next     = element;
+    address_next     = mbist_addr;
+    write_next       = mbist_write;
+    read_next        = mbist_read;
+    draining_next    = draining;
+    drain_count_next = drain_count;
+    busy_next        = bist_busy;
+    done_next        = bist_done;
+
+    if (start) begin
+      busy_next        = 1'b1;
+      done_next        = 1'b0;
+      draining_next    = 1'b0;
+      drain_count_next = '0;
+      element_next     = '0;
+      address_next     = '0;
+      write_next       = 1'b1;
+      read_next        = 1'b0;
+    end else if (!request_sync) begin
+      busy_next        = 1'b0;
+      draining_next    = 1'b0;
+      write_next       = 1'b0;
+      read_next        = 1'b0;
+    end else if (draining) begin
+      drain_count_next = drain_count + 3'd1;
+      if (drain_count == DRAIN_LAST) begin
+        busy_next     = 1'b0;
+        draining_next = 1'b0;
+        done_next     = 1'b1;
+      end
+    end else if (bist_busy) begin
+      if (!step_address) begin
+        write_next = 1'b1;
+        read_next  = 1'b0;
+      end else if (!last_address) begin
+        address_next = address_stepped;
+        if (two_operations) begin
+          write_next = 1'b0;
+          read_next  = 1'b1;
+        end
+      end else if (element != ELEMENT_LAST) begin
+        element_next = element + 3'd1;
+        write_next   = 1'b0;
+        read_next    = 1'b1;
+        if (!turn) begin
+          address_next = address_stepped;
+        end
+      end else begin
+        draining_next = 1'b1;
+        write_next    = 1'b0;
+        read_next     = 1'b0;
+      end
+    end
+  end
+
+  // Every output toward the partitions leaves from a register
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      element     <= '0;
+      mbist_addr  <= '0;
+      mbist_write <= 1'b0;
+      mbist_read  <= 1'b0;
+      mbist_data  <= 1'b0;
+      draining    <= 1'b0;
+      drain_count <= '0;
+      bist_busy   <= 1'b0;
+      bist_done   <= 1'b0;
+    end else begin
+      element     <= element_next;
+      mbist_addr  <= address_next;
+      mbist_write <= write_next;
+      mbist_read  <= read_next;
+      mbist_data  <= (write_next | read_next) & ~(write_next ^ element_next[0]);
+      draining    <= draining_next;
+      drain_count <= drain_count_next;
+      bist_busy   <= busy_next;
+      bist_done   <= done_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sticky fail bits
+  // --------------------------------------------------------------------------
+
+  logic        fail_clk;
+  logic        fail_enable;
+  logic [51:0] fail_pulse;
+
+  assign fail_pulse  = {capbuf_fail, part_fail3, part_fail2, part_fail1, part_fail0};
+  assign fail_enable = start | bist_busy | ~core_rst_n;
+
+  bsr_clk_gate u_fail_gate (
+    .clk         (clk),
+    .enable      (fail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
+    if (!core_rst_n || start) begin
+      bist_fail <= '0;
+    end else begin
+      bist_fail <= bist_fail | fail_pulse;
+    end
+  end
+
+endmodule

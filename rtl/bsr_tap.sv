@@ -1,0 +1,223 @@
+// ============================================================================
+// bsr_tap.sv
+// IEEE 1149.1 TAP controller with BIST register
+// ============================================================================
+
+module bsr_tap (
+  input  logic        tck,
+  input  logic        trst_n,
+  input  logic        tms,
+  input  logic        tdi,
+  output logic        tdo,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        test_mode,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        scan_en,
+  output logic        bist_request,
+  input  logic        bist_busy,
+  input  logic        bist_done,
+  input  logic [51:0] bist_fail
+);
+
+  // --------------------------------------------------------------------------
+  // Instructions and data registers
+  // --------------------------------------------------------------------------
+
+  localparam logic [3:0]  INSTRUCTION_IDCODE  = 4'b0001;
+  localparam logic [3:0]  INSTRUCTION_MBIST   = 4'b1000;
+  localparam logic [3:0]  INSTRUCTION_CAPTURE = 4'b0001;
+  localparam logic [31:0] IDCODE_VALUE        = 32'h1B5A_0001;
+
+  // State codes
+  localparam logic [3:0] EXIT2_DR         = 4'h0;
+  localparam logic [3:0] EXIT1_DR         = 4'h1;
+  localparam logic [3:0] SHIFT_DR         = 4'h2;
+  localparam logic [3:0] PAUSE_DR         = 4'h3;
+  localparam logic [3:0] SELECT_IR        = 4'h4;
+  localparam logic [3:0] UPDATE_DR        = 4'h5;
+  localparam logic [3:0] CAPTURE_DR       = 4'h6;
+  localparam logic [3:0] SELECT_DR        = 4'h7;
+  localparam logic [3:0] EXIT2_IR         = 4'h8;
+  localparam logic [3:0] EXIT1_IR         = 4'h9;
+  localparam logic [3:0] SHIFT_IR         = 4'hA;
+  localparam logic [3:0] PAUSE_IR         = 4'hB;
+  localparam logic [3:0] RUN_TEST_IDLE    = 4'hC;
+  localparam logic [3:0] UPDATE_IR        = 4'hD;
+  localparam logic [3:0] CAPTURE_IR       = 4'hE;
+  localparam logic [3:0] TEST_LOGIC_RESET = 4'hF;
+
+  logic [3:0] state;
+  logic [3:0] state_next;
+
+  // --------------------------------------------------------------------------
+  // Controller
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR        : RUN_TEST_IDLE;
+      SELECT_DR:        state_next = tms ? SELECT_IR        : CAPTURE_DR;
+      CAPTURE_DR:       state_next = tms ? EXIT1_DR         : SHIFT_DR;
+      SHIFT_DR:         state_next = tms ? EXIT1_DR         : SHIFT_DR;
+      EXIT1_DR:         state_next = tms ? UPDATE_DR        : PAUSE_DR;
+      PAUSE_DR:         state_next = tms ? EXIT2_DR         : PAUSE_DR;
+      EXIT2_DR:         state_next = tms ? UPDATE_DR        : SHIFT_DR;
+      UPDATE_DR:        state_next = tms ? SELECT_DR        : RUN_TEST_IDLE;
+      SELECT_IR:        state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = tms ? EXIT1_IR         : SHIFT_IR;
+      SHIFT_IR:         state_next = tms ? EXIT1_IR         : SHIFT_IR;
+      EXIT1_IR:         state_next = tms ? UPDATE_IR        : PAUSE_IR;
+      PAUSE_IR:         state_next = tms ? EXIT2_IR         : PAUSE_IR;
+      EXIT2_IR:         state_next = tms ? UPDATE_IR        : SHIFT_IR;
+      UPDATE_IR:        state_next = tms ? SELECT_DR        : RUN_TEST_IDLE;
+    endcase
+  end
+
+  // trst_n is a pin and clears without tck, also in test_mode
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Instruction register
+  // --------------------------------------------------------------------------
+
+  logic [3:0] instruction_shift;
+  logic [3:0] instruction;
+
+  always_ff @(posedge tck) begin
+    if (state == CAPTURE_IR) begin
+      instruction_shift <= INSTRUCTION_CAPTURE;
+    end else if (state == SHIFT_IR) begin
+      instruction_shift <= {tdi, instruction_shift[3:1]};
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= INSTRUCTION_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= INSTRUCTION_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
+    end
+  end
+
+  logic idcode_selected;
+  logic mbist_selected;
+  logic bypass_selected;
+
+  assign idcode_selected = (instruction == INSTRUCTION_IDCODE);
+  assign mbist_selected  = (instruction == INSTRUCTION_MBIST);
+  assign bypass_selected = ~idcode_selected & ~mbist_selected;
+
+  // --------------------------------------------------------------------------
+  // BIST status synchronizers
+  // --------------------------------------------------------------------------
+
+  logic bist_busy_sync;
+  logic bist_done_sync;
+
+  bsr_sync #(
+    .WIDTH (2)
+  ) u_status_sync (
+    .clk      (tck),
+    .rst      (1'b0),
+    .async_in ({bist_done, bist_busy}),
+    .sync_out ({bist_done_sync, bist_busy_sync})
+  );
+
+  // --------------------------------------------------------------------------
+  // Data register
+  // --------------------------------------------------------------------------
+
+  // One shift register serves all three data registers. Shift-DR enters tdi
+  // at bit 53, 31 or 0 to give the selected register's length.
+  logic        data_clk;
+  logic        data_enable;
+  logic [53:0] data_shift;
+  logic [53:0] data_capture;
+  logic [53:0] data_shifted;
+  logic [51:0] fail_capture;
+
+  assign data_enable = (state == CAPTURE_DR) | (state == SHIFT_DR);
+
+  bsr_clk_gate u_data_gate (
+    .clk         (tck),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  // Fail bits are held while DONE is 1, so DONE qualifies the crossing
+  assign fail_capture = bist_done_sync ? bist_fail : 52'd0;
+
+  always_comb begin
+    if (mbist_selected) begin
+      data_capture = {fail_capture, bist_done_sync, bist_busy_sync};
+    end else if (idcode_selected) begin
+      data_capture = {22'd0, IDCODE_VALUE};
+    end else begin
+      data_capture = '0;
+    end
+  end
+
+  always_comb begin
+    data_shifted = {tdi, data_shift[53:1]};
+    if (idcode_selected) begin
+      data_shifted[31] = tdi;
+    end
+    if (bypass_selected) begin
+      data_shifted[0] = tdi;
+    end
+  end
+
+  // The clock gate passes only Capture-DR and Shift-DR edges
+  always_ff @(posedge data_clk) begin
+    if (state == CAPTURE_DR) begin
+      data_shift <= data_capture;
+    end else begin
+      data_shift <= data_shifted;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // BIST request
+  // --------------------------------------------------------------------------
+
+  logic run;
+
+  always_ff @(posedge tck) begin
+    if (state == TEST_LOGIC_RESET) begin
+      run <= 1'b0;
+    end else if (state == UPDATE_DR && mbist_selected) begin
+      run <= data_shift[0];
+    end
+  end
+
+  // The decoded instruction withdraws the request at once on trst_n, even
+  // with tck stopped and run still at its power-up value.
+  assign bist_request = run & mbist_selected;
+
+  // --------------------------------------------------------------------------
+  // Test data out
+  // --------------------------------------------------------------------------
+
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
+      tdo <= instruction_shift[0];
+    end else if (state == SHIFT_DR) begin
+      tdo <= data_shift[0];
+    end else begin
+      tdo <= 1'b0;
+    end
+  end
+
+endmodule
