@@ -52,6 +52,10 @@ Port               Dir    Width     Clock    Function                   Budget
 ``scan_out``       out    42        each     scan chain outputs
 ================== ====== ========= ======== ========================== =======
 
+Test ports are timed at 40% of their clock's period: ``tms``, ``tdi`` and
+``tdo`` on ``tck``, each ``scan_in`` and ``scan_out`` on its chain's clock,
+and ``scan_en`` on all three clocks.
+
 Scan chains 0 to 31 are the partitions' (chain 8p + i is chain i of partition
 p), 32 to 39 the top's ``clk`` chains, 40 its ``clk_reg`` chain and 41 its
 ``tck`` chain.
@@ -96,8 +100,10 @@ tile, and a beat at pixel 0 without the flags are framing errors. Each sets
 the sticky bit STATUS.REF_FRAME. The tile set in progress is then abandoned in
 all four partitions, and beats are accepted and dropped up to the next beat
 with all four flags set, which starts a new tile set. After a reset the
-stream is discarded in the same way up to the first such beat, without a
-framing error.
+stream is discarded in the same way up to the first such beat; beats dropped
+after a reset, including beats with unequal flags, never set
+STATUS.REF_FRAME. A beat with all four first flags always starts a new set,
+even when it also causes a framing error.
 
 ``ref_ready`` is low while the engine is in reset, while a lane buffer is
 full, and at the first core pixel of a tile set (row 8, column 8) while the
@@ -120,7 +126,8 @@ the beat after a complete set, is a framing error and sets STATUS.CAP_FRAME.
 The captured tiles of the set that were complete keep their data, the
 others of that set are marked as having none, and beats are dropped up to the
 next ``cap_first``. After a reset captured beats are dropped up to the first
-``cap_first`` without a framing error.
+``cap_first`` without a framing error. A beat with ``cap_first`` always starts
+a new set, even when it also causes a framing error.
 
 ``cap_ready`` is low while the engine is in reset, while the stream waits for
 the reference set that it belongs to (section 4), and while the slot of the
@@ -129,7 +136,8 @@ tile that the beat belongs to is still in use.
 4. Tile-set pairing
 ===================
 
-A reference tile set is accepted once it reaches its first core row; its set
+A reference tile set is accepted once it reaches its first core pixel (row
+8, column 8); its set
 number is then placed in a list of sets that await captured data, in order.
 When a captured set starts (``cap_first``) with number C, the set at the head
 of that list has number E, and the last set accepted has number L, the
@@ -148,6 +156,14 @@ C not ahead of E, not equal    the captured set is stale and dropped, and
 list empty, C ahead of L       the stream waits with ``cap_ready`` low
 list empty, C not ahead of L   the captured set is stale and dropped
 ============================== ===============================================
+
+``cap_ready`` is a register behind a two-beat skid buffer, so the engine
+learns C only by taking the set's first beat. The first two beats of a set
+that must wait are therefore taken and held, and no further beat is taken
+until the set is paired or dropped. A core reset in that wait loses the held
+beats like any beat in flight; the rest of that captured set is then dropped
+up to the next ``cap_first``, and its reference set is skipped, never
+mispaired.
 
 A reference set abandoned by a framing error leaves the list. Sets are
 numbered by the sources; the engine never checks that numbers increase by
@@ -203,11 +219,11 @@ Reset         Clears                     Ports while asserted              Minim
               (IDCODE), asynchronously
 ============= ========================== ================================= ========================
 
-The internal reset of a domain is asserted from the third rising edge of its
-clock after the pin falls and released from the third rising edge after the
-pin rises. A transfer at an earlier edge is accepted and then lost to the
-reset. From the edge where the internal reset is asserted, no port of the
-domain accepts a transfer. At the first edge after the internal reset ends,
+The internal reset of a domain takes effect from the fourth rising edge of
+its clock after the pin falls up to and including the third rising edge after
+the pin rises. Transfers at the first three edges after the pin falls are
+accepted and lost to the reset. At every edge where the internal reset takes
+effect, no port of the domain accepts a transfer. At the first edge after the internal reset ends,
 every port is ready for a new transfer as stated above; the reference and
 captured streams then look for their first flags.
 
@@ -307,9 +323,11 @@ holds BUSY at 1 for 2,568 ``clk`` cycles (2,560 operations and 8 cycles that
 drain the fail pulses), and DONE rises 2,570 cycles after the first ``clk``
 edge that samples the request. DONE stays 1 and the fail bits hold until the
 next run or ``rst_n``. A scan of the MBIST register that is to keep the
-request must shift RUN = 1, because every Update-DR reloads it. While BIST runs, the engine drops ``ref_ready`` and
-``cap_ready``. BIST overwrites every buffer, so it must be followed by
-``rst_n`` before tiles are sent again. The BIST select in the ``clk`` domain
+request must shift RUN = 1, because every Update-DR reloads it. From the
+start of a run until the request is withdrawn or ``rst_n`` is asserted, the
+BIST select is 1 and ``ref_ready`` and ``cap_ready`` are 0. BIST overwrites
+every buffer, so it must be followed by ``rst_n`` before tiles are sent
+again. The BIST select in the ``clk`` domain
 is cleared by ``rst_n`` and by withdrawing the request.
 
 9. Scan
@@ -349,6 +367,13 @@ Port              Dir    Width Function
 ``scan_in``       in     8     scan chain inputs
 ``scan_out``      out    8     scan chain outputs
 ================= ====== ===== ==============================================
+
+The partition's ports are timed against ``clk``. An input leaves a top
+register in the spine and crosses the middle channel (clock to output 50 ps,
+buffered wire 150 ps, skew between the trees 30 ps, margin 120 ps), so its
+external delay is 350 ps. An output leaves a partition register for a spine
+register (wire 120 ps, setup 30 ps, skew 30 ps, margin 220 ps), so its
+external delay is 400 ps.
 
 ``res_data`` holds the following fields.
 
