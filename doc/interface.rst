@@ -48,8 +48,8 @@ Port               Dir    Width     Clock    Function                   Budget
 ``tdo``            out    1         ``tck``  TAP data out, falling edge
 ``test_mode``      in     1                  static, 1 in scan test
 ``scan_en``        in     1         ``clk``  scan shift enable
-``scan_in``        in     42        each     scan chain inputs
-``scan_out``       out    42        each     scan chain outputs
+``scan_in``        in     46        each     scan chain inputs
+``scan_out``       out    46        each     scan chain outputs
 ================== ====== ========= ======== ========================== =======
 
 Test ports are timed at 40% of their clock's period: ``tms``, ``tdi`` and
@@ -57,7 +57,7 @@ Test ports are timed at 40% of their clock's period: ``tms``, ``tdi`` and
 and ``scan_en`` on all three clocks.
 
 Scan chains 0 to 31 are the partitions' (chain 8p + i is chain i of partition
-p), 32 to 39 the top's ``clk`` chains, 40 its ``clk_reg`` chain and 41 its
+p), 32 to 43 the top's ``clk`` chains, 44 its ``clk_reg`` chain and 45 its
 ``tck`` chain.
 
 2. Reference stream

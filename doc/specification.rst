@@ -476,5 +476,5 @@ Every flip-flop except those of the reset synchronizers and the TAP's state,
 instruction and TDO registers is a scan flip-flop (ASAP7 SDFH, which has no
 asynchronous reset), so every other reset is synchronous. Chains stay within
 one clock domain and hold at most 1,000 flip-flops. A partition has eight
-chains, and the top passes them through and adds eight of its own for ``clk``,
+chains, and the top passes them through and adds twelve of its own for ``clk``,
 one for ``clk_reg`` and one for ``tck``.

@@ -174,7 +174,12 @@ module bsr_part_ctrl (
     logic [11:0] offset_bits;
 
     always_ff @(posedge offset_clock[b]) begin
-      offset_bits[3 * pixel_column[1:0] +: 3] <= side;
+      case (pixel_column[1:0])
+        2'd0:    offset_bits[2:0] <= side;
+        2'd1:    offset_bits[5:3] <= side;
+        2'd2:    offset_bits[8:6] <= side;
+        default: offset_bits[11:9] <= side;
+      endcase
     end
 
     assign offset[b] = offset_bits;

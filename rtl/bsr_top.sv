@@ -46,8 +46,8 @@ module bsr_top (
   output logic         tdo,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [41:0]  scan_in,
-  output logic [41:0]  scan_out
+  input  logic [45:0]  scan_in,
+  output logic [45:0]  scan_out
 );
 
   // ==========================================================================
@@ -227,10 +227,10 @@ module bsr_top (
   );
 
   // The top's own chains are stitched at scan insertion.
-  assign scan_out[41:32] = '0;
+  assign scan_out[45:32] = '0;
 
   logic unused_scan_in;
-  assign unused_scan_in = ^scan_in[41:32];
+  assign unused_scan_in = ^scan_in[45:32];
 
   // ==========================================================================
   // Dispatcher and captured-image buffer

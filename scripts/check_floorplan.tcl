@@ -65,7 +65,7 @@ if {$level eq "bsr_part"} {
   set top_signal_layer M6
   set top_supply_layer M6
 } else {
-  set chain_ports      {32 33 34 35 36 37 38 39 40 41}
+  set chain_ports      {32 33 34 35 36 37 38 39 40 41 42 43 44 45}
   set top_signal_layer M7
   set top_supply_layer M9
 }

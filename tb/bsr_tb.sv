@@ -44,8 +44,8 @@ module bsr_tb;
   logic         tdo;
   logic         test_mode;
   logic         scan_en;
-  logic [41:0]  scan_in;
-  logic [41:0]  scan_out;
+  logic [45:0]  scan_in;
+  logic [45:0]  scan_out;
 
   bsr_top dut (
     .clk        (clk),
@@ -1362,7 +1362,7 @@ module bsr_tb;
     trst_n    = 1'b0;
     test_mode = 1'b0;
     scan_en   = 1'b0;
-    scan_in   = {10'($urandom), $urandom};
+    scan_in   = {14'($urandom), $urandom};
     ref_valid = 1'($urandom);
     ref_data  = {$urandom, $urandom};
     cap_valid = 1'($urandom);

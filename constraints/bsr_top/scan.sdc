@@ -2,7 +2,7 @@
 # scan.sdc
 # Scan chain ports of bsr_top
 # ============================================================================
-# Chains 0 to 39 shift on clk, 40 on clk_reg and 41 on tck. Each port gets
+# Chains 0 to 43 shift on clk, 44 on clk_reg and 45 on tck. Each port gets
 # 40% of its chain clock's period.
 
 # clk chains
@@ -10,7 +10,7 @@ set core [at_mean_arrival clk]
 set core_budget [expr {0.4 * [get_property [get_clocks clk] period]}]
 set core_inputs  {}
 set core_outputs {}
-for {set chain 0} {$chain < 40} {incr chain} {
+for {set chain 0} {$chain < 44} {incr chain} {
   lappend core_inputs  [get_ports "scan_in\[$chain\]"]
   lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -22,15 +22,15 @@ set_output_delay {*}$core -min 0            $core_outputs
 # clk_reg chain
 set register [at_mean_arrival clk_reg]
 set register_budget [expr {0.4 * [get_property [get_clocks clk_reg] period]}]
-set_input_delay  {*}$register -max $register_budget [get_ports {scan_in[40]}]
-set_input_delay  {*}$register -min 0                [get_ports {scan_in[40]}]
-set_output_delay {*}$register -max $register_budget [get_ports {scan_out[40]}]
-set_output_delay {*}$register -min 0                [get_ports {scan_out[40]}]
+set_input_delay  {*}$register -max $register_budget [get_ports {scan_in[44]}]
+set_input_delay  {*}$register -min 0                [get_ports {scan_in[44]}]
+set_output_delay {*}$register -max $register_budget [get_ports {scan_out[44]}]
+set_output_delay {*}$register -min 0                [get_ports {scan_out[44]}]
 
 # tck chain
 set tap [at_mean_arrival tck]
 set tap_budget [expr {0.4 * [get_property [get_clocks tck] period]}]
-set_input_delay  {*}$tap -max $tap_budget [get_ports {scan_in[41]}]
-set_input_delay  {*}$tap -min 0           [get_ports {scan_in[41]}]
-set_output_delay {*}$tap -max $tap_budget [get_ports {scan_out[41]}]
-set_output_delay {*}$tap -min 0           [get_ports {scan_out[41]}]
+set_input_delay  {*}$tap -max $tap_budget [get_ports {scan_in[45]}]
+set_input_delay  {*}$tap -min 0           [get_ports {scan_in[45]}]
+set_output_delay {*}$tap -max $tap_budget [get_ports {scan_out[45]}]
+set_output_delay {*}$tap -min 0           [get_ports {scan_out[45]}]
