@@ -321,7 +321,8 @@ in the ``clk`` domain, and only with the engine idle (STATE.IDLE); a request
 with the engine busy is ignored until it is withdrawn and made again. A run
 holds BUSY at 1 for 2,568 ``clk`` cycles (2,560 operations and 8 cycles that
 drain the fail pulses), and DONE rises 2,570 cycles after the first ``clk``
-edge that samples the request. DONE stays 1 and the fail bits hold until the
+edge that samples the request. BUSY falls at the ``clk`` edge where DONE
+rises. DONE stays 1 and the fail bits hold until the
 next run or ``rst_n``. A scan of the MBIST register that is to keep the
 request must shift RUN = 1, because every Update-DR reloads it. From the
 start of a run until the request is withdrawn or ``rst_n`` is asserted, the
@@ -337,7 +338,10 @@ In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) every chain shifts on
 the rising edge of its clock, ``scan_in`` first. The chains are built from
 SDFH flip-flops, whose output is QN, so a chain delivers ``scan_in`` inverted
 or not depending on its number of inversions; the pattern files say which.
-With ``test_mode`` = 1 the reset synchronizers are bypassed.
+With ``test_mode`` = 1 the reset synchronizers are bypassed. Apart from the
+reset timing, ``test_mode`` does not change the function, so with
+``test_mode`` = 1 and ``scan_en`` = 0 tile sets are compared as in normal
+operation.
 
 10. Partition ports
 ===================

@@ -137,7 +137,8 @@ module bsr_tb;
   // Clocks
   // ==========================================================================
 
-  bit tck_enable;
+  bit  tck_enable;
+  real tck_slip_ns;
 
   initial begin
     real high_ns;
@@ -174,6 +175,11 @@ module bsr_tb;
       #10.0;
       tck = 1'b0;
       #10.0;
+      // one longer low phase moves tck against clk_reg
+      if (tck_slip_ns > 0.0) begin
+        #(tck_slip_ns);
+        tck_slip_ns = 0.0;
+      end
     end
   end
 
@@ -213,6 +219,7 @@ module bsr_tb;
     int        captured [4][RESULTS];
     core_t     result [4];
     bit        may_skip [4];
+    bit        no_data [4];
     ref_beat_t ref_out [$];
     cap_beat_t cap_out [$];
     int        lanes     = 4;
@@ -245,6 +252,7 @@ module bsr_tb;
       number = set_number;
       for (int p = 0; p < lanes; p++) begin
         may_skip[p] = 1'b0;
+        no_data[p]  = 1'b0;
         dx[p] = pick(0, 63);
         dy[p] = pick(0, 63);
         base    = pick(200, 800);
@@ -534,6 +542,7 @@ module bsr_tb;
     logic [53:0] records [$];
     int          index;
     bit          may_skip;
+    bit          no_data;
     int          epoch;
   endclass
 
@@ -574,7 +583,8 @@ module bsr_tb;
       j.number    = ts.number;
       j.partition = p;
       j.index     = 0;
-      j.may_skip  = ts.may_skip[p];
+      j.may_skip  = ts.may_skip[p] | ts.no_data[p];
+      j.no_data   = ts.no_data[p];
       j.epoch     = core_resets;
       limit = GROUPS;
       for (int g = 0; g < limit; g++)
@@ -661,6 +671,9 @@ module bsr_tb;
       return;
     end
     j = jobs[p][0];
+    if (j.no_data)
+      fail($sformatf("partition %0d set %0d compared without captured data: %s", p, number,
+                     record_text(word)));
     if (gap != 0) begin
       if (!drops_allowed)
         fail($sformatf("record count gap %0d at %s", gap, record_text(word)));
@@ -1323,6 +1336,7 @@ module bsr_tb;
     tap_posted         = 0;
     tap_completed      = 0;
     tap_shifting       = 1'b0;
+    tck_slip_ns        = 0.0;
     threshold_pending  = 0;
     core_resets        = 0;
     drops_allowed      = 1'b0;
@@ -1639,11 +1653,85 @@ module bsr_tb;
     reg_expect(ADDR_STATUS, 32'h3C, 32'h3C, "OVERFLOW bits");
   endtask
 
+  // Starts a run from Test-Logic-Reset and withdraws it with trst_n after
+  // hold cycles of BIST select. The select holds ref_ready low from the
+  // start of the run until the withdrawal reaches the clk domain, so its
+  // length gives the cycles that the controller saw the request.
+  task automatic bist_withdrawn(input int hold, output int select_cycles,
+                                output logic [31:0] state);
+    logic [63:0] data_out;
+    int          count;
+    tap_reset();
+    tap_instruction(4'b1000);
+    fork
+      tap_scan(1'b0, 54, 64'h1, data_out);
+      begin
+        count = 0;
+        do begin
+          @(posedge clk);
+          count++;
+        end while (ref_ready !== 1'b0 && count < 5000);
+        if (count >= 5000)
+          fail("BIST select never held ref_ready low");
+        repeat (hold - 1)
+          @(posedge clk);
+        #0.1;
+        trst_n = 1'b0;
+        count = hold;
+        do begin
+          @(posedge clk);
+          count++;
+        end while (ref_ready !== 1'b1 && count < hold + 200);
+        select_cycles = count - 1;
+        #20.0;
+        trst_n = 1'b1;
+      end
+    join
+    tap_idle();
+    reg_read_word(ADDR_STATE, state);
+    $display("BENCH BIST withdrawn after %0d cycles of select: STATE %h", select_cycles,
+             state[2:0]);
+  endtask
+
+  // Repeats the run with the request made again through the instruction
+  // register, and reads STATE back to back from a start that moves by 5 ns a
+  // run against the clk_reg grid, so that the samples of all runs together
+  // fall less than seven cycles apart at the end of the run.
+  task automatic bist_sample_runs(input int runs);
+    logic [31:0] value;
+    bit          busy_seen;
+    int          samples;
+    int          total;
+    total = 0;
+    for (int run = 0; run < runs; run++) begin
+      tck_slip_ns = 5.0;
+      tap_instruction(4'b1111);
+      tap_instruction(4'b1000);
+      repeat (run / 2)
+        @(posedge clk_reg);
+      busy_seen = 1'b0;
+      samples   = 0;
+      do begin
+        reg_read_word(ADDR_STATE, value);
+        samples++;
+        if (value[1:0] == 2'b01)
+          busy_seen = 1'b1;
+        if (value[1:0] == 2'b00 && busy_seen)
+          fail($sformatf("run %0d: BUSY fell before DONE rose, sample %0d", run, samples));
+      end while (value[1] !== 1'b1 && samples < 100);
+      if (!busy_seen || value[1:0] !== 2'b10)
+        fail($sformatf("run %0d: STATE %h after %0d samples", run, value[2:0], samples));
+      total += samples;
+    end
+    $display("BENCH %0d BIST runs sampled %0d times", runs, total);
+  endtask
+
   task automatic test_bist();
     logic [63:0] data_out;
     logic [31:0] value;
     int          start_cycle;
     int          busy_seen;
+    int          select_cycles;
 
     // stopped tck: the TAP must not hold the engine in BIST
     set_thresholds(30, 20, 60, 4095);
@@ -1703,6 +1791,7 @@ module bsr_tb;
     reg_expect(ADDR_FAIL1, 32'hFFFFF, 0, "MBIST_FAIL1");
     if (bist_busy_cycles < 2570)
       fail($sformatf("ref_ready low for only %0d cycles of the BIST run", bist_busy_cycles));
+    bist_sample_runs(14);
 
     // withdraw, reset the core, compare again
     tap_instruction(4'b0001);
@@ -1713,6 +1802,33 @@ module bsr_tb;
     send_sets(2, PIXELS_SMOOTH, CAPTURE_PREDICTED, 0, 10);
     wait_idle(40000);
     check_counters(1'b1);
+
+    // Request withdrawn just before and just after the end of the run. The
+    // 2,568 cycles of BUSY are bracketed with a margin of a few cycles for
+    // the latency of the select.
+    bist_withdrawn(2562, select_cycles, value);
+    if (select_cycles > 2565 || value[1:0] !== 2'b00)
+      fail($sformatf("BIST withdrawn after %0d cycles: STATE %h, expected neither BUSY nor DONE",
+                     select_cycles, value[2:0]));
+    pulse_core_reset(8);
+    core_cycles(10);
+    bist_withdrawn(2570, select_cycles, value);
+    if (select_cycles < 2572 || value[1:0] !== 2'b10)
+      fail($sformatf("BIST withdrawn after %0d cycles: STATE %h, expected DONE", select_cycles,
+                     value[2:0]));
+    pulse_core_reset(8);
+    core_cycles(10);
+    reg_expect(ADDR_STATE, 32'h7, 32'h4, "STATE after the withdrawn runs");
+
+    // compare with test_mode held at 1
+    @(negedge clk);
+    test_mode = 1'b1;
+    set_thresholds(30, 20, 60, 4095);
+    send_sets(2, PIXELS_SMOOTH, CAPTURE_PREDICTED, 0, 10);
+    wait_idle(40000);
+    check_counters(1'b1);
+    @(negedge clk);
+    test_mode = 1'b0;
 
     // a request while the engine is busy is ignored
     send_sets(2, PIXELS_SMOOTH, CAPTURE_PREDICTED, 0, 10);
@@ -1772,6 +1888,9 @@ module bsr_tb;
     bit          early_taken;
     int          id;
     int          next_id;
+    logic [31:0] sets_before;
+    int          complete_before [4];
+    int          skipped_before [4];
     logic [31:0] pairing;
     logic [31:0] value;
     dfct_ready_percent = 100;
@@ -1800,14 +1919,12 @@ module bsr_tb;
     reg_expect(ADDR_PAIRING, '1, 0, "PAIRING after reference framing errors");
     check_counters(1'b1);
 
-    // dropped captured beat; whether the next set starts on the erroneous
-    // flag is left open, so that set may go uncompared
+    // dropped captured beat; the next set starts on the erroneous flag
     id = new_set_id(PIXELS_SMOOTH, CAPTURE_PREDICTED);
     queue_ref(id, REF_NORMAL, 0);
     queue_cap(id, CAP_DROP_BEAT, 700, -1);
+    sets[id].no_data[3] = 1'b1;
     next_id = new_set_id(PIXELS_SMOOTH, CAPTURE_PREDICTED);
-    for (int p = 0; p < lane_count; p++)
-      sets[next_id].may_skip[p] = 1'b1;
     queue_ref(next_id, REF_NORMAL, 0);
     queue_cap(next_id, CAP_NORMAL, 0, -1);
     send_sets(1, PIXELS_SMOOTH, CAPTURE_PREDICTED, 0, 10);
@@ -1818,17 +1935,44 @@ module bsr_tb;
     id = new_set_id(PIXELS_SMOOTH, CAPTURE_PREDICTED);
     queue_ref(id, REF_NORMAL, 0);
     queue_cap(id, CAP_EARLY_FIRST, 1000, -1);
+    for (int p = 1; p < lane_count; p++)
+      sets[id].no_data[p] = 1'b1;
     next_id = new_set_id(PIXELS_SMOOTH, CAPTURE_PREDICTED);
-    for (int p = 0; p < lane_count; p++)
-      sets[next_id].may_skip[p] = 1'b1;
     queue_ref(next_id, REF_NORMAL, 0);
     queue_cap(next_id, CAP_NORMAL, 0, -1);
     send_sets(1, PIXELS_SMOOTH, CAPTURE_PREDICTED, 0, 10);
     wait_idle(40000);
     expect_status(32'h2, "STATUS after an early cap_first", 32'h3);
     reg_read_word(ADDR_PAIRING, pairing);
-    if (pairing[15:0] > 2 || pairing[31:16] != 0)
+    if (pairing[15:0] != 0 || pairing[31:16] != 0)
       fail($sformatf("PAIRING after captured framing errors reads %h", pairing));
+
+    // early cap_first in each partition's part of the set in turn
+    for (int t = 0; t < lane_count; t++) begin
+      reg_read_word(ADDR_SETS, sets_before);
+      for (int p = 0; p < lane_count; p++) begin
+        complete_before[p] = tiles_complete[p];
+        skipped_before[p]  = tiles_skipped[p];
+      end
+      id = new_set_id(PIXELS_SMOOTH, CAPTURE_PREDICTED);
+      queue_ref(id, REF_NORMAL, 0);
+      queue_cap(id, CAP_EARLY_FIRST, t * 576 + random_range(1, 575), -1);
+      for (int p = t; p < lane_count; p++)
+        sets[id].no_data[p] = 1'b1;
+      send_sets(1, PIXELS_SMOOTH, CAPTURE_PREDICTED, 0, 10);
+      wait_idle(40000);
+      expect_status(32'h2, $sformatf("STATUS after an early cap_first in tile %0d", t), 32'h3);
+      reg_expect(ADDR_SETS, '1, sets_before + 1,
+                 $sformatf("SETS after an early cap_first in tile %0d", t));
+      for (int p = 0; p < lane_count; p++) begin
+        if (tiles_complete[p] - complete_before[p] != ((p < t) ? 2 : 1)
+            || tiles_skipped[p] - skipped_before[p] != ((p < t) ? 0 : 1))
+          fail($sformatf("early cap_first in tile %0d: partition %0d compared %0d and skipped %0d",
+                         t, p, tiles_complete[p] - complete_before[p],
+                         tiles_skipped[p] - skipped_before[p]));
+      end
+    end
+    reg_expect(ADDR_PAIRING, '1, pairing, "PAIRING after early cap_first in every tile");
 
     // a reference set without captured data is skipped
     id = new_set_id(PIXELS_SMOOTH, CAPTURE_PREDICTED);

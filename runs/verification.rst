@@ -1,0 +1,86 @@
+.. ==========================================================================
+.. verification.rst
+.. Testbench, model and mutant runs of the trial netlist
+.. ==========================================================================
+
+======================================
+Wismar-BSR Verification Runs, Trial
+======================================
+
+1. Reference model
+==================
+
+``make model`` runs ``model/test_model.py``. On commit ``f8ada67`` it gave
+``7 passed, 0 failed`` in 36 s: every value of the format table stays in range
+on the checkerboard, line-and-space, random and random binary tiles, the
+weights of every offset sum to 4096, and the fixed-point result is within
+8 LSB of U10.2 of the floating-point model. With the pole constant changed to
+4391 the bound check fails on the horizontal-lines tile (2.52 LSB against its
+bound of 1.75), which shows the check can fail. The ``--long`` option (every
+offset pair on 20 tiles, 5 min 19 s) gave the same seven passes and a worst
+error of 7.82 LSB on a tile built from the sign of the error kernel.
+
+2. Testbench
+============
+
+The top-level testbench has eleven runs. ``tb/run.sh`` and
+``signoff run signoff/bsr_top.toml --only lock,design,bench`` both pass all
+eleven; the bench check took 58 s, including the Verilator build. The run
+``test=virus`` printed ``FIGURE compared_per_kcycle 2250`` over three tile
+sets (12,288 cycles) with ``ref_ready`` never low.
+
+The first run of the bench on the RTL failed every test. Two causes were
+found, neither a fault of the design:
+
+==================================== ==========================================
+Symptom                              Cause and fix
+==================================== ==========================================
+``captured set 25 taken while it     The engine's ``cap_ready`` is a register
+must wait`` (all runs)               behind a two-beat skid buffer, so it takes
+                                     the first beats of a set before it can
+                                     read C. The interface document now states
+                                     this, and the bench allows two held beats.
+``tdo is 1 in TAP state RTI``        The bench drove ``trst_n`` low from time
+(``test=resets``)                    zero, which gives the simulator no edge for
+                                     the asynchronous clear. The bench now
+                                     lowers it after time zero.
+==================================== ==========================================
+
+3. Mutants
+==========
+
+The first mutant run stopped before drawing: its unmutated bench failed on
+every result of the virus run, because the design as Yosys writes it out
+differed from the RTL. Bisection by unit, with the partition test on each
+Yosys-written unit in turn, found ``bsr_part_ctrl``. Its variable part-select
+``offset_bits[3 * pixel_column[1:0] +: 3]`` became a shifted mask
+(``3'h7 << -x``) that Verilator evaluated differently, so every tile after the
+first used a wrong offset. Four explicit field writes replaced it.
+
+The second run (``signoff run signoff/bsr_top.toml --only mutants``, 5 min
+8 s on the whole machine) passed both bars with five survivors. The bench was
+then extended for them, and the third run (287 s) passed with 96.7% of all
+mutants and 90.0% of the control mutants caught:
+
+=== ======================================== ==================================
+No. Mutant                                   Outcome
+=== ======================================== ==================================
+2   ``drain_count == DRAIN_LAST`` stuck at 1 caught by ``test=bist``, which now
+    in ``bsr_mbist_ctrl``                    samples STATE near the end of 14
+                                             runs and finds BUSY and DONE both 0
+108 collar reset of partition 0 inverted     caught by ``test=bist``, which now
+                                             compares two sets with
+                                             ``test_mode`` at 1
+98  a constant bit of ``capture_tile`` in    survives; ``test=framing`` now puts
+    ``bsr_dispatch``                         the early ``cap_first`` in each
+                                             partition's tile and checks every
+                                             partition, but the mark reaches only
+                                             a slot that has already moved on
+107 ``assemble`` stuck at 1 in partition 3's survives; the extra loads and writes
+    transpose                                land in words that the column pass
+                                             never reads
+26  clock of one transpose macro inverted    survives; a half-cycle shift that a
+                                             zero-delay simulation cannot show
+=== ======================================== ==================================
+
+The readings of 98 and 107 rest on reading the RTL, not on a proof.
