@@ -15,42 +15,42 @@ carries its prefix. Budgets count from the mean clock arrival at the
 registers. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with
 10 fF.
 
-================== ====== ========= ======== ========================== =======
-Port               Dir    Width     Clock    Function                   Budget
-================== ====== ========= ======== ========================== =======
-``clk``            in     1                  core clock
-``rst_n``          in     1         ``clk``  core reset, active low
-``ref_valid``      in     1         ``clk``  reference beat valid       400 ps
-``ref_ready``      out    1         ``clk``  reference beat accepted    400 ps
-``ref_data``       in     64        ``clk``  four reference lanes       400 ps
-``cap_valid``      in     1         ``clk``  captured beat valid        445 ps
-``cap_ready``      out    1         ``clk``  captured beat accepted     445 ps
-``cap_first``      in     1         ``clk``  first beat of a tile set   445 ps
-``cap_set``        in     6         ``clk``  set number, with cap_first 445 ps
-``cap_data``       in     32        ``clk``  four captured pixels       445 ps
-``dfct_valid``     out    1         ``clk``  defect record valid        355 ps
-``dfct_ready``     in     1         ``clk``  defect record accepted     355 ps
-``dfct_data``      out    64        ``clk``  defect record              355 ps
-``pt_in``          in     256       ``clk``  review-image bus in        320 ps
-``pt_out``         out    256       ``clk``  review-image bus out       320 ps
-``clk_reg``        in     1                  register port clock
+================== ====== ========= =========== ========================== =======
+Port               Dir    Width     Clock       Function                   Budget
+================== ====== ========= =========== ========================== =======
+``clk``            in     1                     core clock
+``rst_n``          in     1         ``clk``     core reset, active low
+``ref_valid``      in     1         ``clk``     reference beat valid       400 ps
+``ref_ready``      out    1         ``clk``     reference beat accepted    400 ps
+``ref_data``       in     64        ``clk``     four reference lanes       400 ps
+``cap_valid``      in     1         ``clk``     captured beat valid        445 ps
+``cap_ready``      out    1         ``clk``     captured beat accepted     445 ps
+``cap_first``      in     1         ``clk``     first beat of a tile set   445 ps
+``cap_set``        in     6         ``clk``     set number, with cap_first 445 ps
+``cap_data``       in     32        ``clk``     four captured pixels       445 ps
+``dfct_valid``     out    1         ``clk``     defect record valid        355 ps
+``dfct_ready``     in     1         ``clk``     defect record accepted     355 ps
+``dfct_data``      out    64        ``clk``     defect record              355 ps
+``pt_in``          in     256       ``clk``     review-image bus in        320 ps
+``pt_out``         out    256       ``clk``     review-image bus out       320 ps
+``clk_reg``        in     1                     register port clock
 ``rst_reg_n``      in     1         ``clk_reg`` register port reset
-``reg_req``        in     1         ``clk_reg`` access request          5 ns
-``reg_write``      in     1         ``clk_reg`` 1 write, 0 read         5 ns
-``reg_addr``       in     12        ``clk_reg`` byte address            5 ns
-``reg_wdata``      in     32        ``clk_reg`` write data              5 ns
-``reg_ack``        out    1         ``clk_reg`` access complete         5 ns
-``reg_rdata``      out    32        ``clk_reg`` read data               5 ns
-``tck``            in     1                  test access port clock
-``trst_n``         in     1                  TAP reset, asynchronous
-``tms``            in     1         ``tck``  TAP mode select
-``tdi``            in     1         ``tck``  TAP data in
-``tdo``            out    1         ``tck``  TAP data out, falling edge
-``test_mode``      in     1                  static, 1 in scan test
-``scan_en``        in     1         ``clk``  scan shift enable
-``scan_in``        in     46        each     scan chain inputs
-``scan_out``       out    46        each     scan chain outputs
-================== ====== ========= ======== ========================== =======
+``reg_req``        in     1         ``clk_reg`` access request             5 ns
+``reg_write``      in     1         ``clk_reg`` 1 write, 0 read            5 ns
+``reg_addr``       in     12        ``clk_reg`` byte address               5 ns
+``reg_wdata``      in     32        ``clk_reg`` write data                 5 ns
+``reg_ack``        out    1         ``clk_reg`` access complete            5 ns
+``reg_rdata``      out    32        ``clk_reg`` read data                  5 ns
+``tck``            in     1                     test access port clock
+``trst_n``         in     1                     TAP reset, asynchronous
+``tms``            in     1         ``tck``     TAP mode select
+``tdi``            in     1         ``tck``     TAP data in
+``tdo``            out    1         ``tck``     TAP data out, falling edge
+``test_mode``      in     1                     static, 1 in scan test
+``scan_en``        in     1         ``clk``     scan shift enable
+``scan_in``        in     46        each        scan chain inputs
+``scan_out``       out    46        each        scan chain outputs
+================== ====== ========= =========== ========================== =======
 
 Test ports are timed at 40% of their clock's period: ``tms``, ``tdi`` and
 ``tdo`` on ``tck``, each ``scan_in`` and ``scan_out`` on its chain's clock,

@@ -36,17 +36,28 @@ below 64 the compared rate falls under 2.25 pixels a cycle, and above 64 the
 row reversal and captured-image buffers no longer hold a tile. The edge is
 therefore fixed at 64, and every size below follows from it.
 
+The first synthesis of each level (``runs/placement.rst``) gave 25,233 cells
+and 3,084 flip-flops for the partition, close to the 26,000 planned, and
+35,131 cells and 8,349 flip-flops for the top's own logic, against the 16,000
+planned. The top's estimate is corrected to 35,000 cells. Most of it is
+storage that the specification fixes: the four defect queues of 16 records
+(3,388 flip-flops), the comparators' record stages, the captured-image
+buffer's word assembly, holding and BIST registers, the dispatcher's lane
+buffers and class rows, and the 512 flip-flops of the pass-through bus. With
+four partitions of about 32,000 placed cells, taps included, the engine comes
+to about 170,000 placed cells rather than the 120,000 first estimated.
+
 The clocks are listed in the following table.
 
-========== ================================ ==================================
-Clock      Period                           Relation
-========== ================================ ==================================
-``clk``    889 ps (``func``, ``mbist``),    core clock
-           10 ns (``shift``)
-``clk_reg`` 10 ns                           asynchronous to ``clk``
-``tck``    20 ns (``func``, ``mbist``),     asynchronous to both
-           10 ns (``shift``)
-========== ================================ ==================================
+=========== ================================ ==================================
+Clock       Period                           Relation
+=========== ================================ ==================================
+``clk``     889 ps (``func``, ``mbist``),    core clock
+            10 ns (``shift``)
+``clk_reg`` 10 ns                            asynchronous to ``clk``
+``tck``     20 ns (``func``, ``mbist``),     asynchronous to both
+            10 ns (``shift``)
+=========== ================================ ==================================
 
 Three modes are signed off.
 

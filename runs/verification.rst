@@ -35,12 +35,12 @@ found, neither a fault of the design:
 ==================================== ==========================================
 Symptom                              Cause and fix
 ==================================== ==========================================
-``captured set 25 taken while it     The engine's ``cap_ready`` is a register
-must wait`` (all runs)               behind a two-beat skid buffer, so it takes
+"captured set 25 taken while it      The engine's ``cap_ready`` is a register
+must wait" (all runs)                behind a two-beat skid buffer, so it takes
                                      the first beats of a set before it can
                                      read C. The interface document now states
                                      this, and the bench allows two held beats.
-``tdo is 1 in TAP state RTI``        The bench drove ``trst_n`` low from time
+"tdo is 1 in TAP state RTI"          The bench drove ``trst_n`` low from time
 (``test=resets``)                    zero, which gives the simulator no edge for
                                      the asynchronous clear. The bench now
                                      lowers it after time zero.

@@ -2,12 +2,22 @@
 # flow.sdc
 # Implementation constraints of bsr_part
 # ============================================================================
-# test_mode and scan_en are left free here, so that the shift paths get hold
-# repair. The flow sources this file again after the clock tree with
-# ::clock_tree_built set to 1.
+# scan_en is left free here, so that the shift paths get hold repair. The
+# flow sources this file again after the clock tree with ::clock_tree_built
+# set to 1.
 
 set clk_period 889
 
 set constraints [file dirname [info script]]
+# The flow times functional operation. test_mode is static there, and the
+# reset bypass that it selects is timed in the shift mode at sign-off.
+set_case_analysis 0 [get_ports test_mode]
+
 source [file join $constraints common.sdc]
 source [file join $constraints scan.sdc]
+
+# scan_en switches only in shift mode, whose clock is 10 ns, so the flow gives
+# its paths eleven core periods (9.8 ns) rather than one. The paths stay in
+# the flow for hold repair; sign-off times them in the shift mode itself.
+set_multicycle_path -setup 11 -from [get_ports scan_en]
+set_multicycle_path -hold  10 -from [get_ports scan_en]

@@ -78,10 +78,16 @@ set_input_delay  {*}$core -min 0   [get_ports {pt_in[*]}]
 set_output_delay {*}$core -max 320 [get_ports {pt_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {pt_out[*]}]
 
-# Test controls, 40% of the period
+# Test controls, 40% of the period. scan_en is timed on clk alone: it
+# switches only in shift mode, where all three clocks run at 10 ns in phase,
+# so its paths to the clk_reg and tck chains are timed like those on clk.
 set test_budget [expr {0.4 * $clk_period}]
 set_input_delay  {*}$core -max $test_budget [get_ports {test_mode scan_en}]
 set_input_delay  {*}$core -min 0            [get_ports {test_mode scan_en}]
+
+# Core reset, asynchronous to the source; bounded below
+set_input_delay  {*}$core -max 0 [get_ports rst_n]
+set_input_delay  {*}$core -min 0 [get_ports rst_n]
 
 # ============================================================================
 # clk_reg
@@ -97,10 +103,9 @@ set_input_delay  {*}$register -min 0    $reg_inputs
 set_output_delay {*}$register -max 5000 $reg_outputs
 set_output_delay {*}$register -min 0    $reg_outputs
 
-# Shift enable of the clk_reg chain
-set register_budget [expr {0.4 * $register_period}]
-set_input_delay {*}$register -add_delay -max $register_budget [get_ports scan_en]
-set_input_delay {*}$register -add_delay -min 0                [get_ports scan_en]
+# Register port reset, asynchronous to the source; bounded below
+set_input_delay  {*}$register -max 0 [get_ports rst_reg_n]
+set_input_delay  {*}$register -min 0 [get_ports rst_reg_n]
 
 # ============================================================================
 # tck
@@ -115,9 +120,9 @@ set_input_delay  {*}$tap -min 0           [get_ports {tms tdi}]
 set_output_delay {*}$tap -max $tap_budget [get_ports tdo]
 set_output_delay {*}$tap -min 0           [get_ports tdo]
 
-# Shift enable of the tck chain
-set_input_delay {*}$tap -add_delay -max $tap_budget [get_ports scan_en]
-set_input_delay {*}$tap -add_delay -min 0           [get_ports scan_en]
+# TAP reset, asynchronous to tck; bounded below
+set_input_delay  {*}$tap -max 0 [get_ports trst_n]
+set_input_delay  {*}$tap -min 0 [get_ports trst_n]
 
 # ============================================================================
 # Crossings and asynchronous inputs
@@ -126,10 +131,12 @@ set_input_delay {*}$tap -add_delay -min 0           [get_ports scan_en]
 # Paths between clk, clk_reg and tck end in a synchronizer or in data held
 # stable behind a synchronized handshake, so each is bounded to one core
 # period without the tree's latency and needs no hold check.
+# The bound starts at registers, so that scan_en, a port timed on clk, is
+# not held to it on its way to the clk_reg and tck chains.
 foreach launch {clk clk_reg tck} {
   foreach capture {clk clk_reg tck} {
     if {$launch ne $capture} {
-      set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] 889
+      set_max_delay -ignore_clock_latency -from [all_registers -clock $launch] -to [get_clocks $capture] 889
       set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
     }
   }
@@ -137,7 +144,9 @@ foreach launch {clk clk_reg tck} {
 
 # The resets are asserted without a clock. rst_n and rst_reg_n pass their
 # synchronizers and trst_n clears the TAP directly, so each is bounded to one
-# core period and needs no hold check.
+# core period at the registers and needs no hold check. Their paths to the
+# ready outputs exist only in scan test, where the synchronizers are bypassed,
+# and are timed there against the output budgets.
 set async_resets [get_ports {rst_n rst_reg_n trst_n}]
-set_max_delay -ignore_clock_latency -from $async_resets 889
+set_max_delay -ignore_clock_latency -from $async_resets -to [all_registers -data_pins] 889
 set_false_path -hold -from $async_resets

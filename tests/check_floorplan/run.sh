@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-source_odb=${CHECK_SOURCE:-build/bsr_part/3_place.odb}
+source_odb=${CHECK_SOURCE:-build/bsr_part/3_place_final.odb}
 scratch=build/tests/check_floorplan
 mkdir -p "$scratch"
 broken=$scratch/rotated.odb

@@ -1,0 +1,113 @@
+# ============================================================================
+# common.tcl
+# Libraries, corners and settings shared by every stage
+# ============================================================================
+
+set level        $::env(FLOW_LEVEL)
+set sdc_file     $::env(FLOW_SDC)
+set build_dir    build/$level
+set scratch_dir  build/flow_scratch/$level
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir      $platform_dir/lef
+set lib_dir      $platform_dir/lib/NLDM
+
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $build_dir/reports $scratch_dir
+
+# Macros by level
+if {$level eq "bsr_part"} {
+  set macro_cells {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64}
+} else {
+  set macro_cells {fakeram_256x128}
+}
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+proc read_physical {} {
+  global lef_dir macro_cells level
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_cells {
+    read_lef $lef_dir/$macro.lef
+  }
+  if {$level eq "bsr_top"} {
+    read_lef build/bsr_part/views/bsr_part.lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing views, one corner a session
+# ----------------------------------------------------------------------------
+
+proc read_timing {{corner slow}} {
+  global lib_dir macro_cells level platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  set tag [dict get {slow SS fast FF typical TT} $corner]
+  foreach vt {L R SL} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_211120.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  foreach macro $macro_cells {
+    read_liberty $lib_dir/$macro.lib
+  }
+  if {$level eq "bsr_top"} {
+    read_liberty build/bsr_part/views/bsr_part_${corner}.lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitic estimates and cell choice
+# ----------------------------------------------------------------------------
+
+proc set_flow_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+
+  # Clock trunks run on M5, far below the platform's clock wire estimate
+  set_wire_rc -clock -layer M5
+}
+
+proc set_flow_dont_use {} {
+  # Fractional drives and the flop without a scan twin stay out
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}]
+}
+
+# ----------------------------------------------------------------------------
+# Stage entry and exit
+# ----------------------------------------------------------------------------
+
+proc load_stage {odb_file} {
+  global sdc_file level
+  read_db $odb_file
+  source flow/$level/layers.tcl
+  read_timing slow
+  read_sdc $sdc_file
+  set_flow_rc
+  set_flow_dont_use
+}
+
+proc finish_stage {odb_file} {
+  write_db $odb_file
+  puts "FLOW STAGE DONE [file tail $odb_file]"
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Plain flops with a scan twin, except the reset synchronizers. Flops with
+# an asynchronous clear (the TAP's) have no twin and stay off the chains.
+proc is_scan_candidate {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^DFF[HL]QNx[123]_ASAP7_75t_} $master]} {
+    return 0
+  }
+  return [expr {![string match *rst_sync* [$inst getName]]}]
+}

@@ -1,0 +1,94 @@
+# ============================================================================
+# pdn.tcl
+# Power grid, well taps and supply connections
+# ============================================================================
+
+source flow/common.tcl
+source flow/checks.tcl
+
+load_stage $scratch_dir/2_1_floorplan.odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+
+# M5 straps also run over the macros, which block M1 to M4 only
+if {$level eq "bsr_part"} {
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+} else {
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays above M6 break the spacing rules, so the cuts are
+# given their pitch
+if {$level eq "bsr_top"} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+  add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.4
+  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.4
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+# SRAM supply pins are M4 bars, reached from the M5 straps above them
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsearch -all -inline $macro_cells fake*] \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# Partition supply pins are M6 straps, joined from the M7 straps
+if {$level eq "bsr_top"} {
+  define_pdn_grid -name partition -voltage_domains CORE -macro -cells bsr_part \
+    -halo {0 0 0 0}
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Well taps
+# ----------------------------------------------------------------------------
+
+# At the top, rows in the narrow channels beside the partitions would get
+# no tap, so they are removed and their space stays for routing. The
+# partition's channel rows are exactly 14 um and must stay.
+if {$level eq "bsr_top"} {
+  set row_min_width {-row_min_width 14}
+} else {
+  set row_min_width {}
+}
+tapcell \
+  -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2.0 \
+  -halo_width_y 2.0 \
+  {*}$row_min_width
+
+check_row_taps
+
+global_connect
+check_supply_connections
+
+finish_stage $build_dir/2_floorplan.odb

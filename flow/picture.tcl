@@ -1,0 +1,18 @@
+# ============================================================================
+# picture.tcl
+# Layout picture of the placed level
+# ============================================================================
+
+set level $::env(FLOW_LEVEL)
+read_db build/$level/3_place_final.odb
+
+# Three thousand pixels across the die; at a thousand the viewer leaves out
+# the top's cells
+set die [[ord::get_db_block] getDieArea]
+set area [list [expr {[$die xMin] / 1e3}] [expr {[$die yMin] / 1e3}] \
+  [expr {[$die xMax] / 1e3}] [expr {[$die yMax] / 1e3}]]
+set resolution [expr {[$die dx] / 3e6}]
+
+gui::set_display_controls "Nets/*" visible false
+save_image -area $area -resolution $resolution build/$level/reports/3_place_final.png
+exit

@@ -1,0 +1,80 @@
+# ============================================================================
+# repair.tcl
+# Electrical and setup repair, detailed placement, reports
+# ============================================================================
+
+source flow/common.tcl
+source flow/checks.tcl
+source flow/reports.tcl
+
+load_stage $build_dir/3_place.odb
+set block [ord::get_db_block]
+set reports $build_dir/reports
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical rules
+# ----------------------------------------------------------------------------
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+report_worst_slack -max > $reports/3_place_repair_design_wns.txt
+
+# ----------------------------------------------------------------------------
+# Setup at SS
+# ----------------------------------------------------------------------------
+
+# SLVT stays allowed here, and its share is reported against the 25% cap
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set timing_report $reports/3_place_final_timing.txt
+report_worst_slack -max > $timing_report
+report_tns >> $timing_report
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew input_pin} \
+  -digits 1 >> $timing_report
+report_checks -path_delay max -group_path_count 100 -format end >> $timing_report
+
+# Launch flop's clock-to-output not counted in the depth
+set summary [open $reports/3_place_final_paths.txt w]
+puts $summary [report_path_summary 30]
+close $summary
+
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  if {![$master isBlock]} {
+    incr cells
+  }
+}
+set utilization [format "Utilization %.1f %% (cells, taps and macros over %.1f um2 of core)" \
+  [expr {100 * $cell_area / $core_area}] $core_area]
+set cell_count "Placed cells $cells, taps included"
+puts $utilization
+puts $cell_count
+set area_report [open $reports/3_place_final_area.txt w]
+puts $area_report $utilization
+puts $area_report $cell_count
+close $area_report
+
+set vt_share [report_vt_share]
+puts $vt_share
+set vt_report [open $reports/3_place_final_vt.txt w]
+puts $vt_report $vt_share
+close $vt_report
+
+finish_stage $build_dir/3_place_final.odb

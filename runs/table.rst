@@ -1,0 +1,26 @@
+.. ==========================================================================
+.. table.rst
+.. Run table of Wismar-BSR
+.. ==========================================================================
+
+====================
+Wismar-BSR Run Table
+====================
+
+Each row is one run of a level through the stage named, on the commit given.
+Timing is setup at SS (0.63 V, 100 C) with the flow constraints, 5% OCV, 10%
+on the macros and 27 ps of setup uncertainty. Before the clock tree the clocks
+are ideal and the parasitics are placement estimates. Hold, overflow and DRC
+count are filled in once a run reaches the clock tree, global routing and
+detailed routing. Area is the standard-cell area with taps, and utilization
+counts the macros too.
+
+The runs are listed below, oldest first.
+
+========== ======== ============ ========= ========= ====== ======== ===== ============= =========================
+Level      Commit   Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Utilization   Record
+========== ======== ============ ========= ========= ====== ======== ===== ============= =========================
+bsr_part   (none)   placement    -0.03     -0.03     n/a    n/a      n/a   53.1%         ``runs/placement.rst``
+bsr_part   RUN_PART placement    +0.2      0         n/a    n/a      n/a   52.2%         ``runs/placement.rst``
+bsr_top    RUN_TOP  placement    TOP_WNS   TOP_TNS   n/a    n/a      n/a   TOP_UTIL      ``runs/placement.rst``
+========== ======== ============ ========= ========= ====== ======== ===== ============= =========================
