@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Wismar-BSR implementation flow through placement
+# Wismar-BSR implementation flow through global routing
 # ============================================================================
 
 SHELL          := bash
@@ -97,7 +97,8 @@ bench:
 
 signoff-function:
 	signoff lock
-	signoff run signoff/bsr_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	signoff run signoff/bsr_part.toml --only lock,design --out $(BUILD)/signoff/ci_part
+	signoff run signoff/bsr_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 check-floorplan: place-part
 	CHECK_LEVEL=bsr_part CHECK_ODB=$(BUILD)/bsr_part/3_place_final.odb \
@@ -181,6 +182,33 @@ $(PART_VIEWS) &: $(BUILD)/bsr_part/.stamp/views $(BUILD)/bsr_part/3_place_final.
 	for corner in slow fast typical; do \
 	  FLOW_CORNER=$$corner $(call RUN_STAGE,bsr_part,$(PART_SDC),flow/views.tcl,4_views_$$corner); \
 	done
+
+# ----------------------------------------------------------------------------
+# Partition clock tree and global route
+# ----------------------------------------------------------------------------
+
+.PHONY: cts-part groute-part
+
+cts-part:       $(BUILD)/bsr_part/4_cts.odb
+groute-part:    $(BUILD)/bsr_part/5_groute.odb
+
+PART_SDC_ALL   := $(sort $(PART_SDC) $(wildcard $(dir $(PART_SDC))*.sdc))
+
+$(BUILD)/bsr_part/.stamp/cts: FORCE $(BUILD)/bsr_part/3_place_final.odb
+	@$(STAMP) $@ $(BUILD)/bsr_part/3_place_final.odb $(COMMON_TCL) flow/corners.tcl \
+	  flow/reports.tcl flow/cts.tcl $(PART_SDC_ALL)
+
+$(BUILD)/bsr_part/4_cts.odb: $(BUILD)/bsr_part/.stamp/cts $(BUILD)/bsr_part/3_place_final.odb
+	$(call RUN_STAGE,bsr_part,$(PART_SDC),flow/cts.tcl,4_cts)
+
+$(BUILD)/bsr_part/.stamp/groute: FORCE $(BUILD)/bsr_part/4_cts.odb
+	@$(STAMP) $@ $(BUILD)/bsr_part/4_cts.odb $(COMMON_TCL) flow/corners.tcl \
+	  flow/groute.tcl flow/congestion.tcl $(PART_SDC_ALL)
+
+$(BUILD)/bsr_part/5_groute.odb: $(BUILD)/bsr_part/.stamp/groute $(BUILD)/bsr_part/4_cts.odb
+	$(call RUN_STAGE,bsr_part,$(PART_SDC),flow/groute.tcl,5_groute)
+	xvfb-run -a env $(STAGE_ENV) openroad -no_init -no_splash -gui flow/congestion.tcl 2>&1 \
+	  | tee $(BUILD)/bsr_part/logs/5_congestion.log
 
 # ----------------------------------------------------------------------------
 # Clean

@@ -172,3 +172,39 @@ covering test or run.
      - Thresholds are sampled at each set's first reference beat and carried
        with the set in its slots (specification section 5.3).
      - bench run ``test=regs`` with partition 3's captured tile delayed
+
+3. Results
+==========
+
+The results of the covering tests and runs on the trial netlist are listed
+below. Runs not yet made are marked open.
+
+======= ===================================================================
+No.     Result
+======= ===================================================================
+R1      closed: ``make model`` range test passes; ``test=checker`` passes
+R2      closed: ``test=offsets`` passes bit-exactly at all four offsets
+R3      closed in RTL simulation: ``test=bist`` passes with ``trst_n`` low
+        and ``tck`` stopped from a random start; gate-level runs open
+R4      closed: ``test=resets`` passes with its port monitors
+R5      closed: ``test=resets`` and ``test=regs`` pass
+R6      closed: ``test=framing`` passes
+R7      open: no IR-drop run yet
+R8      closed in placement: the row loop meets 889 ps at SS with ideal
+        clocks (``runs/placement.rst``); routed timing open
+R9      open: no clock tree yet
+R10     open: the shift mode is constrained at 10 ns; no routed timing yet
+R11     closed: ``test=virus`` gives 2250 with ``ref_ready`` never low
+R12     closed: every bench run uses the project's models
+R13     closed: ``test=bist`` passes
+R14     closed: ``test=backpressure`` and the partition test with bubbles
+        pass
+R15     recorded: first synthesis 25,233 cells (partition), 35,131 (top)
+R16     recorded: the edge stays at 64
+R17     closed: ``test=framing`` passes, including a reset as captured set
+        n+2 begins and a truncated reference tile
+R18     closed: ``test=resets`` passes; the reset synchronizers assert and
+        release at a clock edge
+R19     closed: ``test=regs`` passes with partition 3's captured tile
+        delayed across two threshold changes
+======= ===================================================================

@@ -15,4 +15,7 @@ set resolution [expr {[$die dx] / 3e6}]
 
 gui::set_display_controls "Nets/*" visible false
 save_image -area $area -resolution $resolution build/$level/reports/3_place_final.png
+
+# A small copy for the run records
+save_image -area $area -resolution [expr {[$die dx] / 0.8e6}] build/$level/reports/3_place_final_small.png
 exit

@@ -84,3 +84,13 @@ No. Mutant                                   Outcome
 === ======================================== ==================================
 
 The readings of 98 and 107 rest on reading the RTL, not on a proof.
+
+4. Coverage
+===========
+
+``signoff run --only coverage`` over the eleven bench runs reached 98.9% of
+the RTL's lines (1,309 of 1,324) and 95.4% of its branches (566 of 593) at
+the top, and 98.3% of lines and 94.8% of branches within the partition. The
+uncovered lines are listed in the run's ``coverage/uncovered.txt``; most are
+the saturation arms of the column recursions, which the format table keeps
+from ever being reached. Coverage is part of CI from this commit on.

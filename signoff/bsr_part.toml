@@ -61,6 +61,12 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 name  = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# The partition is tested where it stands, in the top's bench, which holds
+# the captured-image buffer too
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
 # ============================================================================
 # Power
 # ============================================================================

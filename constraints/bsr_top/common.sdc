@@ -85,10 +85,6 @@ set test_budget [expr {0.4 * $clk_period}]
 set_input_delay  {*}$core -max $test_budget [get_ports {test_mode scan_en}]
 set_input_delay  {*}$core -min 0            [get_ports {test_mode scan_en}]
 
-# Core reset, asynchronous to the source; bounded below
-set_input_delay  {*}$core -max 0 [get_ports rst_n]
-set_input_delay  {*}$core -min 0 [get_ports rst_n]
-
 # ============================================================================
 # clk_reg
 # ============================================================================
@@ -103,9 +99,6 @@ set_input_delay  {*}$register -min 0    $reg_inputs
 set_output_delay {*}$register -max 5000 $reg_outputs
 set_output_delay {*}$register -min 0    $reg_outputs
 
-# Register port reset, asynchronous to the source; bounded below
-set_input_delay  {*}$register -max 0 [get_ports rst_reg_n]
-set_input_delay  {*}$register -min 0 [get_ports rst_reg_n]
 
 # ============================================================================
 # tck
@@ -120,9 +113,6 @@ set_input_delay  {*}$tap -min 0           [get_ports {tms tdi}]
 set_output_delay {*}$tap -max $tap_budget [get_ports tdo]
 set_output_delay {*}$tap -min 0           [get_ports tdo]
 
-# TAP reset, asynchronous to tck; bounded below
-set_input_delay  {*}$tap -max 0 [get_ports trst_n]
-set_input_delay  {*}$tap -min 0 [get_ports trst_n]
 
 # ============================================================================
 # Crossings and asynchronous inputs
@@ -144,9 +134,7 @@ foreach launch {clk clk_reg tck} {
 
 # The resets are asserted without a clock. rst_n and rst_reg_n pass their
 # synchronizers and trst_n clears the TAP directly, so each is bounded to one
-# core period at the registers and needs no hold check. Their paths to the
-# ready outputs exist only in scan test, where the synchronizers are bypassed,
-# and are timed there against the output budgets.
+# core period and needs no hold check.
 set async_resets [get_ports {rst_n rst_reg_n trst_n}]
-set_max_delay -ignore_clock_latency -from $async_resets -to [all_registers -data_pins] 889
+set_max_delay -ignore_clock_latency -from $async_resets 889
 set_false_path -hold -from $async_resets

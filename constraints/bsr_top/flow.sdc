@@ -17,6 +17,13 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join $constraints common.sdc]
 source [file join $constraints scan.sdc]
 
+# The flow's check_setup wants a startpoint on every reset synchronizer, so
+# the asynchronous resets get a zero delay on their own clocks here. Sign-off
+# modes leave them unclocked, bounded only by the maximum delay above.
+set_input_delay 0 -clock clk     [get_ports rst_n]
+set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
+set_input_delay 0 -clock tck     [get_ports trst_n]
+
 # scan_en switches only in shift mode, whose clock is 10 ns, so the flow gives
 # its paths eleven core periods (9.8 ns) rather than one. The paths stay in
 # the flow for hold repair; sign-off times them in the shift mode itself.

@@ -43,6 +43,9 @@ set slot_height [expr {[$slot_master getHeight] / 1e3}]
 # and test ports between spine and die edge, and a narrow gap beside each
 # partition reaches its clock pin past the spine macros.
 set margin         1.08
+# Rows stop this far from every macro and partition (the tap step's halo)
+set macro_halo     2.0
+
 set outer_channel  5.40
 set end_channel    5.40
 set middle_channel 9.72

@@ -17,9 +17,10 @@ pass-through bus. The core clock is 1.125 GHz (889 ps) at SS.
 
 <img src="runs/bsr_part_place.png" width="240" alt="Placed partition">
 
-*The partition after placement (run 2026-12-25, commit in the table below):
-two stacks of four transpose macros around the central channel, the row pass
-west, the column pass and resampler east.*
+*The partition after placement (the run of `runs/placement.rst`): two
+stacks of four transpose macros around the central channel, the row pass
+west, the column pass and resampler east. The top is in
+`runs/bsr_top_place.png`.*
 
 ## Status
 
@@ -30,18 +31,20 @@ have not been done yet. The figures below come from the runs recorded in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 889 ps, WNS no worse than -44 ps after placement | partition +0.2 ps; top TOP_WNS | `runs/placement.rst` |
-| SLVT share | at most 25% of cells at each level | partition 4.9%; top TOP_SLVT | `runs/placement.rst` |
+| Core clock at SS | 889 ps, WNS no worse than -44 ps after placement | partition +1.1 ps; top +1.4 ps (ideal clocks) | `runs/placement.rst` |
+| SLVT share | at most 25% of cells at each level | partition 4.7%; top 0.8% | `runs/placement.rst` |
 | Partition utilization | 53% | 52.2% | `runs/placement.rst` |
-| Cells, partition | about 26,000 planned | 25,233 after synthesis, 27,854 placed (32,160 with taps) | `runs/placement.rst` |
-| Cells, top's own logic | about 16,000 planned | 35,131 after synthesis | `runs/placement.rst` |
+| Cells, partition | about 26,000 planned | 25,233 after synthesis, 27,851 placed (32,157 with taps) | `runs/placement.rst` |
+| Cells, top's own logic | about 16,000 planned, corrected to 35,000 | 35,131 after synthesis, 37,564 placed (41,236 with taps) | `runs/placement.rst` |
+| Placed cells, whole engine | about 120,000 | 169,864 (4 x 32,157 + 41,236, taps included) | `runs/placement.rst` |
+| Coverage | 90% of lines and branches | lines 98.9%, branches 95.4% | `runs/verification.rst` |
 | Throughput | 2250 compared pixels per 1000 cycles | 2250 (`test=virus`) | `runs/verification.rst` |
 | Testbench | every run passes | 11 of 11 | `runs/verification.rst` |
 | Mutants | 26 of 30 and 14 of 20 caught | 96.7% and 90.0% | `runs/verification.rst` |
 | Static IR drop | 3% per rail at 1.25 times the virus power | not run | |
 | Hold at FF, clock tree, routing, DRC, LVS | clean | not run | |
 
-Open items are listed in `signoff/pending` and `tb/pending`, each with its
+Open items are listed in `signoff/pending`, each with its
 figure.
 
 ## Tools
