@@ -21,6 +21,6 @@ The runs are listed below, oldest first.
 Level      Commit   Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Utilization   Record
 ========== ======== ============ ========= ========= ====== ======== ===== ============= =========================
 bsr_part   (none)   placement    -0.03     -0.03     n/a    n/a      n/a   53.1%         ``runs/placement.rst``
-bsr_part   RUN      placement    +1.1      0         n/a    n/a      n/a   52.2%         ``runs/placement.rst``
-bsr_top    RUN      placement    +1.4      0         n/a    n/a      n/a   79.9%         ``runs/placement.rst``
+bsr_part   76c4822  placement    +1.1      0         n/a    n/a      n/a   52.2%         ``runs/placement.rst``
+bsr_top    76c4822  placement    +1.4      0         n/a    n/a      n/a   79.9%         ``runs/placement.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ============= =========================

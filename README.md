@@ -27,7 +27,7 @@ west, the column pass and resampler east. The top is in
 The design is **not signed off**. The trial netlist is complete at full size
 and placed at both levels; clock trees, routing, GDS and the full `signoff run`
 have not been done yet. The figures below come from the runs recorded in
-`runs/`, at commit `FIGURES_COMMIT`.
+`runs/`, at commit `76c4822`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
