@@ -1,0 +1,277 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, hold and setup repair at both corners
+# ============================================================================
+
+source flow/common.tcl
+source flow/checks.tcl
+source flow/reports.tcl
+source flow/corners.tcl
+
+load_stage_corners $build_dir/3_place_final.odb
+set block [ord::get_db_block]
+set reports $build_dir/reports
+set placed_cells [llength [$block getInsts]]
+
+estimate_parasitics -placement
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+proc box_center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the flops. Their clock pins come off the root net here and go
+# onto the register tree once it is built.
+set root_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$root_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clock_pins $iterm
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+puts "Macro clock pins held back: [llength $macro_clock_pins]"
+
+# Clock wires are estimated on M5 (set_flow_rc). The buffers are SLVT,
+# because an LVT tree left the flops' mean insertion at about 263 ps, over
+# the 250 ps budget. Dummy loads are left out, because with two corners
+# loaded the tree builder finds no layout for the inverter that it picks
+# (CTS-0118).
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+set tree_cells [expr {[llength [$block getInsts]] - $placed_cells}]
+
+# ----------------------------------------------------------------------------
+# Port buffer
+# ----------------------------------------------------------------------------
+
+# The tree's roots sit at the middle of the sinks, over 50 um from the clk
+# pin. A buffer at the pin keeps that wire off the port's driver, which
+# otherwise costs about 50 ps of insertion at SS.
+set clock_port [$block findBTerm clk]
+lassign [box_center [$clock_port getBBox]] port_x port_y
+insert_buffer -net clk -buffer_cell BUFx12_ASAP7_75t_SL \
+  -location [list [expr {$port_x / 1e3}] [expr {$port_y / 1e3}]] \
+  -buffer_name clkbuf_port -net_name clk_port
+incr tree_cells
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# Leaf nets of the ungated tree: reached from the root through buffers
+# alone, with flop clock pins among their loads
+set leaf_nets {}
+set pending [list $root_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    } elseif {[string match SDFH* [$master getName]]} {
+      incr flops
+    }
+  }
+  if {$flops > 0} {
+    lappend leaf_nets $net
+  }
+}
+puts "Ungated leaf nets: [llength $leaf_nets]"
+
+# A macro clock pin loads a leaf like fifty flops (25 fF). Each macro
+# therefore gets a buffer of its own, beside it, on the net that drives the
+# nearest leaf buffer, so that it is clocked with that leaf's flops.
+set macro_count 0
+foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
+  set pins {}
+  foreach iterm $macro_clock_pins {
+    if {[$iterm getInst] eq $inst} {
+      lappend pins $iterm
+    }
+  }
+  lassign [box_center [[lindex $pins 0] getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach net $leaf_nets {
+    lassign [box_center [[[$net getFirstOutput] getInst] getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set branch ""
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set branch [$iterm getNet]
+    }
+  }
+  set load_pins {}
+  foreach iterm $pins {
+    $iterm connect $branch
+    lappend load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+  set macro_box [$inst getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {$pin_x / 1e3 - 1.5}]
+  } else {
+    set buffer_x [expr {$pin_x / 1e3 + 1.5}]
+  }
+  # The resizer takes the net from a single load pin and warns if it is named
+  set net_option {}
+  if {[llength $load_pins] > 1} {
+    set net_option [list -net [$branch getName]]
+  }
+  insert_buffer {*}$net_option -load_pins $load_pins \
+    -buffer_cell BUFx12_ASAP7_75t_SL \
+    -location [list $buffer_x [expr {$pin_y / 1e3}]] \
+    -buffer_name clkbuf_macro_$macro_count -net_name clknet_macro_$macro_count
+  incr macro_count
+  incr tree_cells
+  puts [format "%-44s from %-28s %6.1f um" [$inst getName] [$branch getName] \
+    [expr {$best_distance / 1e3}]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Propagated clocks
+# ============================================================================
+
+# Port budgets now count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+
+proc spread_line {label corner times} {
+  set count [llength $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  format "%-8s %-5s %6d %8.1f %8.1f %8.1f %8.1f" $label $corner $count \
+    [expr {$mean * 1e12}] [expr {$low * 1e12}] [expr {$high * 1e12}] \
+    [expr {($high - $low) * 1e12}]
+}
+
+# Latency midway between early and late, as the port budgets take it
+proc report_insertion {macro_pins} {
+  set text [format "%-8s %-5s %6s %8s %8s %8s %8s" sinks corner count mean min max spread]
+  set flop_times [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    dict for {corner time} $corners {
+      dict lappend flop_times $corner $time
+    }
+  }
+  set macro_times [dict create]
+  foreach iterm $macro_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set vertex [lindex [$pin vertices] 0]
+    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise] clk] {
+      dict lappend macro_times $corner $time
+    }
+  }
+  foreach corner {slow fast} {
+    append text "\n" [spread_line flops $corner [dict get $flop_times $corner]]
+    append text "\n" [spread_line macros $corner [dict get $macro_times $corner]]
+  }
+  return $text
+}
+
+set clock_report [open $reports/4_cts_clock.txt w]
+set insertion [report_insertion $macro_clock_pins]
+puts $insertion
+puts $clock_report "Insertion delay before repair (ps)\n$insertion"
+puts $clock_report "Buffers added by the tree builder: $tree_cells"
+close $clock_report
+
+set timing_before [report_corner_slack "before repair"]
+puts $timing_before
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+repair_timing -setup -repair_tns 100
+set setup_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells}]
+
+# Ten picoseconds of hold margin at both corners, because the block's hold
+# reads a few picoseconds worse in the top's flat timing than alone
+repair_timing -hold -hold_margin 10
+set hold_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells - $setup_cells}]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set timing_after [report_corner_slack "after repair"]
+puts $timing_after
+
+set timing_report $reports/4_cts_timing.txt
+set summary [open $timing_report w]
+puts $summary $timing_before
+puts $summary $timing_after
+close $summary
+report_checks -path_delay max -scenes slow -group_path_count 5 \
+  -fields {fanout cap slew input_pin} -digits 1 >> $timing_report
+report_checks -path_delay min -scenes fast -group_path_count 5 \
+  -fields {fanout cap slew input_pin} -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+
+set clock_report [open $reports/4_cts_clock.txt a]
+set insertion [report_insertion $macro_clock_pins]
+puts $insertion
+puts $clock_report "\nInsertion delay after repair (ps)\n$insertion"
+puts $clock_report "Cells added by setup repair: $setup_cells"
+puts $clock_report "Cells added by hold repair: $hold_cells"
+puts $clock_report "Cells added in all: [expr {[llength [$block getInsts]] - $placed_cells}]"
+close $clock_report
+report_clock_skew -setup -scenes slow -digits 1 >> $reports/4_cts_clock.txt
+report_clock_skew -hold -scenes fast -digits 1 >> $reports/4_cts_clock.txt
+report_cts -out_file $reports/4_cts_tree.txt
+
+set cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr cells
+  }
+}
+set cell_count "Placed cells $cells, taps included"
+puts $cell_count
+set vt_share [report_vt_share]
+puts $vt_share
+set area_report [open $reports/4_cts_area.txt w]
+puts $area_report $cell_count
+puts $area_report $vt_share
+close $area_report
+
+finish_stage $build_dir/4_cts.odb

@@ -1,0 +1,81 @@
+# ============================================================================
+# groute.tcl
+# Global routing, congestion and timing at SS
+# ============================================================================
+
+source flow/common.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+
+# The tree is built, so clocks are propagated from the first read
+set ::clock_tree_built 1
+load_stage_corners $build_dir/4_cts.odb
+set block [ord::get_db_block]
+set reports $build_dir/reports
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Layers from layers.tcl; the platform's capacity reduction on every layer
+set_global_routing_layer_adjustment M2-M6 0.25
+
+pin_access
+
+# The route completes with overflow, so that the congestion can be read,
+# and the stage stops after the reports
+set congestion_report $reports/5_groute_congestion.rpt
+global_route -allow_congestion -verbose \
+  -congestion_report_file $congestion_report
+
+write_guides $build_dir/5_groute.guide
+
+# ----------------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------------
+
+# Gcells over capacity, by layer, from the router's own report
+set overflow [dict create]
+set markers 0
+if {[file exists $congestion_report]} {
+  set stream [open $congestion_report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp -nocase {layer\s*:?\s*(M\d)} $line -> layer]} {
+      dict incr overflow $layer
+      incr markers
+    }
+  }
+  close $stream
+}
+set congestion_summary [open $reports/5_groute_overflow.txt w]
+puts $congestion_summary "Congested gcells: $markers"
+dict for {layer count} $overflow {
+  puts $congestion_summary [format "%-4s %6d" $layer $count]
+}
+close $congestion_summary
+
+# ============================================================================
+# Timing with global-route parasitics
+# ============================================================================
+
+estimate_parasitics -global_routing
+
+set timing [report_corner_slack "global route"]
+puts $timing
+set timing_report $reports/5_groute_timing.txt
+set summary [open $timing_report w]
+puts $summary $timing
+close $summary
+report_checks -path_delay max -scenes slow -group_path_count 10 \
+  -fields {fanout cap slew input_pin} -digits 1 >> $timing_report
+report_checks -path_delay max -scenes slow -group_path_count 100 -format end >> $timing_report
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_clock_skew -setup -scenes slow -digits 1 >> $timing_report
+
+if {$markers > 0} {
+  write_db $build_dir/5_groute_failed.odb
+  error "global route leaves $markers congested gcells"
+}
+
+finish_stage $build_dir/5_groute.odb
