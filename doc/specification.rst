@@ -471,8 +471,9 @@ signals on M1 to M7, and M8 and M9 carry only power.
 =========================
 
 The ``clk`` pin enters the spine at the south edge. The partition's insertion
-delay is budgeted at 250 ps at SS, and the top's own registers are given the
-same insertion by delay ahead of their leaves. Clock gates are instantiated in
+delay, the mean latency at SS from its ``clk`` pin, driven by the constraints'
+BUFx2, to the flip-flops' clock pins, is budgeted at 250 ps, and the top's own
+registers are given the same insertion by delay ahead of their leaves. Clock gates are instantiated in
 the RTL on register banks that idle between tiles and in test logic, and each
 gate's test enable is ``scan_en``.
 

@@ -23,4 +23,6 @@ Level      Commit   Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Utili
 bsr_part   (none)   placement    -0.03     -0.03     n/a    n/a      n/a   53.1%         ``runs/placement.rst``
 bsr_part   76c4822  placement    +1.1      0         n/a    n/a      n/a   52.2%         ``runs/placement.rst``
 bsr_top    76c4822  placement    +1.4      0         n/a    n/a      n/a   79.9%         ``runs/placement.rst``
+bsr_part   aeee95a  clock tree   +0.6      0         +9.2   n/a      n/a   53.3%         ``runs/cts_trial.rst``
+bsr_part   aeee95a  global route -37.6     -1225     +1.1   0        n/a   53.3%         ``runs/cts_trial.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ============= =========================

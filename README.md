@@ -25,8 +25,10 @@ west, the column pass and resampler east. The top is in
 ## Status
 
 The design is **not signed off**. The trial netlist is complete at full size
-and placed at both levels; clock trees, routing, GDS and the full `signoff run`
-have not been done yet. The figures below come from the runs recorded in
+and placed at both levels. A first clock tree and global route of the
+partition has been run on a copy (`runs/cts_trial.rst`); detailed routing,
+GDS, the top's clock tree and the full `signoff run` have not been done yet.
+RTL freeze is not declared. The figures below come from the runs recorded in
 `runs/`, at commit `76c4822`.
 
 | Target | Specification | Measured | Run |
@@ -42,7 +44,9 @@ have not been done yet. The figures below come from the runs recorded in
 | Testbench | every run passes | 11 of 11 | `runs/verification.rst` |
 | Mutants | 26 of 30 and 14 of 20 caught | 96.7% and 90.0% | `runs/verification.rst` |
 | Static IR drop | 3% per rail at 1.25 times the virus power | not run | |
-| Hold at FF, clock tree, routing, DRC, LVS | clean | not run | |
+| Partition clock tree | 250 ps insertion at SS | 240.6 ps mean; setup +0.6 ps, hold +9.2 ps at FF (trial) | `runs/cts_trial.rst` |
+| Partition global route | no overflow, timing met | no overflow; WNS -37.6 ps at SS (trial) | `runs/cts_trial.rst` |
+| Detailed routing, DRC, LVS, top clock tree | clean | not run | |
 
 Open items are listed in `signoff/pending`, each with its
 figure.
@@ -61,9 +65,9 @@ bash .ci/run
 ```
 
 runs `make -j2 ci`: the reference model tests, the partition test, the
-testbench and mutants under `signoff`, the partition flow through global
+testbench, coverage and mutants under `signoff`, the partition flow through
 placement with its floorplan and scan check, and `signoff run --early` on both
-levels.
+levels. On a clean checkout it took 13 minutes on this machine.
 
 ## Build
 
