@@ -33,7 +33,8 @@ module bsr_resample (
   // Group settings
   // ------------------------------------------------------------------------
 
-  logic        settings_clock;
+  logic        vertical_settings_clock;
+  logic        horizontal_settings_clock;
   logic [12:0] vertical_weight [4];
   logic [12:0] horizontal_weight [4];
   logic [12:0] vertical_table [4];
@@ -59,20 +60,128 @@ module bsr_resample (
   );
 
   // Loaded with the first coefficient of a group, after the previous group
-  // has left every multiplier.
-  bsr_clk_gate u_settings_gate (
+  // has left every multiplier. Each weight bank has its own gate to keep
+  // the gated clock trees small.
+  bsr_clk_gate u_vertical_settings_gate (
     .clk         (clk),
     .enable      (coefficient_first),
     .test_enable (scan_en),
-    .gated_clk   (settings_clock)
+    .gated_clk   (vertical_settings_clock)
   );
 
-  always_ff @(posedge settings_clock) begin
-    vertical_weight <= vertical_table;
-    horizontal_weight <= horizontal_table;
+  bsr_clk_gate u_horizontal_settings_gate (
+    .clk         (clk),
+    .enable      (coefficient_first),
+    .test_enable (scan_en),
+    .gated_clk   (horizontal_settings_clock)
+  );
+
+  always_ff @(posedge vertical_settings_clock) begin
+    for (int i = 0; i < 4; i++) begin
+      vertical_weight[i] <= vertical_table[i];
+    end
+  end
+
+  always_ff @(posedge horizontal_settings_clock) begin
+    for (int i = 0; i < 4; i++) begin
+      horizontal_weight[i] <= horizontal_table[i];
+    end
     result_tile <= group_info[19:16];
     result_group <= group_info[15:12];
   end
+
+  // ------------------------------------------------------------------------
+  // Carry-save products
+  // ------------------------------------------------------------------------
+
+  // Every product stays in carry-save form until the final sum, so that each
+  // stage holds at most four full-adder levels or one carry-propagate adder.
+  // Row j of a weight slice carries the tap with its sign bit inverted, which
+  // adds 2^(16+j) even where the weight bit is zero or padded. The offsets of
+  // five rows, three slices and four taps are removed by the constant of the
+  // final sum.
+  localparam logic [63:0] ROW_OFFSET = 64'(4 * (2**5 - 1) * (2**8 + 2**4 + 1)) << 16;
+  localparam logic [32:0] VERTICAL_CONSTANT = 33'(2048) - 33'(ROW_OFFSET);
+  localparam logic [32:0] HORIZONTAL_CONSTANT = 33'(32'(2048) - 32'(ROW_OFFSET));
+
+  // Three to two
+  function automatic logic [65:0] compress(
+    input logic [32:0] first,
+    input logic [32:0] second,
+    input logic [32:0] third
+  );
+    logic [32:0] sum;
+    logic [32:0] carry;
+    sum = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Five rows of a weight slice, carry and sum of 22 bits each
+  function automatic logic [43:0] slice_product(
+    input logic [4:0]  weight,
+    input logic [16:0] tap
+  );
+    logic [32:0] row_0;
+    logic [32:0] row_1;
+    logic [32:0] row_2;
+    logic [32:0] row_3;
+    logic [32:0] row_4;
+    logic [65:0] level_1;
+    logic [65:0] level_2;
+    logic [65:0] level_3;
+    row_0 = 33'({~(weight[0] & tap[16]), tap[15:0] & {16{weight[0]}}});
+    row_1 = 33'({~(weight[1] & tap[16]), tap[15:0] & {16{weight[1]}}}) << 1;
+    row_2 = 33'({~(weight[2] & tap[16]), tap[15:0] & {16{weight[2]}}}) << 2;
+    row_3 = 33'({~(weight[3] & tap[16]), tap[15:0] & {16{weight[3]}}}) << 3;
+    row_4 = 33'({~(weight[4] & tap[16]), tap[15:0] & {16{weight[4]}}}) << 4;
+    level_1 = compress(row_0, row_1, row_2);
+    level_2 = compress(level_1[32:0], level_1[65:33], row_3);
+    level_3 = compress(level_2[32:0], level_2[65:33], row_4);
+    return {level_3[54:33], level_3[21:0]};
+  endfunction
+
+  // Three slices of a tap, carry and sum of 31 bits each
+  function automatic logic [61:0] term_vectors(
+    input logic [43:0] high,
+    input logic [43:0] middle,
+    input logic [43:0] low
+  );
+    logic [65:0] level_1;
+    logic [65:0] level_2;
+    logic [65:0] level_3;
+    logic [65:0] level_4;
+    level_1 = compress(33'(high[21:0]) << 8, 33'(high[43:22]) << 8, 33'(middle[21:0]) << 4);
+    level_2 = compress(33'(middle[43:22]) << 4, 33'(low[21:0]), 33'(low[43:22]));
+    level_3 = compress(level_1[32:0], level_1[65:33], level_2[32:0]);
+    level_4 = compress(level_3[32:0], level_3[65:33], level_2[65:33]);
+    return {level_4[63:33], level_4[30:0]};
+  endfunction
+
+  // Four taps and the constant, carry and sum of 33 bits each
+  function automatic logic [65:0] total_vectors(
+    input logic [61:0] term_0,
+    input logic [61:0] term_1,
+    input logic [61:0] term_2,
+    input logic [61:0] term_3,
+    input logic [32:0] constant
+  );
+    logic [65:0] level_1;
+    logic [65:0] level_2;
+    logic [65:0] level_3;
+    logic [65:0] level_4;
+    logic [65:0] level_5;
+    logic [65:0] level_6;
+    logic [65:0] level_7;
+    level_1 = compress(33'(term_0[30:0]), 33'(term_0[61:31]), 33'(term_1[30:0]));
+    level_2 = compress(33'(term_1[61:31]), 33'(term_2[30:0]), 33'(term_2[61:31]));
+    level_3 = compress(33'(term_3[30:0]), 33'(term_3[61:31]), constant);
+    level_4 = compress(level_1[32:0], level_1[65:33], level_2[32:0]);
+    level_5 = compress(level_2[65:33], level_3[32:0], level_3[65:33]);
+    level_6 = compress(level_4[32:0], level_4[65:33], level_5[32:0]);
+    level_7 = compress(level_6[32:0], level_6[65:33], level_5[65:33]);
+    return level_7;
+  endfunction
 
   // ------------------------------------------------------------------------
   // Vertical taps
@@ -85,12 +194,12 @@ module bsr_resample (
   logic [5:0]  vertical_row [1:5];
   logic [1:0]  vertical_field [1:5];
 
-  logic signed [16:0] vertical_tap [4];
-  logic signed [22:0] vertical_high [4];
-  logic signed [21:0] vertical_middle [4];
-  logic signed [21:0] vertical_low [4];
-  logic signed [32:0] vertical_term [4];
-  logic signed [32:0] vertical_pair [2];
+  logic [16:0] vertical_tap [4];
+  logic [43:0] vertical_high [4];
+  logic [43:0] vertical_middle [4];
+  logic [43:0] vertical_low [4];
+  logic [61:0] vertical_term [4];
+  logic [65:0] vertical_total;
   logic signed [32:0] vertical_sum;
   logic signed [20:0] vertical_shifted;
   logic signed [15:0] vertical_value;
@@ -107,32 +216,33 @@ module bsr_resample (
   assign vertical_tap[2] = history[8];
   assign vertical_tap[3] = history[12];
 
-  // Products split into weight slices of bits 12:8, 7:4 and 3:0, so that
-  // no stage holds a whole multiplier.
+  // Products split into weight slices of bits 12:8, 7:4 and 3:0
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      vertical_high[i] <= $signed({1'b0, vertical_weight[i][12:8]}) * vertical_tap[i];
-      vertical_middle[i] <= $signed({1'b0, vertical_weight[i][7:4]}) * vertical_tap[i];
-      vertical_low[i] <= $signed({1'b0, vertical_weight[i][3:0]}) * vertical_tap[i];
+      vertical_high[i] <= slice_product(vertical_weight[i][12:8], vertical_tap[i]);
+      vertical_middle[i] <= slice_product({1'b0, vertical_weight[i][7:4]}, vertical_tap[i]);
+      vertical_low[i] <= slice_product({1'b0, vertical_weight[i][3:0]}, vertical_tap[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      vertical_term[i] <= (33'(vertical_high[i]) <<< 8)
-                        + (33'(vertical_middle[i]) <<< 4)
-                        + 33'(vertical_low[i]);
+      vertical_term[i] <= term_vectors(vertical_high[i], vertical_middle[i], vertical_low[i]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      vertical_pair[i] <= vertical_term[2*i] + vertical_term[2*i+1];
-    end
+    vertical_total <= total_vectors(
+      vertical_term[0],
+      vertical_term[1],
+      vertical_term[2],
+      vertical_term[3],
+      VERTICAL_CONSTANT
+    );
   end
 
   always_ff @(posedge clk) begin
-    vertical_sum <= vertical_pair[0] + vertical_pair[1] + 33'sd2048;
+    vertical_sum <= vertical_total[32:0] + vertical_total[65:33];
   end
 
   assign vertical_shifted = 21'(vertical_sum >>> 12);
@@ -266,12 +376,12 @@ module bsr_resample (
   logic         horizontal_valid [0:5];
   logic [1:0]   horizontal_index [0:5];
   logic [5:0]   horizontal_row [0:5];
-  logic signed [15:0] horizontal_tap [4];
-  logic signed [21:0] horizontal_high [4];
-  logic signed [20:0] horizontal_middle [4];
-  logic signed [20:0] horizontal_low [4];
-  logic signed [31:0] horizontal_term [4];
-  logic signed [31:0] horizontal_pair [2];
+  logic [16:0]  horizontal_tap [4];
+  logic [43:0]  horizontal_high [4];
+  logic [43:0]  horizontal_middle [4];
+  logic [43:0]  horizontal_low [4];
+  logic [61:0]  horizontal_term [4];
+  logic [65:0]  horizontal_total;
   logic signed [31:0] horizontal_sum;
   logic signed [19:0] horizontal_shifted;
   logic [11:0]  pixel;
@@ -313,34 +423,36 @@ module bsr_resample (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      horizontal_tap[i] = $signed(window[16*i +: 16]);
+      horizontal_tap[i] = {window[16*i+15], window[16*i +: 16]};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      horizontal_high[i] <= $signed({1'b0, horizontal_weight[i][12:8]}) * horizontal_tap[i];
-      horizontal_middle[i] <= $signed({1'b0, horizontal_weight[i][7:4]}) * horizontal_tap[i];
-      horizontal_low[i] <= $signed({1'b0, horizontal_weight[i][3:0]}) * horizontal_tap[i];
+      horizontal_high[i] <= slice_product(horizontal_weight[i][12:8], horizontal_tap[i]);
+      horizontal_middle[i] <= slice_product({1'b0, horizontal_weight[i][7:4]}, horizontal_tap[i]);
+      horizontal_low[i] <= slice_product({1'b0, horizontal_weight[i][3:0]}, horizontal_tap[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      horizontal_term[i] <= (32'(horizontal_high[i]) <<< 8)
-                          + (32'(horizontal_middle[i]) <<< 4)
-                          + 32'(horizontal_low[i]);
+      horizontal_term[i] <= term_vectors(horizontal_high[i], horizontal_middle[i], horizontal_low[i]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      horizontal_pair[i] <= horizontal_term[2*i] + horizontal_term[2*i+1];
-    end
+    horizontal_total <= total_vectors(
+      horizontal_term[0],
+      horizontal_term[1],
+      horizontal_term[2],
+      horizontal_term[3],
+      HORIZONTAL_CONSTANT
+    );
   end
 
   always_ff @(posedge clk) begin
-    horizontal_sum <= horizontal_pair[0] + horizontal_pair[1] + 32'sd2048;
+    horizontal_sum <= 32'(horizontal_total[32:0] + horizontal_total[65:33]);
   end
 
   assign horizontal_shifted = 20'(horizontal_sum >>> 12);

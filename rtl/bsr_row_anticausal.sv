@@ -39,10 +39,10 @@ module bsr_row_anticausal (
   logic        read_odd;
 
   logic [STAGES:0] tag_valid;
-  logic [5:0]      tag_column [STAGES+1];
-  logic [5:0]      tag_row [STAGES+1];
-  logic            tag_buffer [STAGES+1];
-  logic            tag_odd [3];
+  logic [5:0]      tag_column [1:STAGES];
+  logic [5:0]      tag_row [1:STAGES];
+  logic            tag_buffer [1:STAGES];
+  logic            tag_odd [1:2];
 
   logic [141:0] func_request;
   logic [141:0] macro_request;
@@ -126,10 +126,6 @@ module bsr_row_anticausal (
   // ------------------------------------------------------------------------
 
   assign tag_valid[0] = read_active;
-  assign tag_column[0] = read_column;
-  assign tag_row[0] = read_row;
-  assign tag_buffer[0] = read_buffer;
-  assign tag_odd[0] = read_odd;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -140,12 +136,15 @@ module bsr_row_anticausal (
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 1; i <= STAGES; i++) begin
+    tag_column[1] <= read_column;
+    tag_row[1] <= read_row;
+    tag_buffer[1] <= read_buffer;
+    for (int i = 2; i <= STAGES; i++) begin
       tag_column[i] <= tag_column[i-1];
       tag_row[i] <= tag_row[i-1];
       tag_buffer[i] <= tag_buffer[i-1];
     end
-    tag_odd[1] <= tag_odd[0];
+    tag_odd[1] <= read_odd;
     tag_odd[2] <= tag_odd[1];
   end
 

@@ -20,6 +20,9 @@ module bsr_row_causal (
 );
 
   logic        state_clock;
+  logic        output_clock;
+  logic [19:0] state;
+  logic [19:0] next_state;
   logic [19:0] addend;
   logic [33:0] sum_vector;
   logic [33:0] carry_vector;
@@ -30,13 +33,15 @@ module bsr_row_causal (
   bsr_pole_tree #(
     .WIDTH (20)
   ) u_tree (
-    .state        (causal),
+    .state        (state),
     .addend       (addend),
     .sum_vector   (sum_vector),
     .carry_vector (carry_vector)
   );
 
   assign stepped = 20'((sum_vector + carry_vector) >> 14);
+
+  assign next_state = (pixel_column == 6'd0) ? addend : stepped;
 
   // Recursion state, zero ahead of column 0. The state is clock gated
   // rather than held by a multiplexer, which would sit inside the loop.
@@ -48,11 +53,21 @@ module bsr_row_causal (
   );
 
   always_ff @(posedge state_clock) begin
-    if (pixel_column == 6'd0) begin
-      causal <= addend;
-    end else begin
-      causal <= stepped;
-    end
+    state <= next_state;
+  end
+
+  // The output is a copy of the state, so that the loop flops drive only the
+  // loop. It has its own gate because synthesis merges equal flops on one
+  // clock.
+  bsr_clk_gate u_output_gate (
+    .clk         (clk),
+    .enable      (pixel_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    causal <= next_state;
   end
 
   // Position tags
