@@ -60,7 +60,6 @@ all: place-top
 synth-part:     $(BUILD)/bsr_part/1_synth.v
 floorplan-part: $(BUILD)/bsr_part/2_floorplan.odb
 place-part:     $(BUILD)/bsr_part/3_place_final.odb
-views-part:     $(BUILD)/bsr_part/views/bsr_part.lef
 synth-top:      $(BUILD)/bsr_top/1_synth.v
 floorplan-top:  $(BUILD)/bsr_top/2_floorplan.odb
 place-top:      $(BUILD)/bsr_top/3_place_final.odb
@@ -69,10 +68,12 @@ place-top:      $(BUILD)/bsr_top/3_place_final.odb
 ci-place:       $(BUILD)/bsr_part/3_place.odb
 
 # Partition views for the top
-PART_VIEWS     := $(BUILD)/bsr_part/views/bsr_part.lef \
-                  $(BUILD)/bsr_part/views/bsr_part_slow.lib \
-                  $(BUILD)/bsr_part/views/bsr_part_fast.lib \
-                  $(BUILD)/bsr_part/views/bsr_part_typical.lib
+PART_VIEWS     := $(addprefix $(BUILD)/bsr_part/views/,bsr_part.lef \
+                  bsr_part_slow.lib bsr_part_fast.lib bsr_part_typical.lib)
+PLACE_VIEWS    := $(addprefix $(BUILD)/bsr_part/views_place/,bsr_part.lef \
+                  bsr_part_slow.lib bsr_part_fast.lib bsr_part_typical.lib)
+
+views-part:     $(PART_VIEWS) $(PLACE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -108,8 +109,9 @@ check-floorplan: place-part
 early-part: place-part
 	signoff run signoff/bsr_part.toml --early $(BUILD)/bsr_part/3_place_final.odb
 
-early-top: synth-top $(PART_VIEWS)
-	signoff run signoff/bsr_top.toml --early $(BUILD)/bsr_top/1_synth.v
+early-top: synth-top $(PLACE_VIEWS)
+	signoff run signoff/bsr_top.toml --early $(BUILD)/bsr_top/1_synth.v \
+	  -D part_views=$(BUILD)/bsr_part/views_place
 
 FORCE:
 
@@ -167,48 +169,160 @@ $(BUILD)/$(1)/3_place_final.odb: $(BUILD)/$(1)/.stamp/repair $(BUILD)/$(1)/3_pla
 endef
 
 $(eval $(call LEVEL_RULES,bsr_part,$(PART_SDC),))
-$(eval $(call LEVEL_RULES,bsr_top,$(TOP_SDC),$(PART_VIEWS),flow/strip_block_parameters.py))
+$(eval $(call LEVEL_RULES,bsr_top,$(TOP_SDC),$(PLACE_VIEWS),flow/strip_block_parameters.py))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-$(BUILD)/bsr_part/.stamp/views: FORCE $(BUILD)/bsr_part/3_place_final.odb
-	@$(STAMP) $@ $(BUILD)/bsr_part/3_place_final.odb $(COMMON_TCL) flow/views.tcl $(PART_SDC)
+# $(1) stage (place or final), $(2) database, $(3) folder
+define VIEW_RULES
+
+$(BUILD)/bsr_part/.stamp/views_$(1): FORCE $(BUILD)/bsr_part/$(2)
+	@$(STAMP) $$@ $(BUILD)/bsr_part/$(2) $(COMMON_TCL) flow/views.tcl $(PART_SDC)
 
 # One session a corner, so that no view takes another corner's arcs
-$(PART_VIEWS) &: $(BUILD)/bsr_part/.stamp/views $(BUILD)/bsr_part/3_place_final.odb
-	mkdir -p $(BUILD)/bsr_part/views
+$(addprefix $(BUILD)/bsr_part/$(3)/,bsr_part.lef bsr_part_slow.lib bsr_part_fast.lib bsr_part_typical.lib) &: \
+    $(BUILD)/bsr_part/.stamp/views_$(1) $(BUILD)/bsr_part/$(2)
+	mkdir -p $(BUILD)/bsr_part/$(3)
 	for corner in slow fast typical; do \
-	  FLOW_CORNER=$$corner $(call RUN_STAGE,bsr_part,$(PART_SDC),flow/views.tcl,4_views_$$corner); \
+	  FLOW_VIEWS_STAGE=$(1) FLOW_CORNER=$$$$corner $(call RUN_STAGE,bsr_part,$(PART_SDC),flow/views.tcl,4_views_$(1)_$$$$corner); \
 	done
 
+endef
+
+$(eval $(call VIEW_RULES,place,3_place_final.odb,views_place))
+$(eval $(call VIEW_RULES,final,6_final.odb,views))
+
 # ----------------------------------------------------------------------------
-# Partition clock tree and global route
+# Clock tree, routing, final database and GDS, one set per level
 # ----------------------------------------------------------------------------
 
-.PHONY: cts-part groute-part
+.PHONY: cts-part groute-part route-part final-part gds-part \
+        cts-top groute-top route-top final-top gds-top
 
 cts-part:       $(BUILD)/bsr_part/4_cts.odb
 groute-part:    $(BUILD)/bsr_part/5_groute.odb
+route-part:     $(BUILD)/bsr_part/5_route.odb
+final-part:     $(BUILD)/bsr_part/6_final.odb
+gds-part:       $(BUILD)/bsr_part/6_final.gds
+cts-top:        $(BUILD)/bsr_top/4_cts.odb
+groute-top:     $(BUILD)/bsr_top/5_groute.odb
+route-top:      $(BUILD)/bsr_top/5_route.odb
+final-top:      $(BUILD)/bsr_top/6_final.odb
+gds-top:        $(BUILD)/bsr_top/6_final.gds
 
 PART_SDC_ALL   := $(sort $(PART_SDC) $(wildcard $(dir $(PART_SDC))*.sdc))
+TOP_SDC_ALL    := $(sort $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))*.sdc))
+LAYOUT_TCL     := $(COMMON_TCL) flow/corners.tcl flow/reports.tcl
 
-$(BUILD)/bsr_part/.stamp/cts: FORCE $(BUILD)/bsr_part/3_place_final.odb
-	@$(STAMP) $@ $(BUILD)/bsr_part/3_place_final.odb $(COMMON_TCL) flow/corners.tcl \
-	  flow/reports.tcl flow/cts.tcl $(PART_SDC_ALL)
+# The kit's SLVT cells, the partition's layout at the top; the macros have
+# no layout of their own
+PLATFORM_GDS   := $(FLOW_HOME)/platforms/asap7/gds
+GDS_EXTRA_part := $(PLATFORM_GDS)/asap7sc7p5t_28_SL_220121a.gds
+GDS_EXTRA_top  := $(PLATFORM_GDS)/asap7sc7p5t_28_SL_220121a.gds $(CURDIR)/$(BUILD)/bsr_part/6_final.gds
+# Every flavour's cell abstracts, since the layer map places a cell by its
+# LEF size, and one left out is placed as a dummy without it
+CELL_LEFS      := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LEF_EXTRA_part :=
+LEF_EXTRA_top  := $(CURDIR)/$(BUILD)/bsr_part/views/bsr_part.lef
 
-$(BUILD)/bsr_part/4_cts.odb: $(BUILD)/bsr_part/.stamp/cts $(BUILD)/bsr_part/3_place_final.odb
-	$(call RUN_STAGE,bsr_part,$(PART_SDC),flow/cts.tcl,4_cts)
+# $(1) level, $(2) SDC, $(3) all SDC files, $(4) short name, $(5) extra
+# clock-tree inputs
+define LAYOUT_RULES
 
-$(BUILD)/bsr_part/.stamp/groute: FORCE $(BUILD)/bsr_part/4_cts.odb
-	@$(STAMP) $@ $(BUILD)/bsr_part/4_cts.odb $(COMMON_TCL) flow/corners.tcl \
-	  flow/groute.tcl flow/congestion.tcl $(PART_SDC_ALL)
+$(BUILD)/$(1)/.stamp/cts: FORCE $(BUILD)/$(1)/3_place_final.odb $(5)
+	@$(STAMP) $$@ $(BUILD)/$(1)/3_place_final.odb $(LAYOUT_TCL) flow/cts.tcl $(3) $(5)
 
-$(BUILD)/bsr_part/5_groute.odb: $(BUILD)/bsr_part/.stamp/groute $(BUILD)/bsr_part/4_cts.odb
-	$(call RUN_STAGE,bsr_part,$(PART_SDC),flow/groute.tcl,5_groute)
-	xvfb-run -a env $(STAGE_ENV) openroad -no_init -no_splash -gui flow/congestion.tcl 2>&1 \
-	  | tee $(BUILD)/bsr_part/logs/5_congestion.log
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/.stamp/cts $(BUILD)/$(1)/3_place_final.odb
+	$(call RUN_STAGE,$(1),$(2),flow/cts.tcl,4_cts)
+
+$(BUILD)/$(1)/.stamp/groute: FORCE $(BUILD)/$(1)/4_cts.odb
+	@$(STAMP) $$@ $(BUILD)/$(1)/4_cts.odb $(LAYOUT_TCL) flow/groute.tcl flow/congestion.tcl $(3)
+
+$(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/.stamp/groute $(BUILD)/$(1)/4_cts.odb
+	$(call RUN_STAGE,$(1),$(2),flow/groute.tcl,5_groute)
+	xvfb-run -a env $(call STAGE_ENV,$(1),$(2)) openroad -no_init -no_splash -gui flow/congestion.tcl 2>&1 \
+	  | tee $(BUILD)/$(1)/logs/5_congestion.log
+
+$(BUILD)/$(1)/.stamp/route: FORCE $(BUILD)/$(1)/5_groute.odb
+	@$(STAMP) $$@ $(BUILD)/$(1)/5_groute.odb $(LAYOUT_TCL) flow/route.tcl $(3)
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/.stamp/route $(BUILD)/$(1)/5_groute.odb
+	$(call RUN_STAGE,$(1),$(2),flow/route.tcl,5_route)
+
+$(BUILD)/$(1)/.stamp/final: FORCE $(BUILD)/$(1)/5_route.odb
+	@$(STAMP) $$@ $(BUILD)/$(1)/5_route.odb $(LAYOUT_TCL) flow/final.tcl flow/picture.tcl $(3)
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.stamp/final $(BUILD)/$(1)/5_route.odb
+	$(call RUN_STAGE,$(1),$(2),flow/final.tcl,6_final)
+	FLOW_STAGE=6_final xvfb-run -a env $(call STAGE_ENV,$(1),$(2)) openroad -no_init -no_splash -gui flow/picture.tcl 2>&1 \
+	  | tee $(BUILD)/$(1)/logs/6_picture.log
+
+# The DEF is streamed from the ORFS results folder, since the layer map's
+# LEF paths count from the DEF's folder
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
+	mkdir -p $(call ORFS_RESULTS,$(1))
+	cp $(BUILD)/$(1)/6_final.def $(call ORFS_RESULTS,$(1))/6_final.def
+	rm -f $(call ORFS_RESULTS,$(1))/6_1_merged.gds
+	$(call ORFS,$(1),$(2)) do-klayout_tech do-klayout do-gds-merged \
+	  GDS_ALLOW_EMPTY='fake.*' \
+	  ADDITIONAL_GDS="$(GDS_EXTRA_$(4))" \
+	  ADDITIONAL_LEFS="$(CELL_LEFS) $$(foreach macro,$(BSR_MACROS_$(4)),$(FLOW_HOME)/platforms/asap7/lef/$$(macro).lef) $(LEF_EXTRA_$(4))" \
+	  2>&1 | tee $(BUILD)/$(1)/logs/6_gds.log
+	! grep -E -i 'error|Macro not found' $(BUILD)/$(1)/logs/6_gds.log
+	cp $(call ORFS_RESULTS,$(1))/6_1_merged.gds $$@
+
+endef
+
+BSR_MACROS_part := fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
+BSR_MACROS_top  := fakeram_256x128
+
+$(eval $(call LAYOUT_RULES,bsr_part,$(PART_SDC),$(PART_SDC_ALL),part,))
+$(eval $(call LAYOUT_RULES,bsr_top,$(TOP_SDC),$(TOP_SDC_ALL),top,flow/cts_top.tcl $(BUILD)/bsr_part/reports/6_final_clock.txt $(PART_VIEWS)))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The command runs on each level, the partition first, and then the
+# project's own scripts. Every step runs, whatever an earlier one found;
+# the target fails at the end if any of them failed.
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+
+.PHONY: signoff signoff-part signoff-top own-checks bumps-check
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+	-$(MAKE) --no-print-directory signoff-part
+	-$(MAKE) --no-print-directory signoff-top
+	-$(MAKE) --no-print-directory -k own-checks
+	flow/signoff_status.sh $(SIGNOFF_STATUS) signoff-part signoff-top own-checks
+
+signoff-part: $(BUILD)/bsr_part/6_final.gds $(PART_VIEWS)
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/bsr_part.toml 2>&1 | tee $(BUILD)/signoff/bsr_part.log
+	touch $(SIGNOFF_STATUS)/$@
+
+signoff-top: $(BUILD)/bsr_top/6_final.gds bumps-check
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/bsr_top.toml 2>&1 | tee $(BUILD)/signoff/bsr_top.log
+	touch $(SIGNOFF_STATUS)/$@
+
+own-checks: own-layout own-scan-part own-scan-top own-xcheck own-flat
+	mkdir -p $(SIGNOFF_STATUS)
+	touch $(SIGNOFF_STATUS)/$@
+
+include scripts/signoff/checks.mk
+include scripts/sim/checks.mk
+
+# The bump feed points in the top's configuration follow its final straps
+bumps-check: $(BUILD)/bsr_top/6_final.odb
+	STRAPS_ODB=$(BUILD)/bsr_top/6_final.odb STRAPS_OUT=$(BUILD)/bsr_top/reports/straps_M9.txt \
+	  STRAPS_LAYER=M9 openroad -no_init -no_splash -exit scripts/dump_straps.tcl
+	python3 scripts/bump_sources.py signoff/bsr_top.toml --check \
+	  --straps $(BUILD)/bsr_top/reports/straps_M9.txt
 
 # ----------------------------------------------------------------------------
 # Clean

@@ -15,6 +15,13 @@ carries its prefix. Budgets count from the mean clock arrival at the
 registers. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with
 10 fF.
 
+The reference and captured streams, ``clk`` and ``rst_n`` are on the south
+edge of the top, the defect records on the north edge, and the register
+port with ``clk_reg`` and ``rst_reg_n``, the TAP, ``test_mode`` and the scan
+ports on the west edge. Bit i of ``pt_in``
+(south) and of ``pt_out`` (north) lie at the same x within 0.2 um, and the
+bit index increases from west to east.
+
 ================== ====== ========= =========== ========================== =======
 Port               Dir    Width     Clock       Function                   Budget
 ================== ====== ========= =========== ========================== =======
@@ -240,6 +247,11 @@ to Test-Logic-Reset with the IDCODE instruction, which withdraws a BIST
 request; the BIST controller stops at once and must be followed by ``rst_n``
 before tiles are compared again.
 
+After the resets have ended, ``ref_ready``, ``cap_ready``, ``dfct_valid``,
+``reg_ack`` and ``tdo`` are never unknown, even where the memories hold no
+defined value. ``dfct_data`` and ``reg_rdata`` are defined only while
+``dfct_valid`` or ``reg_ack`` is 1, and ``scan_out`` only in ``shift`` mode.
+
 7. Register port
 ================
 
@@ -337,7 +349,9 @@ is cleared by ``rst_n`` and by withdrawing the request.
 In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) every chain shifts on
 the rising edge of its clock, ``scan_in`` first. The chains are built from
 SDFH flip-flops, whose output is QN, so a chain delivers ``scan_in`` inverted
-or not depending on its number of inversions; the pattern files say which.
+or not depending on its number of inversions: a chain of n flip-flops
+delivers ``scan_in`` inverted when n is odd, and the scan chain report of
+each level gives n for each chain.
 With ``test_mode`` = 1 the reset synchronizers are bypassed. Apart from the
 reset timing, ``test_mode`` does not change the function, so with
 ``test_mode`` = 1 and ``scan_en`` = 0 tile sets are compared as in normal

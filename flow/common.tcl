@@ -12,6 +12,12 @@ set lef_dir      $platform_dir/lef
 set lib_dir      $platform_dir/lib/NLDM
 
 set_thread_count $::env(FLOW_THREADS)
+
+# The top is placed on the partition's placed views and finished on its
+# routed ones
+if {![info exists ::part_views]} {
+  set ::part_views build/bsr_part/views
+}
 file mkdir $build_dir/reports $scratch_dir
 
 # Macros by level
@@ -35,7 +41,7 @@ proc read_physical {} {
     read_lef $lef_dir/$macro.lef
   }
   if {$level eq "bsr_top"} {
-    read_lef build/bsr_part/views/bsr_part.lef
+    read_lef $::part_views/bsr_part.lef
   }
 }
 
@@ -58,7 +64,7 @@ proc read_timing {{corner slow}} {
     read_liberty $lib_dir/$macro.lib
   }
   if {$level eq "bsr_top"} {
-    read_liberty build/bsr_part/views/bsr_part_${corner}.lib
+    read_liberty $::part_views/bsr_part_${corner}.lib
   }
 }
 

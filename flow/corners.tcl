@@ -6,7 +6,7 @@
 # Setup is repaired at SS and hold at SS and FF. The macros have one
 # typical view, which both corners read.
 proc read_corners {} {
-  global lib_dir macro_cells platform_dir
+  global lib_dir macro_cells platform_dir level
   source $platform_dir/liberty_suppressions.tcl
   # The kit's FF views of a few RVT XOR, XNOR and half-adder cells carry
   # arcs that their SS views lack. Those arcs are not mapped across the
@@ -23,6 +23,9 @@ proc read_corners {} {
     }
     foreach macro $macro_cells {
       read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    if {$level eq "bsr_top"} {
+      read_liberty -corner $corner $::part_views/bsr_part_${corner}.lib
     }
   }
 }

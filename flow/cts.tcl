@@ -28,15 +28,20 @@ proc box_center {box} {
 # onto the register tree once it is built.
 set root_net [[$block findBTerm clk] getNet]
 set macro_clock_pins {}
+set partition_clock_pins {}
 foreach iterm [$root_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "bsr_part"} {
+    lappend partition_clock_pins $iterm
+  } elseif {[$master isBlock]} {
     lappend macro_clock_pins $iterm
   }
 }
-foreach iterm $macro_clock_pins {
+foreach iterm [concat $macro_clock_pins $partition_clock_pins] {
   $iterm disconnect
 }
 puts "Macro clock pins held back: [llength $macro_clock_pins]"
+puts "Partition clock pins held back: [llength $partition_clock_pins]"
 
 # Clock wires are estimated on M5 (set_flow_rc). The buffers are SLVT,
 # because an LVT tree left the flops' mean insertion at about 263 ps, over
@@ -153,6 +158,12 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
     [expr {$best_distance / 1e3}]]
 }
 
+# The top's partitions get a branch of their own
+if {[llength $partition_clock_pins] > 0} {
+  source flow/cts_top.tcl
+  connect_partition_clocks $partition_clock_pins
+}
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -163,6 +174,11 @@ estimate_parasitics -placement
 # Port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# The top's registers are balanced against the partitions' insertion
+if {[llength $partition_clock_pins] > 0} {
+  balance_partition_clocks $reports/4_cts_balance.txt
+}
 
 # ----------------------------------------------------------------------------
 # Insertion delay
@@ -216,7 +232,8 @@ puts $timing_before
 # Timing repair
 # ============================================================================
 
-repair_timing -setup -repair_tns 100
+# Margin for the wires that global routing adds (the trial lost 38 ps)
+repair_timing -setup -setup_margin 15 -repair_tns 100
 set setup_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells}]
 
 # Ten picoseconds of hold margin at both corners, because the block's hold

@@ -3,6 +3,7 @@
 # Core size, rows, macros, pins and scan flops
 # ============================================================================
 
+set ::part_views build/bsr_part/views_place
 source flow/common.tcl
 source flow/checks.tcl
 

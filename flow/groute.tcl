@@ -1,10 +1,11 @@
 # ============================================================================
 # groute.tcl
-# Global routing, congestion and timing at SS
+# Global routing, congestion, repair and timing
 # ============================================================================
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/reports.tcl
 source flow/corners.tcl
 
 # The tree is built, so clocks are propagated from the first read
@@ -27,8 +28,6 @@ pin_access
 set congestion_report $reports/5_groute_congestion.rpt
 global_route -allow_congestion -verbose \
   -congestion_report_file $congestion_report
-
-write_guides $build_dir/5_groute.guide
 
 # ----------------------------------------------------------------------------
 # Congestion
@@ -55,15 +54,48 @@ dict for {layer count} $overflow {
 close $congestion_summary
 
 # ============================================================================
-# Timing with global-route parasitics
+# Repair with global-route parasitics
 # ============================================================================
 
-estimate_parasitics -global_routing
+if {$markers > 0} {
+  write_db $build_dir/5_groute_failed.odb
+  error "global route leaves $markers congested gcells"
+}
 
-set timing [report_corner_slack "global route"]
+estimate_parasitics -global_routing
+set timing_before [report_corner_slack "global route"]
+puts $timing_before
+
+# Each repair moves cells, so their nets are routed again
+proc route_changes {label} {
+  global reports
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_groute_$label.rpt
+  estimate_parasitics -global_routing
+}
+
+repair_design
+route_changes repair_design
+
+# Setup and hold margins cover the difference from extracted parasitics.
+# From global route to extraction the partition lost 7.6 ps of hold at FF,
+# and flat timing reads a block's hold 4 to 6 ps worse than alone.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 20
+route_changes repair_timing
+
+# Diodes where the long nets break the antenna rule
+repair_antennas -iterations 3
+check_placement -verbose
+estimate_parasitics -global_routing
+write_guides $build_dir/5_groute.guide
+
+set timing [report_corner_slack "after repair"]
 puts $timing
 set timing_report $reports/5_groute_timing.txt
 set summary [open $timing_report w]
+puts $summary $timing_before
 puts $summary $timing
 close $summary
 report_checks -path_delay max -scenes slow -group_path_count 10 \
@@ -72,10 +104,8 @@ report_checks -path_delay max -scenes slow -group_path_count 100 -format end >> 
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 report_clock_skew -setup -scenes slow -digits 1 >> $timing_report
-
-if {$markers > 0} {
-  write_db $build_dir/5_groute_failed.odb
-  error "global route leaves $markers congested gcells"
-}
+set summary [open $reports/5_groute_area.txt w]
+puts $summary [report_vt_share]
+close $summary
 
 finish_stage $build_dir/5_groute.odb

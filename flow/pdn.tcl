@@ -3,6 +3,7 @@
 # Power grid, well taps and supply connections
 # ============================================================================
 
+set ::part_views build/bsr_part/views_place
 source flow/common.tcl
 source flow/checks.tcl
 
@@ -20,6 +21,31 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
+# Well taps
+# ----------------------------------------------------------------------------
+
+# Taps come first, since they cut the rows around the macros and the
+# follow-pin rails are drawn along the cut rows; drawn along whole rows,
+# they ran into the macros' obstructions. At the top, rows in the narrow
+# channels beside the partitions would get no tap, so they are removed and
+# their space stays for routing. The partition's channel rows are exactly
+# 14 um and must stay.
+if {$level eq "bsr_top"} {
+  set row_min_width {-row_min_width 14}
+} else {
+  set row_min_width {}
+}
+tapcell \
+  -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2.0 \
+  -halo_width_y 2.0 \
+  {*}$row_min_width
+
+check_row_taps
+
+# ----------------------------------------------------------------------------
 # Standard cell grid
 # ----------------------------------------------------------------------------
 
@@ -31,8 +57,21 @@ if {$level eq "bsr_part"} {
 }
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M5 at half the M6 pitch: the partition's first drop run (1.5% against
+# its 0.4% share) was worst along rail segments far from a strap. In the
+# second (0.71%) the current crowded into the M5 to M6 vias beside the
+# macros, about 1 mA a crossing, so the partition's straps are about twice
+# as wide (the nearest widths of the layers), for about four times the cuts
+# at each crossing.
+if {$level eq "bsr_part"} {
+  set m5_width 0.216
+  set m6_width 0.544
+} else {
+  set m5_width 0.12
+  set m6_width 0.288
+}
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch 2.7 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -42,7 +81,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 if {$level eq "bsr_top"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
   add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.4
-  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.4
+  # Half the M8 pitch on M9, so that every 16 um bump pad covers a strap
+  # of its own rail
+  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.7
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -66,27 +107,6 @@ if {$level eq "bsr_top"} {
 
 pdngen
 
-# ----------------------------------------------------------------------------
-# Well taps
-# ----------------------------------------------------------------------------
-
-# At the top, rows in the narrow channels beside the partitions would get
-# no tap, so they are removed and their space stays for routing. The
-# partition's channel rows are exactly 14 um and must stay.
-if {$level eq "bsr_top"} {
-  set row_min_width {-row_min_width 14}
-} else {
-  set row_min_width {}
-}
-tapcell \
-  -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_R \
-  -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 2.0 \
-  -halo_width_y 2.0 \
-  {*}$row_min_width
-
-check_row_taps
 
 global_connect
 check_supply_connections

@@ -1,10 +1,14 @@
 # ============================================================================
 # picture.tcl
-# Layout picture of the placed level
+# Layout picture of a level's stage
 # ============================================================================
 
 set level $::env(FLOW_LEVEL)
-read_db build/$level/3_place_final.odb
+set stage 3_place_final
+if {[info exists ::env(FLOW_STAGE)]} {
+  set stage $::env(FLOW_STAGE)
+}
+read_db build/$level/$stage.odb
 
 # Three thousand pixels across the die; at a thousand the viewer leaves out
 # the top's cells
@@ -14,8 +18,8 @@ set area [list [expr {[$die xMin] / 1e3}] [expr {[$die yMin] / 1e3}] \
 set resolution [expr {[$die dx] / 3e6}]
 
 gui::set_display_controls "Nets/*" visible false
-save_image -area $area -resolution $resolution build/$level/reports/3_place_final.png
+save_image -area $area -resolution $resolution build/$level/reports/$stage.png
 
 # A small copy for the run records
-save_image -area $area -resolution [expr {[$die dx] / 0.8e6}] build/$level/reports/3_place_final_small.png
+save_image -area $area -resolution [expr {[$die dx] / 0.8e6}] build/$level/reports/${stage}_small.png
 exit

@@ -3,11 +3,63 @@
 # Global placement and scan stitching
 # ============================================================================
 
+set ::part_views build/bsr_part/views_place
 source flow/common.tcl
 source flow/checks.tcl
 
 load_stage $build_dir/2_floorplan.odb
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell for every constant, so that one cell drove
+# the write masks of two macros (129 pins). Each instance that a tie cell
+# drives gets a tie cell of its own.
+set tie_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set loads [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend loads [[$iterm getInst] getName] $iterm
+    }
+  }
+  if {[dict size $loads] < 2} {
+    continue
+  }
+  set first 1
+  dict for {name pins} $loads {
+    if {$first} {
+      set first 0
+      continue
+    }
+    set tie [odb::dbInst_create $block $master "tie_split_$tie_cells"]
+    set tie_net [odb::dbNet_create $block "tie_split_net_$tie_cells"]
+    [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $tie_net
+    }
+    incr tie_cells
+  }
+}
+global_connect
+puts "Tie cells added: $tie_cells"
 
 # ----------------------------------------------------------------------------
 # Global placement

@@ -3,6 +3,7 @@
 # Electrical and setup repair, detailed placement, reports
 # ============================================================================
 
+set ::part_views build/bsr_part/views_place
 source flow/common.tcl
 source flow/checks.tcl
 source flow/reports.tcl
@@ -12,6 +13,40 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port meets a buffer first. The resizer skips the clock and inputs
+# under case analysis, which get theirs one by one.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name port_buffer_${port_buffers}_
+  } else {
+    set driver [$net getFirstOutput]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer_${port_buffers}_
+  }
+  incr port_buffers
+}
+puts "Ports buffered one by one: $port_buffers"
 
 # ----------------------------------------------------------------------------
 # Electrical rules

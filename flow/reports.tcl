@@ -3,14 +3,14 @@
 # Cell, threshold voltage and path reports
 # ============================================================================
 
-# Standard cells by threshold voltage, taps aside
+# Standard cells by threshold voltage, taps and fillers aside
 proc report_vt_share {} {
   set block [ord::get_db_block]
   set counts [dict create L 0 R 0 SL 0]
   set total 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       continue
     }
     if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt]} {

@@ -169,6 +169,15 @@ dict for {root bits} $chain_plan {
       set previous [output_net $inst]
     }
 
+    # Two buffers ahead of the first flop: the scan input's hold at FF moved
+    # by about 25 ps from global route to extraction, more than the repair
+    # margin, on the short path from the port
+    set lead [lindex $chain 0]
+    for {set stage 0} {$stage < 2} {incr stage} {
+      insert_buffer -load_pins [get_pins [$lead getName]/SI] \
+        -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_lead_${bit}_${stage}_
+    }
+
     # The RTL ties scan_out low until the chain is stitched
     set out_port [dict get $ports "scan_out\[$bit\]"]
     set tie_net [$out_port getNet]

@@ -32,6 +32,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Clock-path slew: sign-off's 60 ps at clock pins at TT is about 75 ps at
+# SS, where the tree is built and measured
+set_max_transition -clock_path 75 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05

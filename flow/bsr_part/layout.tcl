@@ -50,7 +50,11 @@ lassign [master_size $previous] reverse_width previous_height
 # row halo on each side, because shorter rows beside a macro get no tap.
 set macro_halo    2.0
 set channel_width [snap [expr {14.0 + 2 * $macro_halo}] $site_width]
-set stack_height  [expr {4 * $transpose_height}]
+# The macros' lowest pins lie 0.1 um from their south edge, where an
+# abutting neighbour's obstruction broke M4 spacing at the router: two rows
+# stand between stacked macros.
+set stack_gap     [expr {2 * $row_height}]
+set stack_height  [expr {4 * $transpose_height + 3 * $stack_gap}]
 set core_height   [snap $stack_height $row_height]
 set core_width    [snap [expr {$core_area / $core_height}] $site_width]
 
@@ -111,7 +115,7 @@ set x_column_side [expr {$margin + [snap [expr {$x_east_stack - $margin + $stack
 # Tile buffer 0 in the west stack, buffer 1 in the east, macro 0 south
 foreach inst $transpose_macros {
   set index [macro_index $inst]
-  set y [expr {$margin + ($index % 4) * $transpose_height}]
+  set y [expr {$margin + ($index % 4) * ($transpose_height + $stack_gap)}]
   if {$index < 4} {
     place_macro -macro_name [$inst getName] -location [list $x_west_stack $y] -orientation MY
   } else {
@@ -123,7 +127,7 @@ foreach inst $transpose_macros {
 # the column pass, the previous-column macro next to the result pins
 place_macro -macro_name [$row_reverse getName] -location [list $x_row_reverse $margin] -orientation R0
 place_macro -macro_name [$previous getName] -location [list $x_column_side $margin] -orientation MY
-set y_column_reverse [expr {[[$previous getBBox] yMax] / 1e3}]
+set y_column_reverse [expr {[[$previous getBBox] yMax] / 1e3 + $stack_gap}]
 place_macro -macro_name [$column_reverse getName] \
   -location [list $x_column_side $y_column_reverse] -orientation MY
 

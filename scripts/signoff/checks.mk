@@ -1,0 +1,101 @@
+# ============================================================================
+# checks.mk
+# Own layout checks after the sign-off command
+# ============================================================================
+
+BUILD          ?= build
+THREADS        ?= 2
+FLOW_HOME      ?= /opt/orfs/flow
+
+OWN_SIGNOFF    ?= $(BUILD)/signoff
+OWN_LOGS       ?= $(BUILD)/signoff/own
+OWN_PART_ODB   ?= $(BUILD)/bsr_part/6_final.odb
+OWN_TOP_ODB    ?= $(BUILD)/bsr_top/6_final.odb
+OWN_PART_VIEWS ?= $(BUILD)/bsr_part/views
+OWN_MODES      ?= func shift mbist
+OWN_CORNERS    ?= SS FF
+
+OWN_OPENROAD    = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+                  openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# The check's log keeps every line, and its status is the check's
+OWN_RUN         = mkdir -p $(OWN_LOGS) && set -o pipefail && $(1) 2>&1 | tee $(OWN_LOGS)/$(2).log
+
+.PHONY: own-layout own-layout-part own-layout-top
+
+own-layout: own-layout-part own-layout-top
+
+# ----------------------------------------------------------------------------
+# Database checks
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) short name, $(3) database
+define OWN_DATABASE_CHECKS
+
+.PHONY: own-slvt-$(2) own-pins-$(2) own-macros-$(2)
+
+own-slvt-$(2): $(3)
+	$$(call OWN_RUN,CHECK_LEVEL=$(1) CHECK_ODB=$(3) $$(OWN_OPENROAD) scripts/signoff/slvt_share.tcl,slvt_$(1))
+
+own-pins-$(2): $(3)
+	$$(call OWN_RUN,CHECK_LEVEL=$(1) CHECK_ODB=$(3) $$(OWN_OPENROAD) scripts/signoff/pins.tcl,pins_$(1))
+
+own-macros-$(2): $(3)
+	$$(call OWN_RUN,CHECK_LEVEL=$(1) CHECK_ODB=$(3) $$(OWN_OPENROAD) scripts/signoff/macro_orientation.tcl,macros_$(1))
+
+own-layout-$(2): own-slvt-$(2) own-pins-$(2) own-macros-$(2)
+
+endef
+
+$(eval $(call OWN_DATABASE_CHECKS,bsr_part,part,$(OWN_PART_ODB)))
+$(eval $(call OWN_DATABASE_CHECKS,bsr_top,top,$(OWN_TOP_ODB)))
+
+.PHONY: own-utilization-part own-channels-top
+
+own-utilization-part: $(OWN_PART_ODB)
+	$(call OWN_RUN,CHECK_ODB=$(OWN_PART_ODB) $(OWN_OPENROAD) scripts/signoff/utilization.tcl,utilization_bsr_part)
+
+own-channels-top: $(OWN_TOP_ODB)
+	$(call OWN_RUN,CHECK_ODB=$(OWN_TOP_ODB) $(OWN_OPENROAD) scripts/signoff/channels.tcl,channels_bsr_top)
+
+own-layout-part: own-utilization-part
+own-layout-top: own-channels-top
+
+# ----------------------------------------------------------------------------
+# Clock-tree slew, one mode and corner a session
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) short name, $(3) mode, $(4) corner, $(5) extra inputs
+define OWN_SLEW_CHECK
+
+.PHONY: own-slew-$(2)-$(3)-$(4)
+
+own-slew-$(2)-$(3)-$(4): $(OWN_SIGNOFF)/$(1)/layout/final.v $(OWN_SIGNOFF)/$(1)/parasitics/$(4).spef $(5)
+	$$(call OWN_RUN,CHECK_LEVEL=$(1) CHECK_MODE=$(3) CHECK_CORNER=$(4) \
+	  CHECK_SDC="$$$$(python3 scripts/signoff/mode_sdc.py signoff/$(1).toml $(3))" \
+	  CHECK_NETLIST=$(OWN_SIGNOFF)/$(1)/layout/final.v \
+	  CHECK_SPEF=$(OWN_SIGNOFF)/$(1)/parasitics/$(4).spef \
+	  CHECK_PART_VIEWS=$(OWN_PART_VIEWS) CHECK_LIBERTY_DIR=$(OWN_LOGS)/liberty \
+	  $$(OWN_OPENROAD) scripts/signoff/clock_slew.tcl,slew_$(1)_$(3)_$(4))
+
+own-layout-$(2): own-slew-$(2)-$(3)-$(4)
+
+endef
+
+OWN_PART_SLEW_VIEWS = $(foreach corner,slow fast,$(OWN_PART_VIEWS)/bsr_part_$(corner).lib) \
+                      $(OWN_PART_VIEWS)/bsr_part.lef
+
+$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS), \
+  $(eval $(call OWN_SLEW_CHECK,bsr_part,part,$(mode),$(corner),)) \
+  $(eval $(call OWN_SLEW_CHECK,bsr_top,top,$(mode),$(corner),$(OWN_PART_SLEW_VIEWS)))))
+
+# ----------------------------------------------------------------------------
+# IR drop over both levels
+# ----------------------------------------------------------------------------
+
+.PHONY: own-ir
+
+own-ir: $(OWN_SIGNOFF)/bsr_part/report.json $(OWN_SIGNOFF)/bsr_top/report.json
+	$(call OWN_RUN,python3 scripts/signoff/ir_budget.py $^,ir_budget)
+
+own-layout-top: own-ir
