@@ -36,25 +36,52 @@ proc pin_center {iterm} {
 # Partition branch
 # ----------------------------------------------------------------------------
 
-# The partitions hang on a branch of their own from the port buffer, with a
-# buffer at the middle of the four clock pins
+# The partitions hang on a branch of their own from the port buffer: a
+# buffer at the middle of the four clock pins drives one buffer for the
+# north pair and one for the south pair, each midway between its two pins.
+# One buffer driving all four pins over about 140 um of wire each gave
+# 431 ps of slew at the pins with placement estimates.
 proc connect_partition_clocks {pins} {
   set port_net [output_net [inserted_inst clkbuf_port]]
-  set load_pins {}
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $pins {
     $iterm connect $port_net
-    lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     lassign [pin_center $iterm] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
   set count [llength $pins]
+  set middle_x [expr {$sum_x / $count}]
+  set middle_y [expr {$sum_y / $count}]
+  set load_pins {}
+  foreach iterm $pins {
+    lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
   insert_buffer -net [$port_net getName] -load_pins $load_pins \
-    -buffer_cell BUFx16f_ASAP7_75t_SL \
-    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+    -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $middle_x $middle_y] \
     -buffer_name clkbuf_partitions -net_name clknet_partitions
+  set branch_net [output_net [inserted_inst clkbuf_partitions]]
+  foreach side {north south} {
+    set group {}
+    set group_x 0.0
+    set group_y 0.0
+    foreach iterm $pins {
+      lassign [pin_center $iterm] x y
+      if {($side eq "north") == ($y > $middle_y)} {
+        lappend group [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set group_x [expr {$group_x + $x}]
+        set group_y [expr {$group_y + $y}]
+      }
+    }
+    if {[llength $group] == 0} {
+      error "no partition clock pin on the $side side"
+    }
+    insert_buffer -net [$branch_net getName] -load_pins $group \
+      -buffer_cell BUFx12f_ASAP7_75t_SL \
+      -location [list [expr {$group_x / [llength $group]}] [expr {$group_y / [llength $group]}]] \
+      -buffer_name clkbuf_partitions_${side}_ -net_name clknet_partitions_${side}_
+  }
   puts "Partition clock pins on [[output_net [inserted_inst clkbuf_partitions]] getName]"
 }
 

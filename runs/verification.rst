@@ -94,3 +94,62 @@ the top, and 98.3% of lines and 94.8% of branches within the partition. The
 uncovered lines are listed in the run's ``coverage/uncovered.txt``; most are
 the saturation arms of the column recursions, which the format table keeps
 from ever being reached. Coverage is part of CI from this commit on.
+
+5. After the carry-save rewrite
+===============================
+
+On commit ``a657782`` (the RTL that is frozen) ``tests/part/run.sh`` gave
+5 passed, ``tb/run.sh`` 11 passed and ``model/test_model.py`` 7 passed.
+``signoff run signoff/bsr_top.toml --only lock,design,bench,coverage,mutants``
+passed every check on the RTL before the array rewrite of that commit:
+lines 99.06%, branches 95.62%, mutants 96.67% and 90.0%, 2250 compared
+pixels per 1000 cycles. The array rewrite changes no logic; the full
+sign-off runs of ``runs/route.rst`` passed the bench and coverage checks on
+it again.
+
+6. Own sign-off scripts
+=======================
+
+The scripts that ``make signoff`` runs after the command were each run on
+a bad input and on a sound one. The inputs named here are the placed
+databases of the RTL before ``a657782``, not final ones.
+
+=============================== ============================================
+Test                            Result
+=============================== ============================================
+``tests/signoff_checks/run.sh`` 30 passed, 0 failed (about 3 minutes): SLVT
+                                share 37.44% fails after a third of the
+                                cells are swapped to SLVT; utilization
+                                44.65% fails after two logic cells in five
+                                are removed; a 12.72 um middle channel fails;
+                                a moved clock pin, an M5 supply pin and two
+                                swapped ``pt_out`` bits fail; a rotated
+                                transpose macro and ``u_part3`` in R0 fail;
+                                a partition drop of 0.52%, a summed drop of
+                                2.44%, a missing rail, an early run and a
+                                missing report fail the IR budget
+scan shift, placed databases    passed at both levels: 8 partition chains of
+                                385 or 386 flops, 46 top chains through the
+                                partitions (12 top chains of 683 or 684, 59
+                                flops on ``clk_reg``, 63 on ``tck``); a
+                                database with two flops swapped between
+                                chains 1 and 2 and chain 5 cut fails in
+                                exactly those chains
+four-state Icarus run           failed to compile on the RTL before
+                                ``a657782`` (whole-array copies, stage-0
+                                tags by ``assign``); passes on ``a657782``:
+                                1,158 samples of ``ref_ready``,
+                                ``cap_ready``, ``dfct_valid``, ``reg_ack``
+                                and ``tdo`` with none unknown; an RTL copy
+                                without the reset of ``dfct_valid``'s
+                                register fails
+flat timing, placed netlists    fails on hold as expected without a clock
+                                tree (-17.3 ps at FF); a partition buffer
+                                replaced by 80 buffers fails setup at
+                                -1,529 ps. ``tests/sim_checks/run.sh`` ends
+                                with one failed test, the pass on a sound
+                                input, which needs the final runs
+=============================== ============================================
+
+The scan shift run on the routed partition of ``runs/route.rst`` (P3)
+passed on all 8 chains of 470 flops.

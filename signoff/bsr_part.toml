@@ -11,6 +11,12 @@ synth = "build/bsr_part/1_synth.v"
 odb   = "build/bsr_part/6_final.odb"
 gds   = "build/bsr_part/6_final.gds"
 
+# The abstract and timing views handed to the top, committed; make
+# views-part writes them again from the routed partition
+[[rebuilt]]
+committed = "views/bsr_part/*"
+built     = "build/bsr_part/views/*"
+
 # ============================================================================
 # Modes
 # ============================================================================
