@@ -176,8 +176,9 @@ covering test or run.
 3. Results
 ==========
 
-The results of the covering tests and runs on the trial netlist are listed
-below. Runs not yet made are marked open.
+The results of the covering tests and runs are listed below, on the RTL
+of commit ``a657782`` where a routed run is named. Runs not yet made are
+marked open.
 
 ======= ===================================================================
 No.     Result
@@ -189,11 +190,18 @@ R3      closed in RTL simulation: ``test=bist`` passes with ``trst_n`` low
 R4      closed: ``test=resets`` passes with its port monitors
 R5      closed: ``test=resets`` and ``test=regs`` pass
 R6      closed: ``test=framing`` passes
-R7      open: no IR-drop run yet
-R8      closed in placement: the row loop meets 889 ps at SS with ideal
-        clocks (``runs/placement.rst``); routed timing open
-R9      open: no clock tree yet
-R10     open: the shift mode is constrained at 10 ns; no routed timing yet
+R7      open: the partition's virus run drops 0.451% on VDD and 0.415% on
+        VSS against its 0.4% share (``runs/route.rst``, P4); the top's run
+        and the sum over both levels are not run yet
+R8      closed: the partition's sign-off run meets setup at SS with
+        extracted parasitics and 5% OCV, +22.5 ps worst over every path,
+        the row loop included (``runs/route.rst``, P4)
+R9      open: the top's tree (run T1) clocks its registers at 421.3 ps
+        mean at SS and the partitions' at 433.3 ps (their pins plus
+        207.6 ps inside), with placement estimates; flat timing not run
+R10     closed at the partition: its sign-off run meets setup and hold in
+        ``shift`` at SS and FF (``runs/route.rst``, P4); the top's routed
+        timing is open
 R11     closed: ``test=virus`` gives 2250 with ``ref_ready`` never low
 R12     closed: every bench run uses the project's models
 R13     closed: ``test=bist`` passes

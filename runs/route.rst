@@ -11,9 +11,13 @@ Wismar-BSR First Routed Runs of Both Levels
 =======
 
 The partition was taken from synthesis to GDS four times and the top once,
-on the RTL of commit ``a657782`` with the flow scripts of the working tree
-that the next commit records. Each run used 6 or 8 threads; the stages of
-a run are the make targets ``gds-part``, ``views-part`` and ``gds-top``.
+on the RTL of commit ``a657782``: P2 and P3 with the flow of the working
+tree that commit ``b788f38`` records, P4 with that commit's flow, and T1
+with the flow of commit ``6327191``. Each run used 6, 8 or 14 threads; the
+stages of a run are the make targets ``gds-part``, ``views-part`` and
+``gds-top``. Two top runs before T1 were stopped at their clock tree, one
+for a balance that went back and forth between the branches, one for the
+431 ps slew at the partitions' clock pins (section 7).
 The sign-off runs are ``signoff run signoff/bsr_part.toml`` in full. The
 runs in order:
 
@@ -28,9 +32,9 @@ P3        port buffers, taps before the    route clean; sign-off run 2
           grid, M5 at 2.7 um, hold margin
           20 ps at global route
 ECO       hold repair on the routed P3     stopped: 549,791 router markers
-P4        scan lead buffers, partition     see section 6
+P4        scan lead buffers, partition     sign-off run 3, section 6
           straps about twice as wide
-T1        top from the P3 views            see section 6
+T1        top from the P4 views            section 7
 ========= ================================ ===================================
 
 2. Detailed route of P1
@@ -101,7 +105,81 @@ the clock-tree buffers (1,226 nets). The router's first pass ended with
 549,791 markers, and the run was stopped. The stage was taken out of the
 flow; the scan inputs get two lead buffers at stitching instead (P4).
 
-6. P4 and T1
-============
+6. Sign-off run 3 (P4)
+======================
 
-Not yet recorded.
+P4 adds two buffers ahead of the first flop of every scan chain and
+widens the partition's straps to the nearest legal widths, 0.216 um on M5
+and 0.544 um on M6 (0.24 um on M5 was refused by the grid generator,
+``PDN-0114``). Global route repaired setup to +3.6 ps and hold at FF to
++19.3 ps; the router ended with no marker; the flow's extraction gave setup
++28.1 ps, hold +33.4 ps at SS and +9.7 ps at FF.
+
+``signoff run signoff/bsr_part.toml --record`` then passed every check but
+``ir``:
+
+=================== ================================================
+Figure              Value
+=================== ================================================
+setup slack         +22.5 ps (every mode, SS and FF)
+hold slack          +9.8 ps
+drop, VDD           0.451% (3.16 mV at the row reversal macro)
+drop, VSS           0.415% (2.91 mV at ``clkbuf_macro_13519``)
+power               79.4 mW
+standard cells      27,723 (31,812 placed with taps, fillers aside)
+SLVT                3.0% of the standard cells
+utilization         53.2% (own script: 53.23%)
+clock insertion     207.6 ps mean at SS, 138.9 ps at FF
+clock-path slew     63.5 ps worst at SS, 60.8 ps at FF (own script)
+=================== ================================================
+
+The three grids gave 1.50%, 0.71% and 0.45% on VDD. The drop that is left
+sits where the sign-off tool feeds each macro's current, 7.4 mW for the row
+reversal macro under the virus run, and beside the macro clock buffers at
+the column-side macros; a fourth grid was not run. The project's own
+scripts passed on this database: SLVT share, utilization, pin sides,
+macro orientation, clock-path slew in all three modes at SS and FF, and
+the scan shift of all 8 chains (470 flops each).
+
+7. Top run T1
+=============
+
+T1 took the top from synthesis (35,131 cells) through placement (41,889
+placed cells with taps, 80.0% utilization with the partitions and SRAMs,
+0.6% SLVT, setup +0.4 ps with ideal clocks) and the clock tree with the
+routed P4 views.
+
+Two earlier top runs were stopped at the clock tree. In the first, the
+balance of the top's registers against the partitions' went back and
+forth: each ``BUFx4`` moves a side by about 32 ps, and the first rule
+stopped only within 10 ps. It now stops within 16 ps or where the early
+side turns late. In the second, one ``BUFx16f`` drove the four partition
+clock pins over about 140 um of wire each: 431 ps of slew at
+``u_part3/clk`` and a 570.6 ps arc from ``clk`` to ``scan_out[2]`` in the
+partition's view. The branch now has one buffer for the north and one for
+the south pair; the slew at ``u_part3/clk`` fell to 32.8 ps.
+
+Clock tree of T1, at SS:
+
+=============================== ==========================================
+Item                            Result
+=============================== ==========================================
+partition registers (pin        433.3 ps, after one delay buffer on the
+latency plus 207.6 ps inside)   partition branch
+top registers, mean             421.3 ps (R9: 12 ps apart)
+gated and free branches         411.7 and 427.5 ps after one buffer
+tree buffers                    1,123 from the tree builder
+cells added by repair           24 for setup, 7,159 for hold
+setup after repair              -45.7 ps, all on ``scan_out`` ports
+hold after repair               +11.1 ps at SS, +6.7 ps at FF
+=============================== ==========================================
+
+The setup misses are the pass-through scan outputs in the ``func`` flow
+constraints: the path from a partition's last scan flop to the top's
+``scan_out`` port on the west edge spends 570.6 ps in the partition's view
+(its clock insertion, the flop and about 300 ps to the partition's pin) and
+about 190 ps across the top, against the port's 40% budget. Global route
+repaired everything else; 6 endpoints, all ``scan_out``, stayed at
+-53.2 ps. These ports carry data only in ``shift`` mode, at 10 ns. The fix
+is open: a register at the top ahead of each pass-through ``scan_out``, or
+a budget for those ports in ``shift`` mode alone with a written reason.

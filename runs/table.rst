@@ -15,7 +15,11 @@ count are filled in once a run reaches the clock tree, global routing and
 detailed routing. Area is the standard-cell area with taps, and utilization
 counts the macros too.
 
-The runs are listed below, oldest first.
+The runs are listed below, oldest first. ``a657782+`` is that commit's RTL
+with the flow of the working tree that commit ``b788f38`` records; the
+final rows are the flow's own extraction (one set of rules for both
+corners), the sign-off row the command's figures. DRC counts the router's
+markers; the KLayout deck's result is in the record.
 
 ========== ======== ============ ========= ========= ====== ======== ===== ============= =========================
 Level      Commit   Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Utilization   Record
@@ -25,4 +29,11 @@ bsr_part   76c4822  placement    +1.1      0         n/a    n/a      n/a   52.2%
 bsr_top    76c4822  placement    +1.4      0         n/a    n/a      n/a   79.9%         ``runs/placement.rst``
 bsr_part   aeee95a  clock tree   +0.6      0         +9.2   n/a      n/a   53.3%         ``runs/cts_trial.rst``
 bsr_part   aeee95a  global route -37.6     -1225     +1.1   0        n/a   53.3%         ``runs/cts_trial.rst``
+bsr_part   a657782+ final (P2)   +28.1     0         +1.1   0        0     52.4%         ``runs/route.rst``
+bsr_part   a657782+ final (P3)   +27.0     0         -5.3   0        0     53.2%         ``runs/route.rst``
+bsr_part   b788f38  final (P4)   +28.1     0         +9.7   0        0     53.2%         ``runs/route.rst``
+bsr_part   b788f38  sign-off P4  +22.5     0         +9.8   0        0     53.2%         ``runs/route.rst``
+bsr_top    6327191  placement    +0.4      0         n/a    n/a      n/a   80.0%         ``runs/route.rst``
+bsr_top    6327191  clock tree   -45.7     -176.0    +6.7   n/a      n/a   n/a           ``runs/route.rst``
+bsr_top    6327191  global route -54.4     -927.2    -3.5   0        n/a   n/a           ``runs/route.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ============= =========================
