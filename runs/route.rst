@@ -183,3 +183,11 @@ repaired everything else; 6 endpoints, all ``scan_out``, stayed at
 -53.2 ps. These ports carry data only in ``shift`` mode, at 10 ns. The fix
 is open: a register at the top ahead of each pass-through ``scan_out``, or
 a budget for those ports in ``shift`` mode alone with a written reason.
+
+At global route (14 threads) the top had no overflow, setup -54.4 ps and
+hold -3.5 ps at FF before repair. Setup repair left the 6 ``scan_out``
+ports at -53.2 ps. Hold repair, with the 20 ps margin that the partition
+needed, found 6,151 endpoints and had not finished after 35 minutes, with
+a detailed placement after each of its rounds; the session ended there,
+so T1 has no detailed route. A top hold margin of its own, or hold
+repaired with the margin at the clock tree, is the next change to judge.
