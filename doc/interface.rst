@@ -351,7 +351,11 @@ the rising edge of its clock, ``scan_in`` first. The chains are built from
 SDFH flip-flops, whose output is QN, so a chain delivers ``scan_in`` inverted
 or not depending on its number of inversions: a chain of n flip-flops
 delivers ``scan_in`` inverted when n is odd, and the scan chain report of
-each level gives n for each chain.
+each level gives n for each chain. Chains 0 to 31 of the top run through
+the partitions (chain 8p + i of the top is chain i of partition p) and end
+on one of the top's own flip-flops beside their ``scan_out`` port; the
+top's report lists that flip-flop on a line of its own under the chain's
+number, and n is the sum of the two reports' counts.
 With ``test_mode`` = 1 the reset synchronizers are bypassed. Apart from the
 reset timing, ``test_mode`` does not change the function, so with
 ``test_mode`` = 1 and ``scan_en`` = 0 tile sets are compared as in normal

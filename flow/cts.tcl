@@ -236,9 +236,18 @@ puts $timing_before
 repair_timing -setup -setup_margin 15 -repair_tns 100
 set setup_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells}]
 
-# Ten picoseconds of hold margin at both corners, because the block's hold
-# reads a few picoseconds worse in the top's flat timing than alone
-repair_timing -hold -hold_margin 10
+# Ten picoseconds of hold margin at both corners in the partition, because
+# the block's hold reads a few picoseconds worse in the top's flat timing
+# than alone. The top takes 25 here and only 5 at global route: run T1, at
+# 10 here, read its fast hold 13 ps worse at global route, and its repair
+# there with a 20 ps margin found 6,151 endpoints (mostly scan inputs) and
+# had not ended after 35 minutes, since every pass there legalizes and
+# routes again.
+if {$level eq "bsr_top"} {
+  repair_timing -hold -hold_margin 25
+} else {
+  repair_timing -hold -hold_margin 10
+}
 set hold_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells - $setup_cells}]
 
 detailed_placement

@@ -80,9 +80,15 @@ route_changes repair_design
 
 # Setup and hold margins cover the difference from extracted parasitics.
 # From global route to extraction the partition lost 7.6 ps of hold at FF,
-# and flat timing reads a block's hold 4 to 6 ps worse than alone.
+# and flat timing reads a block's hold 4 to 6 ps worse than alone. The top
+# repairs hold with its margin at the clock tree, where it is fast, and
+# here only what the routed estimate took below 5 ps (flow/cts.tcl).
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 20
+if {$level eq "bsr_top"} {
+  repair_timing -hold -hold_margin 5
+} else {
+  repair_timing -hold -hold_margin 20
+}
 route_changes repair_timing
 
 # Diodes where the long nets break the antenna rule

@@ -142,6 +142,69 @@ proc output_net {inst} {
 set report [open $build_dir/reports/scan_chains.txt w]
 puts $report [format "%-8s %-10s %8s  %s" chain clock flops "first / last"]
 
+# ----------------------------------------------------------------------------
+# Partition chains end on a top flop
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 31 run through the partitions, whose scan_out pins reach the
+# top's ports through up to 190 ps of wire after a 570 ps clock-to-output arc
+# (run T1: scan_out[26] 53 ps short of its 40% budget in func). Each such
+# chain therefore ends on the top's own clk flop nearest its scan_out port,
+# which the report lists as a one-flop line under the chain's number.
+proc port_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+if {$level eq "bsr_top"} {
+  set pool {}
+  foreach inst [dict get $domains clk] {
+    if {[string match SDFH* [[$inst getMaster] getName]] \
+        && ![string match *stage1* [$inst getName]]} {
+      lappend pool $inst
+    }
+  }
+  set taken [dict create]
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set out_port [dict get $ports "scan_out\[$bit\]"]
+    lassign [port_centre $out_port] port_x port_y
+    set best ""
+    set best_distance 0
+    foreach inst $pool {
+      if {[dict exists $taken $inst]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no top flop left to end chain $bit"
+    }
+    dict set taken $best 1
+    set chain_net [$out_port getNet]
+    if {$chain_net eq "NULL"} {
+      error "scan_out\[$bit\] is not driven by its partition"
+    }
+    $out_port disconnect
+    [$best findITerm SI] connect $chain_net
+    $out_port connect [output_net $best]
+    puts $report [format "%-8s %-10s %8d  %s / %s" $bit clk 1 \
+      [$best getName] [$best getName]]
+  }
+  set rest {}
+  foreach inst [dict get $domains clk] {
+    if {![dict exists $taken $inst]} {
+      lappend rest $inst
+    }
+  }
+  dict set domains clk $rest
+}
+
 dict for {root bits} $chain_plan {
   if {![dict exists $domains $root]} {
     error "no scan flops on $root"

@@ -67,8 +67,11 @@ awk 'NR > 1 && $2 == "clk" { print $1, $3 }' "$part_chains" > "$work/part_length
 if [[ $level == bsr_part ]]; then
   cp "$work/part_lengths.txt" "$lengths"
 else
-  awk '{ for (p = 0; p < 4; p++) print 8 * p + $1, $2 }' "$work/part_lengths.txt" > "$lengths"
-  awk 'NR > 1 && NF >= 3 { print $1, $3 }' "$top_chains" >> "$lengths"
+  # A top line under a partition chain's number adds the top flops that end
+  # that chain
+  { awk '{ for (p = 0; p < 4; p++) print 8 * p + $1, $2 }' "$work/part_lengths.txt"
+    awk 'NR > 1 && NF >= 3 { print $1, $3 }' "$top_chains"
+  } | awk '{ n[$1] += $2 } END { for (c in n) print c, n[c] }' | sort -n > "$lengths"
   [[ $(wc -l < "$lengths") -eq 46 ]] || fail "top chain reports do not give 46 chains"
 fi
 longest=$(awk 'BEGIN { m = 0 } $2 > m { m = $2 } END { print m }' "$lengths")
