@@ -86,6 +86,55 @@ proc set_flow_dont_use {} {
 }
 
 # ----------------------------------------------------------------------------
+# Electrical repair at the top
+# ----------------------------------------------------------------------------
+
+# The flow holds test_mode at 0, and the resizer leaves a net under case
+# analysis as it is: at the top the test_mode net runs about 390 um from
+# its port buffer (run T2: 627 ps of slew after routing, against 320). The
+# repair therefore runs with the case lifted, and with a margin for the
+# routes' detours (run T2's routed slews were up to 3 times further over
+# the limit than at global route). The resizer also left the input buffers
+# of the scan inputs, which reach the partitions' pins about 180 um away,
+# over the limit: an input buffer whose net spans more than 100 um is
+# sized up.
+proc repair_top_electrical {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports test_mode]
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+  set sized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(input\d+|port_buffer_\d+_\d*)$} $name]} {
+      continue
+    }
+    if {![string match BUFx2_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$span > 100.0} {
+      $inst swapMaster $strong
+      incr sized
+    }
+  }
+  puts "Input buffers sized up for spans over 100 um: $sized"
+}
+
+# ----------------------------------------------------------------------------
 # Stage entry and exit
 # ----------------------------------------------------------------------------
 

@@ -259,6 +259,28 @@ proc partition_insertion {} {
   return $insertion
 }
 
+# Takes out a buffer that insert_buffer put in, its loads back on its input
+proc unbuffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no buffer $name to take out"
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm connect $in_net
+  }
+  odb::dbNet_destroy $out_net
+}
+
 # The partitions' registers are clocked their own insertion after their
 # pins. Whichever side is early, the top's register tree or the partition
 # branch, gets one buffer more ahead of it, until the two are within 10 ps
@@ -278,6 +300,7 @@ proc balance_partition_clocks {report_file} {
   set partition_pins [get_pins [$partition_buffer getName]/A]
   set buffers 0
   set previous ""
+  set last_buffer ""
   while {1} {
     set partitions [expr {[partition_pin_latency slow] + $insertion}]
     set flops [mean_flop_latency slow]
@@ -291,6 +314,19 @@ proc balance_partition_clocks {report_file} {
       break
     }
     if {$previous ne "" && $previous * $difference < 0} {
+      # Where the last buffer overshot by more than the gap it closed (run
+      # T3: -20.1 ps became +36.7 ps, one buffer on the partition branch
+      # moving it 56 ps), it comes out again
+      if {abs($difference) > abs($previous)} {
+        unbuffer $last_buffer
+        incr buffers -1
+        detailed_placement
+        estimate_parasitics -placement
+        set difference $previous
+        puts $report [format "buffers %2d  last buffer removed, %6.1f ps apart" \
+          $buffers [expr {$difference * 1e12}]]
+        flush $report
+      }
       break
     }
     set previous $difference
@@ -299,10 +335,12 @@ proc balance_partition_clocks {report_file} {
       insert_buffer -net [$port_net getName] -load_pins $root_pins \
         -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name clknet_delay_${buffers}_
       set root_pins [get_pins [[inserted_inst $name] getName]/A]
+      set last_buffer [[inserted_inst $name] getName]
     } else {
       insert_buffer -net [$port_net getName] -load_pins $partition_pins \
         -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name clknet_delay_${buffers}_
       set partition_pins [get_pins [[inserted_inst $name] getName]/A]
+      set last_buffer [[inserted_inst $name] getName]
     }
     incr buffers
     detailed_placement

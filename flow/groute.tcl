@@ -76,16 +76,20 @@ proc route_changes {label} {
 }
 
 repair_design
+if {$level eq "bsr_top"} {
+  repair_top_electrical
+}
 route_changes repair_design
 
 # Setup and hold margins cover the difference from extracted parasitics.
 # From global route to extraction the partition lost 7.6 ps of hold at FF,
 # and flat timing reads a block's hold 4 to 6 ps worse than alone. The top
 # repairs hold with its margin at the clock tree, where it is fast, and
-# here only what the routed estimate took below 5 ps (flow/cts.tcl).
+# here only what the routed estimate took below 8 ps (flow/cts.tcl): run
+# T2, at 5 ps here, kept +0.3 ps at FF after extraction.
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {$level eq "bsr_top"} {
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 8
 } else {
   repair_timing -hold -hold_margin 20
 }

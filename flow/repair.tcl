@@ -53,6 +53,9 @@ puts "Ports buffered one by one: $port_buffers"
 # ----------------------------------------------------------------------------
 
 repair_design
+if {$level eq "bsr_top"} {
+  repair_top_electrical
+}
 detailed_placement
 estimate_parasitics -placement
 

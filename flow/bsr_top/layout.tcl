@@ -101,7 +101,12 @@ foreach {name column row orientation} $part_places {
 # Captured-image macros
 # ----------------------------------------------------------------------------
 
-# Slots 2p and 2p+1 stand beside partition p, pins towards the spine centre
+# Slots 2p and 2p+1 stand beside partition p, pins towards the spine centre.
+# The macro's rd_out[0] pin lies 0.048 um above its lower edge, so two
+# abutting macros break the M4 spacing between that pin and the lower
+# macro's blockage (run T2: 4 router markers that no iteration cleared).
+# The upper macro stands twelve M4 tracks higher.
+set slot_gap 0.576
 set x_west_slots [snap [expr {$x_west_part + $part_width + $side_gap - $margin}] $site_width]
 set x_west_slots [expr {$x_west_slots + $margin}]
 set x_east_slots [expr {$x_east_part - $side_gap - $slot_width}]
@@ -112,7 +117,7 @@ foreach {name column row orientation} $part_places {
   set y_base [expr {[set y_${row}_part] + ($part_height - 2 * $slot_height) / 2}]
   foreach slot {0 1} {
     set inst [lindex $slots [expr {2 * $partition + $slot}]]
-    set y [expr {$y_base + $slot * $slot_height}]
+    set y [expr {$y_base + $slot * ($slot_height + $slot_gap)}]
     if {$column eq "west"} {
       place_macro -macro_name [$inst getName] -location [list $x_west_slots $y] -orientation MY
     } else {
