@@ -238,13 +238,15 @@ set setup_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells
 
 # Ten picoseconds of hold margin at both corners in the partition, because
 # the block's hold reads a few picoseconds worse in the top's flat timing
-# than alone. The top takes 25 here and only 5 at global route: run T1, at
-# 10 here, read its fast hold 13 ps worse at global route, and its repair
+# than alone. The top takes 15 here and 8 at global route: run T1, at 10
+# here, read its fast hold 13 ps worse at global route, and its repair
 # there with a 20 ps margin found 6,151 endpoints (mostly scan inputs) and
 # had not ended after 35 minutes, since every pass there legalizes and
-# routes again.
+# routes again. At 25 here, T2 stopped short of the margin (RSZ-0064) and
+# T4 reached the resizer's default buffer limit, 20% of the instances
+# (RSZ-0060, 8,637 buffers).
 if {$level eq "bsr_top"} {
-  repair_timing -hold -hold_margin 25
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 } else {
   repair_timing -hold -hold_margin 10
 }

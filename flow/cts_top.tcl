@@ -316,15 +316,40 @@ proc balance_partition_clocks {report_file} {
     if {$previous ne "" && $previous * $difference < 0} {
       # Where the last buffer overshot by more than the gap it closed (run
       # T3: -20.1 ps became +36.7 ps, one buffer on the partition branch
-      # moving it 56 ps), it comes out again
+      # moving it 56 ps), stronger cells take its place, and the closest of
+      # them, or no buffer, stays. Run T4 kept no buffer, with the
+      # partitions' registers 20.1 ps early, and its hold repair ran out of
+      # buffers (8,637, RSZ-0060).
       if {abs($difference) > abs($previous)} {
-        unbuffer $last_buffer
-        incr buffers -1
+        set inst [[ord::get_db_block] findInst $last_buffer]
+        set best_cell BUFx4_ASAP7_75t_R
+        set best $difference
+        foreach cell {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
+          $inst swapMaster [[ord::get_db] findMaster $cell]
+          detailed_placement
+          estimate_parasitics -placement
+          set trial [expr {[partition_pin_latency slow] + $insertion - [mean_flop_latency slow]}]
+          puts $report [format "buffers %2d  last buffer as %s, %6.1f ps apart" \
+            $buffers $cell [expr {$trial * 1e12}]]
+          if {abs($trial) < abs($best)} {
+            set best $trial
+            set best_cell $cell
+          }
+        }
+        if {abs($previous) <= abs($best)} {
+          unbuffer $last_buffer
+          incr buffers -1
+          set difference $previous
+          puts $report [format "buffers %2d  last buffer removed, %6.1f ps apart" \
+            $buffers [expr {$difference * 1e12}]]
+        } else {
+          $inst swapMaster [[ord::get_db] findMaster $best_cell]
+          set difference $best
+          puts $report [format "buffers %2d  last buffer kept as %s, %6.1f ps apart" \
+            $buffers $best_cell [expr {$difference * 1e12}]]
+        }
         detailed_placement
         estimate_parasitics -placement
-        set difference $previous
-        puts $report [format "buffers %2d  last buffer removed, %6.1f ps apart" \
-          $buffers [expr {$difference * 1e12}]]
         flush $report
       }
       break
