@@ -262,7 +262,7 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.stamp/final $(BUILD)/$(1)/5_route.odb
 # The DEF is streamed from the ORFS results folder, since the layer map's
 # LEF paths count from the DEF's folder
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
-	mkdir -p $(call ORFS_RESULTS,$(1))
+	mkdir -p $(call ORFS_RESULTS,$(1)) $(call ORFS_LOGS,$(1))
 	cp $(BUILD)/$(1)/6_final.def $(call ORFS_RESULTS,$(1))/6_final.def
 	rm -f $(call ORFS_RESULTS,$(1))/6_1_merged.gds
 	$(call ORFS,$(1),$(2)) do-klayout_tech do-klayout do-gds-merged \

@@ -191,6 +191,8 @@ if {$level eq "bsr_top"} {
       error "scan_out\[$bit\] is not driven by its partition"
     }
     $out_port disconnect
+    # The net keeps no port's name, or Verilog reads it as the port bit
+    $chain_net rename "scan_out_${bit}__chain"
     [$best findITerm SI] connect $chain_net
     $out_port connect [output_net $best]
     puts $report [format "%-8s %-10s %8d  %s / %s" $bit clk 1 \

@@ -191,3 +191,131 @@ needed, found 6,151 endpoints and had not finished after 35 minutes, with
 a detailed placement after each of its rounds; the session ended there,
 so T1 has no detailed route. A top hold margin of its own, or hold
 repaired with the margin at the clock tree, is the next change to judge.
+
+8. Partition rebuilt from the new flow
+======================================
+
+The flows of commits ``50e00dc`` and ``dfc21be`` changed shared scripts
+(scan stitching, clock-tree and global-route hold margins, electrical
+repair) only in branches that the top takes. ``make gds-part views-part
+THREADS=6`` rebuilt the partition with each of them, from placement and
+from the floorplan: the final DEF, the netlist and every view were
+byte-identical to P4's, and the timing, clock and scan reports of
+placement, clock tree, global route and final compared equal. P4's
+sign-off record therefore stands for those flows. Commit ``9552ae1``
+changed only the top's branches again; the partition was not rebuilt
+with it.
+
+9. Top run T2
+=============
+
+T2 (flow ``50e00dc``, 8 threads, on the P4 views) ended each of the 32
+pass-through chains on the top's own flop nearest its ``scan_out`` port,
+and repaired hold at the clock tree with a 25 ps margin and at global route
+with 5 ps.
+
+=============================== ==========================================
+Step                            Result
+=============================== ==========================================
+placement                       setup +0.4 ps
+clock tree, before repair       setup -82.8 ps, hold -41.4 ps at FF
+clock tree, after repair        setup +3.5 ps; hold -16.7 ps at FF: the
+                                repair stopped at 2,388 buffers
+                                (``RSZ-0064``), short of its margin
+global route                    no overflow; before repair setup -25.6 ps,
+                                hold -18.9 ps at FF
+global route, after repair      setup +4.8 ps, hold +11.9 ps at SS and
+                                +4.6 ps at FF (362 endpoints, 398 buffers,
+                                one round)
+detailed route                  13,851 markers after the first pass, 4
+                                from the fifth to the 64th iteration
+=============================== ==========================================
+
+Each of the 4 markers is an M4 spacing error between the ``rd_out[0]`` pin
+of the upper SRAM of a pair and the lower SRAM's blockage: the pin lies
+0.048 um above the macro's lower edge, and the pairs abutted. The stage
+stopped and kept ``5_route_failed.odb``. The flow's own extraction of that
+database read setup -25.8 ps (TNS -229.6 ps) and hold +19.7 ps at SS and
++0.3 ps at FF. The setup misses run through nets with slews up to 627 ps
+against 320: the ``test_mode`` tree, which runs about 390 um from its port
+buffer and which the resizer leaves alone since the flow holds
+``test_mode`` at 0; the input buffers of the scan inputs, which reach the
+partitions' pins about 180 um away; and a 107-load enable behind
+``dfct_ready``. A trial on T2's global-route database cut the slew misses
+from 26 to 5 by lifting the case for the repair, and the five left were
+those input buffers.
+
+10. Top run T3
+==============
+
+T3 stood the upper SRAM of each pair twelve M4 tracks (0.576 um) higher.
+Its clock tree came out 25 ps shorter, and the balance of the partitions'
+registers against the top's stopped with an error: one ``BUFx4`` on the
+partition branch moved it from 20.1 ps early to 36.7 ps late.
+
+For T4 the balance takes back a buffer that overshoots by more than the
+gap it closed, the top's electrical repair runs with the case on
+``test_mode`` lifted and a 20% slew and capacitance margin, an input buffer
+whose net spans more than 100 um is sized up to ``BUFx6f``, and the top's
+hold margin at global route is 8 ps.
+
+11. Top run T4
+==============
+
+T4 (flow ``dfc21be``) placed the top at +2.4 ps and 80.0% utilization;
+the electrical repair found 38 slew misses with the case on ``test_mode``
+lifted and sized up 6 input buffers. At the clock tree the balance took
+its one partition-branch buffer out again, which left the partitions'
+registers 20.1 ps early. Hold at FF before repair read -60.1 ps (TNS
+-48,275 ps), and the repair at a 25 ps margin stopped at the resizer's
+default buffer limit (``RSZ-0060``, 8,637 buffers), which ends the stage.
+
+12. Top run T5
+==============
+
+T5 (flow ``9552ae1``, 8 threads, on the P4 views, from T4's placement)
+kept the partition-branch buffer as ``BUFx6f`` (15.7 ps late; ``BUFx4``
+gave 36.7, ``BUFx12f`` 17.1, ``BUFx16f`` 24.9) and repaired hold at the
+clock tree with a 15 ps margin and a 40% buffer limit.
+
+=============================== ==========================================
+Step                            Result
+=============================== ==========================================
+placement                       setup +2.4 ps, 80.0% utilization
+clock tree, before repair       setup -143.1 ps; hold -59.7 ps at SS and
+                                -60.1 ps at FF (TNS -47,907 ps)
+clock tree, after repair        setup +3.3 ps; hold +19.7 ps at SS and
+                                +11.6 ps at FF; 14 cells for setup, 10,844
+                                hold buffers
+top registers, SS               396.5 ps mean before repair (1,137 tree
+                                buffers); partitions' registers 15.7 ps
+                                later
+global route                    no overflow; before repair setup -25.0 ps,
+                                hold +0.5 ps at FF
+global route, after repair      setup +5.1 ps, hold +16.4 ps at SS and
+                                +8.2 ps at FF (42 hold buffers); no slew
+                                or capacitance miss
+detailed route                  14,313 markers after the first pass, 1,399
+                                after the second, 0 at the end; no
+                                antenna repair round
+final, flow extraction          setup +1.5 ps; hold +16.3 ps at SS and
+                                +5.5 ps at FF
+cells                           54,083 placed with taps (50,373 standard
+                                cells: 25.5% LVT, 71.0% RVT, 3.5% SLVT),
+                                80.9% utilization, fillers aside
+=============================== ==========================================
+
+Detailed route took about 70 minutes on 8 threads, most of it in the
+first pass. ``runs/bsr_top_final.png`` is the routed top.
+
+The first sign-off run on T5 found 32 nets driven twice in the netlist
+(``structure``, ``drivers``): the stitching had taken each pass-through
+``scan_out`` port off the partition's net and left that net with the
+port's name, which Verilog reads as the port bit itself. The run was
+stopped. ``scripts/eco/rename_port_nets.tcl`` renamed the 32 nets in T5's
+routed database (names only; ``scan_out_N__chain``), and the final stage
+and the GDS were run again on it, with the same timing. The stitching now
+renames the net itself (commit after ``9552ae1``); a top built with it
+has not been run. The same run also listed 22 unread register-port inputs
+(``reg_addr[1:0]``, ``reg_wdata[31:12]``), which the interface leaves
+unused; they are now listed under ``[[allow]]`` with that reason.
