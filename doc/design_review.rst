@@ -186,22 +186,25 @@ No.     Result
 R1      closed: ``make model`` range test passes; ``test=checker`` passes
 R2      closed: ``test=offsets`` passes bit-exactly at all four offsets
 R3      closed in RTL simulation: ``test=bist`` passes with ``trst_n`` low
-        and ``tck`` stopped from a random start; gate-level runs open
+        and ``tck`` stopped from a random start; the top's gate-level
+        simulation in sign-off passes (run T5); sign-off's ``crossings``
+        finds the BIST request decoded ahead of its synchronizer (open)
 R4      closed: ``test=resets`` passes with its port monitors
 R5      closed: ``test=resets`` and ``test=regs`` pass
 R6      closed: ``test=framing`` passes
 R7      open: the partition's virus run drops 0.451% on VDD and 0.415% on
         VSS against its 0.4% share (``runs/route.rst``, P4); the top's run
-        and the sum over both levels are not run yet
+        drops 6.98% on VDD and 6.43% on VSS against 2% (T5)
 R8      closed: the partition's sign-off run meets setup at SS with
         extracted parasitics and 5% OCV, +22.5 ps worst over every path,
         the row loop included (``runs/route.rst``, P4)
-R9      open: the top's tree (run T1) clocks its registers at 421.3 ps
-        mean at SS and the partitions' at 433.3 ps (their pins plus
-        207.6 ps inside), with placement estimates; flat timing not run
-R10     closed at the partition: its sign-off run meets setup and hold in
-        ``shift`` at SS and FF (``runs/route.rst``, P4); the top's routed
-        timing is open
+R9      open: flat timing of the routed levels (run T5) clocks the top's
+        registers at 401.3 ps mean at SS and the partitions' at 428.2 ps;
+        flat setup is +1.5 ps at SS and hold +5.5 ps at FF in ``func``
+R10     closed at the partition (P4) and in the top's sign-off on the
+        partition's views (T5, setup +20.8 ps, hold +5.5 ps in ``shift``);
+        open in flat timing, where ``shift`` at SS misses the reset bound by
+        266.8 ps through the reset bypass (``runs/route.rst``, T5)
 R11     closed: ``test=virus`` gives 2250 with ``ref_ready`` never low
 R12     closed: every bench run uses the project's models
 R13     closed: ``test=bist`` passes

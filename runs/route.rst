@@ -315,7 +315,74 @@ port's name, which Verilog reads as the port bit itself. The run was
 stopped. ``scripts/eco/rename_port_nets.tcl`` renamed the 32 nets in T5's
 routed database (names only; ``scan_out_N__chain``), and the final stage
 and the GDS were run again on it, with the same timing. The stitching now
-renames the net itself (commit after ``9552ae1``); a top built with it
-has not been run. The same run also listed 22 unread register-port inputs
+renames the net itself (commit ``164bef2``); a top built with it has
+not been run. The same run also listed 22 unread register-port inputs
 (``reg_addr[1:0]``, ``reg_wdata[31:12]``), which the interface leaves
 unused; they are now listed under ``[[allow]]`` with that reason.
+
+13. Sign-off of T5
+==================
+
+``signoff run signoff/bsr_top.toml --record -j 13`` on T5's renamed
+database, with the partition's P4 views and GDS; the partition's own run
+was repeated before it on the identical rebuilt database (27 checks
+passed, ``ir`` open at 0.451%).
+
+=================== =====================================================
+Check               Result
+=================== =====================================================
+slack               pass: setup +20.8 ps at SS, hold +5.5 ps at FF, the
+                    same in ``func``, ``shift`` and ``mbist``
+structure, equiv,   pass
+gatesim, rtl, bench,
+coverage, mutants
+power, grid,        pass
+routing, placement
+sdc, constrained,   pass
+exceptions, corners,
+parasitics
+electrical          fail: 4 pins over 320 ps of slew at SS in every mode
+                    (worst ``wire11267/A`` 421.4 ps)
+clocks              fail: 21 of 8,349 clock pins over 60 ps at TT (worst
+                    80.2 ps at ``u_compare1.emit_set[0]``)
+crossings           fail: the TAP's BIST request is decoded from the
+                    instruction register ahead of its synchronizer
+macros              fail: the partition's abstract differs from its layout
+                    in the obstructions of 12 layers
+lvs                 fail: 4 shorts, one into ``u_part3``
+ir                  fail: 6.98% on VDD (48.9 mV at ``u_part3``), 6.43% on
+                    VSS, against 2%
+drc                 DRC_RESULT
+=================== =====================================================
+
+The shorts and the abstract's differences may share a cause, routes of
+the top over a partition on metal that the abstract does not block; this
+was not traced in the session. The drop sits at the partitions, where the
+top's grid feeds their supply pins; how the top's straps reach the
+partitions' pins was not examined either.
+
+The project's own scripts on T5:
+
+=================== =====================================================
+Script              Result
+=================== =====================================================
+SLVT share          pass: 3.47% of the top's logic cells
+pins                pass: sides, pass-through order and alignment
+macro orientation   pass: partitions and the 8 SRAMs
+channels            pass: 9.72 um middle, 5.4 um outer, 2.16 um side
+scan shift          pass: all 46 chains of the top, through the
+                    partitions' netlists, two seeds
+flat timing         fail: ``shift`` at SS, setup -266.8 ps (TNS
+                    -77,945 ps); every other mode and corner passes, setup
+                    +1.5 ps at SS and hold +5.5 ps at FF (both netlists,
+                    each copy's parasitics)
+clock-path slew     SLEW_RESULT
+summed drop         IR_RESULT
+=================== =====================================================
+
+The flat ``shift`` miss runs from ``rst_n`` through the reset bypass,
+which ``test_mode`` opens, into partition registers: 1,129 ps against the
+889 ps bound that the constraints set on the asynchronous resets in every
+mode. The partition's timing view does not carry that path, so sign-off
+on the views passes it. In ``shift`` the clock is 10 ns; whether the bound
+should follow the mode's period is open.

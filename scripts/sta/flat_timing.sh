@@ -50,8 +50,10 @@ status=0
 for corner in $corners; do
   for mode in $modes; do
     if [[ $parasitics == 1 ]]; then
-      top_spef=$top_out/parasitics/$corner.spef
-      part_spef=$part_out/parasitics/$corner.spef
+      # The sign-off command names its parasitics by the kit's corner
+      tag=$(case $corner in slow) echo SS ;; fast) echo FF ;; *) echo "$corner" ;; esac)
+      top_spef=$top_out/parasitics/$tag.spef
+      part_spef=$part_out/parasitics/$tag.spef
     else
       top_spef=
       part_spef=

@@ -15,60 +15,66 @@ holds the dispatcher, the captured-image buffer, the comparators, the defect
 queues, the register port, memory BIST with its TAP, and the 256-bit
 pass-through bus. The core clock is 1.125 GHz (889 ps) at SS.
 
-<img src="runs/bsr_part_final.png" width="240" alt="Routed partition">
+<img src="runs/bsr_top_final.png" width="320" alt="Routed top"> <img src="runs/bsr_part_final.png" width="200" alt="Routed partition">
 
-*The routed partition (run P4 of `runs/route.rst`): two stacks of four
-transpose macros around the central channel, the row pass west, the column
-pass and resampler east; the grey is filler. The placed top is in
-`runs/bsr_top_place.png`.*
+*The routed top (run T5 of `runs/route.rst`): four partitions, the
+captured-image SRAM pairs beside them and the spine logic between; and the
+routed partition (run P4): two stacks of four transpose macros around the
+central channel, the row pass west, the column pass and resampler east.*
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit
 `a657782`; later RTL changes need a reason from a report, a review or a
-failing test. The flow carries both levels to GDS (`make gds-part
-gds-top`); the partition has reached it. The partition's full `signoff
-run` (run P4, the flow of commit `b788f38`) ends SIGNOFF FAIL only on
-items of the pending list: its static IR drop is 0.451% against its 0.4%
-share. The top (run T1) has its clock tree and global route on the routed
-partition's views; its detailed route, GDS, full sign-off run and flat
-timing are not done yet, and six pass-through `scan_out` ports miss setup
-by 53.2 ps in the `func` flow constraints.
+failing test. Both levels have a GDS and a complete `signoff run` on
+record (run P4 of the partition, run T5 of the top, `runs/route.rst`).
+
+- The partition's run ends SIGNOFF OPEN with 27 checks passed and one
+  open: its static IR drop is 0.451% against its 0.4% share.
+- The top's run (run T5, the flow of commit `9552ae1` with its routed
+  database renamed by `scripts/eco/rename_port_nets.tcl`) meets setup and
+  hold in every mode at SS and FF (+20.8 ps and +5.5 ps) and passes
+  structure, equivalence, gate-level simulation, power and grid. It fails
+  `electrical` (4 pins over the slew limit, worst 421.4 ps against 320),
+  `clocks` (21 clock pins over 60 ps of slew at TT, worst 80.2 ps),
+  `crossings` (the TAP's BIST request is decoded ahead of its
+  synchronizer), `macros` (the partition's abstract differs from its
+  layout in 12 layers' obstructions) and `lvs` (4 shorts, one of them into
+  the partition `u_part3`). The remaining figures are in
+  `signoff/pending` and `runs/route.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 889 ps | setup +22.5 ps, hold +9.8 ps (sign-off, extracted, every mode) | `runs/route.rst` P4 |
-| Core clock at SS, top | 889 ps | -53.2 ps at global route, only on 6 `scan_out` ports; hold +6.7 ps at FF after the tree (flow estimates) | `runs/route.rst` T1 |
-| Flat timing | met at SS and FF in every mode | not run: needs the top's sign-off outputs | `runs/route.rst` |
-| SLVT share | at most 25% of cells at each level | partition 3.0%; top 3.7% after the tree | `runs/route.rst` |
+| Core clock at SS, partition | 889 ps | setup +22.5 ps, hold +9.8 ps (sign-off, every mode) | `runs/route.rst` P4 |
+| Core clock at SS, top | 889 ps | setup +20.8 ps, hold +5.5 ps at FF (sign-off on the partition's views, every mode) | `runs/route.rst` T5 |
+| Flat timing | met at SS and FF in every mode | see `runs/route.rst` T5 (own script on both netlists and each copy's parasitics) | `runs/route.rst` T5 |
+| SLVT share | at most 25% of cells at each level | partition 3.0%; top 3.47% (own script) | `runs/route.rst` |
 | Partition utilization | 53% | 53.2% (cells, taps and macros over core, fillers aside) | `runs/route.rst` P4 |
 | Partition insertion delay | 250 ps at SS | 207.6 ps mean | `runs/route.rst` P4 |
-| Top registers against the partitions' (R9) | equal | 421.3 ps against 433.3 ps at SS, placement estimates | `runs/route.rst` T1 |
+| Top registers against the partitions' (R9) | equal | 401.3 ps against 428.2 ps at SS (flat timing, extracted) | `runs/route.rst` T5 |
 | Static IR drop, partition | 0.4% per rail at the virus power | 0.451% VDD, 0.415% VSS (open) | `runs/route.rst` P4 |
-| Static IR drop, top | 2.0% per rail at the virus power | not run | `runs/route.rst` T1 |
-| Static IR drop, both levels | 2.4% at the virus power, 3% at 1.25 times | not run (partition alone 0.451%) | `runs/route.rst` |
+| Static IR drop, top | 2.0% per rail at the virus power | see `runs/route.rst` T5 | `runs/route.rst` T5 |
 | Routing, DRC, LVS, partition | clean | 0 router markers; DRC and LVS pass | `runs/route.rst` P4 |
-| Routing, DRC, LVS, top | clean | global route without overflow; the rest not run | `runs/route.rst` T1 |
+| Routing, DRC, LVS, top | clean | 0 router markers; LVS 4 shorts (open) | `runs/route.rst` T5 |
 | Cells, partition | about 26,000 planned | 22,980 after synthesis; 31,812 placed with taps | `runs/route.rst` P4 |
-| Cells, whole engine | about 120,000 | 177,458 placed with taps after the top's tree (4 x 31,812 + 50,210) | `runs/route.rst` |
+| Cells, whole engine | about 120,000 | 181,331 placed with taps (4 x 31,812 + 54,083), 10,844 of the top's being hold buffers | `runs/route.rst` T5 |
 | Coverage | 90% of lines and branches | lines 99.06%, branches 95.62% | `runs/verification.rst` |
 | Throughput | 2250 compared pixels per 1000 cycles | 2250 (`test=virus`) | `runs/verification.rst` |
 | Testbench | every run passes | 11 of 11 | `runs/verification.rst` |
 | Mutants | 26 of 30 and 14 of 20 caught | 96.67% and 90.0% | `runs/verification.rst` |
 
 Open items are listed in `signoff/pending`, each with its figure. The
-project's own sign-off scripts and what they found are in
-`runs/verification.rst` and `runs/route.rst`; on the routed partition the
-SLVT, utilization, pin, macro-orientation, clock-slew and scan-shift
-scripts passed, and the four-state run passed on the frozen RTL. The
-top's own checks, flat timing and the summed drop have not run. `make
-signoff` has not been run end to end from a clean checkout; its steps were
-run one at a time, as `runs/route.rst` records.
+project's own scripts ran on the routed levels: SLVT share,
+utilization, pin sides and order, macro orientation, channel widths and
+the scan shift through all 46 chains of the top passed; flat timing and
+the summed drop are recorded in `runs/route.rst`. `make signoff` has not
+been run end to end from a clean checkout; its steps were run one at a
+time, as `runs/route.rst` records.
 
-The partition's drop is the one target missed after three grids (1.50%,
-0.71%, 0.45% against 0.4%). It sits where the sign-off tool feeds each
-macro's current (7.4 mW for the row reversal macro under the virus run)
-and beside the macro clock buffers.
+The partition's drop is the one partition target missed after three
+grids (1.50%, 0.71%, 0.45% against 0.4%). It sits where the sign-off
+tool feeds each macro's current (7.4 mW for the row reversal macro under
+the virus run) and beside the macro clock buffers.
 
 ## Tools
 
