@@ -323,7 +323,7 @@ unused; they are now listed under ``[[allow]]`` with that reason.
 13. Sign-off of T5
 ==================
 
-``signoff run signoff/bsr_top.toml --record -j 13`` on T5's renamed
+``signoff run signoff/bsr_top.toml --record -j 13`` (31 minutes) on T5's renamed
 database, with the partition's P4 views and GDS; the partition's own run
 was repeated before it on the identical rebuilt database (27 checks
 passed, ``ir`` open at 0.451%).
@@ -352,7 +352,10 @@ macros              fail: the partition's abstract differs from its layout
 lvs                 fail: 4 shorts, one into ``u_part3``
 ir                  fail: 6.98% on VDD (48.9 mV at ``u_part3``), 6.43% on
                     VSS, against 2%
-drc                 DRC_RESULT
+drc                 fail: 1,368 markers of M4.W.3 (M4 width an even
+                    multiple of its minimum), at (40.15, 242.64) and
+                    along that row, on 252 of 1,258 windows
+levels              open: the partition's run is OPEN (its drop)
 =================== =====================================================
 
 The shorts and the abstract's differences may share a cause, routes of
@@ -376,8 +379,14 @@ flat timing         fail: ``shift`` at SS, setup -266.8 ps (TNS
                     -77,945 ps); every other mode and corner passes, setup
                     +1.5 ps at SS and hold +5.5 ps at FF (both netlists,
                     each copy's parasitics)
-clock-path slew     SLEW_RESULT
-summed drop         IR_RESULT
+clock-path slew     fail: 17 pins over 75 ps at SS and 10 at FF in every
+                    mode; worst 154.3 ps at the input of the partition
+                    branch's delay buffer ``clkbuf_delay_0``, then the
+                    gated ``clk_reg`` and ``tck`` branches (127.7 and
+                    106.8 ps)
+summed drop         fail: 7.44% on VDD and 6.84% on VSS at the virus
+                    power (at most 2.4%), 9.30% and 8.56% at 1.25 times
+                    (at most 3%)
 =================== =====================================================
 
 The flat ``shift`` miss runs from ``rst_n`` through the reset bypass,
@@ -386,3 +395,12 @@ which ``test_mode`` opens, into partition registers: 1,129 ps against the
 mode. The partition's timing view does not carry that path, so sign-off
 on the views passes it. In ``shift`` the clock is 10 ns; whether the bound
 should follow the mode's period is open.
+
+The command ended SIGNOFF FAIL: 21 checks passed; ``crossings``,
+``macros``, ``ir``, ``drc``, ``lvs``, ``clocks`` and ``electrical``
+failed; ``levels`` is open. ``tests/sim_checks/run.sh`` on these outputs
+passed its scan and four-state cases and the flat pass on the project's
+netlists, and saw the flat check fail on the partition with a slow chain,
+but on that netlist's unannotated buffer nets rather than on setup, so its
+setup assertion read nothing and the script ended with one failure
+(listed in ``runs/verification.rst``).

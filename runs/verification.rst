@@ -153,3 +153,14 @@ flat timing, placed netlists    fails on hold as expected without a clock
 
 The scan shift run on the routed partition of ``runs/route.rst`` (P3)
 passed on all 8 chains of 470 flops.
+
+7. Own checks on the routed top (run T5)
+========================================
+
+``tests/sim_checks/run.sh`` with the sign-off outputs of P4 and T5: scan
+on good and bad databases, four-state on good and bad RTL, and flat
+timing on the project's netlists behaved as expected. The flat case with a
+slow chain added to the partition's netlist failed, as it should, but on
+the unannotated nets of the added buffers rather than on setup, so the
+test's assertion on negative setup read no figure and the script ends
+``TESTS FAIL: 1``. This is a listed miss of the test, not of the design.
