@@ -36,4 +36,9 @@ bsr_part   b788f38  sign-off P4  +22.5     0         +9.8   0        0     53.2%
 bsr_top    6327191  placement    +0.4      0         n/a    n/a      n/a   80.0%         ``runs/route.rst``
 bsr_top    6327191  clock tree   -45.7     -176.0    +6.7   n/a      n/a   n/a           ``runs/route.rst``
 bsr_top    6327191  global route -54.4     -927.2    -3.5   0        n/a   n/a           ``runs/route.rst``
+bsr_top    dfc21be  placement    +2.4      0         n/a    n/a      n/a   80.0%         ``runs/route.rst``
+bsr_top    9552ae1  clock tree   +3.3      0         +11.6  n/a      n/a   n/a           ``runs/route.rst``
+bsr_top    9552ae1  global route +5.1      0         +8.2   0        n/a   n/a           ``runs/route.rst``
+bsr_top    9552ae1+ final (T5)   +1.5      0         +5.5   0        0     80.9%         ``runs/route.rst``
+bsr_top    9552ae1+ sign-off T5  +20.8     0         +5.5   0        fail  80.9%         ``runs/route.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ============= =========================

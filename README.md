@@ -39,23 +39,25 @@ record (run P4 of the partition, run T5 of the top, `runs/route.rst`).
   `clocks` (21 clock pins over 60 ps of slew at TT, worst 80.2 ps),
   `crossings` (the TAP's BIST request is decoded ahead of its
   synchronizer), `macros` (the partition's abstract differs from its
-  layout in 12 layers' obstructions) and `lvs` (4 shorts, one of them into
-  the partition `u_part3`). The remaining figures are in
-  `signoff/pending` and `runs/route.rst`.
+  layout in 12 layers' obstructions), `lvs` (4 shorts, one of them into
+  the partition `u_part3`), `drc` (1,368 M4.W.3 markers) and `ir` (6.98%
+  against 2%). The figures are in `signoff/pending` and
+  `runs/route.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition | 889 ps | setup +22.5 ps, hold +9.8 ps (sign-off, every mode) | `runs/route.rst` P4 |
 | Core clock at SS, top | 889 ps | setup +20.8 ps, hold +5.5 ps at FF (sign-off on the partition's views, every mode) | `runs/route.rst` T5 |
-| Flat timing | met at SS and FF in every mode | see `runs/route.rst` T5 (own script on both netlists and each copy's parasitics) | `runs/route.rst` T5 |
+| Flat timing | met at SS and FF in every mode | `func`, `mbist` and FF `shift` met (setup +1.5 ps at SS, hold +5.5 ps at FF); `shift` at SS misses the reset bound by 266.8 ps through the reset bypass | `runs/route.rst` T5 |
 | SLVT share | at most 25% of cells at each level | partition 3.0%; top 3.47% (own script) | `runs/route.rst` |
 | Partition utilization | 53% | 53.2% (cells, taps and macros over core, fillers aside) | `runs/route.rst` P4 |
 | Partition insertion delay | 250 ps at SS | 207.6 ps mean | `runs/route.rst` P4 |
 | Top registers against the partitions' (R9) | equal | 401.3 ps against 428.2 ps at SS (flat timing, extracted) | `runs/route.rst` T5 |
 | Static IR drop, partition | 0.4% per rail at the virus power | 0.451% VDD, 0.415% VSS (open) | `runs/route.rst` P4 |
-| Static IR drop, top | 2.0% per rail at the virus power | see `runs/route.rst` T5 | `runs/route.rst` T5 |
+| Static IR drop, top | 2.0% per rail at the virus power | 6.98% VDD, 6.43% VSS (open) | `runs/route.rst` T5 |
+| Static IR drop, both levels | 2.4% at the virus power, 3% at 1.25 times | 7.44% VDD, 6.84% VSS; 9.30% and 8.56% at 1.25 times (own script) | `runs/route.rst` T5 |
 | Routing, DRC, LVS, partition | clean | 0 router markers; DRC and LVS pass | `runs/route.rst` P4 |
-| Routing, DRC, LVS, top | clean | 0 router markers; LVS 4 shorts (open) | `runs/route.rst` T5 |
+| Routing, DRC, LVS, top | clean | 0 router markers; DRC 1,368 M4.W.3 markers, LVS 4 shorts (open) | `runs/route.rst` T5 |
 | Cells, partition | about 26,000 planned | 22,980 after synthesis; 31,812 placed with taps | `runs/route.rst` P4 |
 | Cells, whole engine | about 120,000 | 181,331 placed with taps (4 x 31,812 + 54,083), 10,844 of the top's being hold buffers | `runs/route.rst` T5 |
 | Coverage | 90% of lines and branches | lines 99.06%, branches 95.62% | `runs/verification.rst` |
@@ -66,8 +68,11 @@ record (run P4 of the partition, run T5 of the top, `runs/route.rst`).
 Open items are listed in `signoff/pending`, each with its figure. The
 project's own scripts ran on the routed levels: SLVT share,
 utilization, pin sides and order, macro orientation, channel widths and
-the scan shift through all 46 chains of the top passed; flat timing and
-the summed drop are recorded in `runs/route.rst`. `make signoff` has not
+the scan shift through all 46 chains of the top passed; flat timing
+(`shift` at SS), the top's clock-path slew (154.3 ps against 75 at the
+partition branch's delay buffer) and the summed drop failed, as
+`runs/route.rst` records. `tests/sim_checks/run.sh` ends with one listed
+failure of its own (`runs/verification.rst`). `make signoff` has not
 been run end to end from a clean checkout; its steps were run one at a
 time, as `runs/route.rst` records.
 
