@@ -30,3 +30,7 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+max = 20200                       # rectangle at 53% utilization, outline at RTL freeze (116.9 x 172.0 um)

@@ -1,7 +1,7 @@
 # Wismar-BSR top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 32000                     # ceiling: twice the planned 16,000 cells of the top's own logic
+cells = 70000                     # ceiling: twice the 35,000 cells of the top's own logic, as corrected after first synthesis
 
 [limits]
 ir_drop_pct = 2.0                 # top share of 3% at 1.25x the power-virus power (0.4 + 2.0 = 2.4% at 1x)
@@ -88,3 +88,7 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_compared_per_kcycle"
 min = 2250
+
+[[goal]]
+figure = "die_area_um2"
+max = 124000                      # outline at RTL freeze: four partitions at 53%, spine and channels of at most 10 um (337.0 x 366.7 um)
