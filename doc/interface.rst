@@ -328,7 +328,16 @@ BYPASS      1111, others 1         0
 =========== ============ ========= ==========================================
 
 BIST is requested by shifting RUN = 1 into the MBIST register and leaving the
-instruction in place. The controller starts at the rising edge of the request
+instruction in place. The request is a ``tck`` register in the TAP. It rises
+at the second rising edge of ``tck`` after the TAP enters Update-DR with
+RUN = 1, and falls at the second rising edge of ``tck`` after the TAP enters
+Update-IR with another instruction or enters Test-Logic-Reset. It falls at
+once when ``trst_n`` is asserted, with or without ``tck``. RUN keeps its
+value while another instruction is selected and is cleared in
+Test-Logic-Reset, so loading MBIST again with RUN = 1 makes the request
+again. ``ref_ready`` and ``cap_ready`` follow the request between the third
+and the fifth rising edge of ``clk``, as its synchronizer samples it. The
+controller starts at the rising edge of the request
 in the ``clk`` domain, and only with the engine idle (STATE.IDLE); a request
 with the engine busy is ignored until it is withdrawn and made again. A run
 holds BUSY at 1 for 2,568 ``clk`` cycles (2,560 operations and 8 cycles that
@@ -341,7 +350,11 @@ start of a run until the request is withdrawn or ``rst_n`` is asserted, the
 BIST select is 1 and ``ref_ready`` and ``cap_ready`` are 0. BIST overwrites
 every buffer, so it must be followed by ``rst_n`` before tiles are sent
 again. The BIST select in the ``clk`` domain
-is cleared by ``rst_n`` and by withdrawing the request.
+is cleared by ``rst_n`` and by withdrawing the request. Withdrawing the
+request during a run abandons it: BUSY falls when the withdrawal reaches
+``clk`` and DONE stays 0. The fail bits keep what the abandoned run found
+until the next run or ``rst_n``, and a request made again with the engine
+idle starts a new run from its first operation.
 
 9. Scan
 =======

@@ -200,9 +200,16 @@ module bsr_tap (
     end
   end
 
-  // The decoded instruction withdraws the request at once on trst_n, even
-  // with tck stopped and run still at its power-up value.
-  assign bist_request = run & mbist_selected;
+  // The request leaves the TAP from a register, so that the controller's
+  // synchronizer never sees the decode glitch while the instruction changes.
+  // trst_n clears it at once, even with tck stopped.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      bist_request <= 1'b0;
+    end else begin
+      bist_request <= run & mbist_selected;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Test data out

@@ -1099,6 +1099,98 @@ module bsr_tb;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // BIST request model
+  // --------------------------------------------------------------------------
+
+  localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;
+  localparam logic [3:0] INSTRUCTION_MBIST  = 4'b1000;
+  localparam logic [3:0] INSTRUCTION_BYPASS = 4'b1111;
+
+  logic [3:0]  model_instruction_shift;
+  logic [3:0]  model_instruction;
+  logic [53:0] model_data_shift;
+  logic        model_run;
+  logic        model_request;
+  int          tck_edges;
+
+  bit          request_watch;
+  bit          request_pending;
+  bit          request_level;
+  int          request_edges;
+  int          request_checks;
+  int          request_latest;
+  int          request_faults;
+  longint      select_start_cycle;
+
+  function automatic void request_event(bit level);
+    request_pending = 1'b1;
+    request_level   = level;
+    request_edges   = 0;
+  endfunction
+
+  // The request is a tck register behind RUN and the decoded instruction,
+  // so it changes one tck after the instruction register or RUN does.
+  // trst_n clears it at once, with or without tck.
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      if (model_request === 1'b1)
+        request_event(1'b0);
+      model_instruction <= INSTRUCTION_IDCODE;
+      model_request     <= 1'b0;
+    end else begin
+      tck_edges++;
+      case (tap_state)
+        TLR: begin
+          model_instruction <= INSTRUCTION_IDCODE;
+          model_run         <= 1'b0;
+        end
+        CAPTURE_IR: model_instruction_shift <= 4'b0001;
+        SHIFT_IR:   model_instruction_shift <= {tdi, model_instruction_shift[3:1]};
+        UPDATE_IR:  model_instruction <= model_instruction_shift;
+        SHIFT_DR:   model_data_shift <= {tdi, model_data_shift[53:1]};
+        UPDATE_DR:
+          if (model_instruction == INSTRUCTION_MBIST)
+            model_run <= model_data_shift[0];
+        default: ;
+      endcase
+      if ((model_run && model_instruction == INSTRUCTION_MBIST) !== model_request)
+        request_event(model_run && model_instruction == INSTRUCTION_MBIST);
+      model_request <= model_run && model_instruction == INSTRUCTION_MBIST;
+    end
+  end
+
+  // Select at the ports
+  // With the engine idle and the streams quiet, the BIST select alone moves
+  // ref_ready and cap_ready. Each request edge must reach both after the
+  // two-stage synchronizer and the select register, and never before it.
+  always @(posedge clk) begin
+    if (request_watch && request_pending) begin
+      request_edges++;
+      if (ref_ready === !request_level && cap_ready === !request_level) begin
+        if (request_edges <= 2)
+          fail($sformatf("BIST select %s %0d clk edges after the request %s, ahead of it",
+                         request_level ? "rose" : "fell", request_edges,
+                         request_level ? "rose" : "fell"));
+        if (request_level)
+          select_start_cycle = cycle;
+        request_latest  = (request_edges > request_latest) ? request_edges : request_latest;
+        request_pending = 1'b0;
+        request_checks++;
+      end else if (request_edges >= 5) begin
+        fail($sformatf("ref_ready %b and cap_ready %b %0d clk edges after the BIST request %s",
+                       ref_ready, cap_ready, request_edges, request_level ? "rose" : "fell"));
+        request_pending = 1'b0;
+        request_checks++;
+      end
+    end else if (request_watch && (ref_ready !== !model_request || cap_ready !== !model_request)) begin
+      if (request_faults == 0)
+        fail($sformatf("ref_ready %b and cap_ready %b with the BIST request steady at %b",
+                       ref_ready, cap_ready, model_request));
+      request_faults++;
+    end
+  end
+
   // One process owns the TAP pins; callers queue operations.
   typedef enum int {TAP_IDLE, TAP_RESET, TAP_SCAN_DR, TAP_SCAN_IR} tap_kind_t;
 
@@ -1349,6 +1441,12 @@ module bsr_tb;
     ref_ready_low_in_window = 0;
     bist_busy_cycles   = 0;
     bist_watch         = 1'b0;
+    request_watch      = 1'b0;
+    request_pending    = 1'b0;
+    request_checks     = 0;
+    request_latest     = 0;
+    request_faults     = 0;
+    tck_edges          = 0;
     pt_cycles          = 0;
     early_captured     = 0;
     tdo_faults         = 0;
@@ -1726,6 +1824,142 @@ module bsr_tb;
     $display("BENCH %0d BIST runs sampled %0d times", runs, total);
   endtask
 
+  // Arming drops an edge left over from power-up or from an unarmed part.
+  function automatic void watch_request(bit on);
+    request_watch   = on;
+    request_pending = 1'b0;
+    request_faults  = 0;
+  endfunction
+
+  task automatic request_settled(input int checks, input string what);
+    int waited;
+    waited = 0;
+    while (request_checks < checks && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (request_checks < checks)
+      fail($sformatf("no BIST request edge at the ports %s", what));
+  endtask
+
+  task automatic request_instruction(input logic [3:0] code, input string what);
+    int checks;
+    checks = request_checks;
+    tap_instruction(code);
+    request_settled(checks + 1, what);
+  endtask
+
+  // Follows a run from its select to DONE and checks its full length and
+  // its pass status at the register port and at the TAP.
+  task automatic bist_completes(input string what);
+    logic [63:0] data_out;
+    logic [31:0] value;
+    longint      busy_cycle;
+    longint      done_cycle;
+    busy_cycle = -1;
+    do begin
+      reg_read_word(ADDR_STATE, value);
+      if (value[1:0] == 2'b01)
+        busy_cycle = cycle;
+    end while (value[1] !== 1'b1 && cycle - select_start_cycle < 4000);
+    done_cycle = cycle;
+    $display("BENCH BIST %s: busy until %0d, done %0d cycles after the select", what,
+             busy_cycle - select_start_cycle, done_cycle - select_start_cycle);
+    if (value[1:0] !== 2'b10)
+      fail($sformatf("BIST %s: STATE %h, no DONE", what, value[2:0]));
+    if (busy_cycle < select_start_cycle + 2568 - 250)
+      fail($sformatf("BIST %s: BUSY last seen %0d cycles after the select", what,
+                     busy_cycle - select_start_cycle));
+    if (done_cycle < select_start_cycle + 2567 || done_cycle > select_start_cycle + 2570 + 300)
+      fail($sformatf("BIST %s: DONE seen %0d cycles after the select", what,
+                     done_cycle - select_start_cycle));
+    tap_scan(1'b0, 54, 64'h1, data_out);
+    if (data_out[1:0] !== 2'b10 || data_out[53:2] !== '0)
+      fail($sformatf("BIST %s: MBIST capture %h", what, data_out[53:0]));
+    reg_expect(ADDR_FAIL0, '1, 0, {"MBIST_FAIL0 ", what});
+    reg_expect(ADDR_FAIL1, 32'hFFFFF, 0, {"MBIST_FAIL1 ", what});
+  endtask
+
+  function automatic void withdrawn_in_run(string what);
+    $display("BENCH BIST withdrawn by %s %0d cycles after the select", what,
+             cycle - select_start_cycle);
+    if (cycle - select_start_cycle > 2400)
+      fail($sformatf("BIST withdrawn by %s only after the run had ended", what));
+  endfunction
+
+  // A run is withdrawn by another instruction in mid-run, made again by
+  // loading MBIST with RUN still 1, and withdrawn by trst_n with tck stopped.
+  task automatic bist_request_edges();
+    logic [63:0] data_out;
+    logic [31:0] value;
+    int          checks;
+    int          edges;
+
+    // withdrawn by IDCODE
+    request_instruction(INSTRUCTION_IDCODE, "after IDCODE ends a finished run");
+    request_instruction(INSTRUCTION_MBIST, "after MBIST is loaded again");
+    core_cycles(200);
+    reg_expect(ADDR_STATE, 32'h3, 32'h1, "STATE in the run to be withdrawn");
+    request_instruction(INSTRUCTION_IDCODE, "after IDCODE in mid-run");
+    withdrawn_in_run("IDCODE");
+    reg_expect(ADDR_STATE, 32'h7, 32'h4, "STATE after IDCODE in mid-run");
+    core_cycles(2600);
+    reg_expect(ADDR_STATE, 32'h7, 32'h4, "STATE past the end of the withdrawn run");
+    reg_expect(ADDR_FAIL0, '1, 0, "MBIST_FAIL0 after the withdrawn run");
+    reg_expect(ADDR_FAIL1, 32'hFFFFF, 0, "MBIST_FAIL1 after the withdrawn run");
+    tap_scan(1'b0, 32, 64'h0, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE after the withdrawn run reads %h", data_out[31:0]));
+
+    // made again by MBIST
+    request_instruction(INSTRUCTION_MBIST, "after MBIST follows a withdrawn run");
+    bist_completes("after IDCODE withdrew a run");
+
+    // withdrawn by BYPASS, made again
+    request_instruction(INSTRUCTION_BYPASS, "after BYPASS ends a finished run");
+    request_instruction(INSTRUCTION_MBIST, "after MBIST follows BYPASS");
+    core_cycles(300);
+    request_instruction(INSTRUCTION_BYPASS, "after BYPASS in mid-run");
+    withdrawn_in_run("BYPASS");
+    reg_expect(ADDR_STATE, 32'h7, 32'h4, "STATE after BYPASS in mid-run");
+    request_instruction(INSTRUCTION_MBIST, "after MBIST follows BYPASS in mid-run");
+    bist_completes("after BYPASS withdrew a run");
+
+    // trst_n with tck stopped
+    request_instruction(INSTRUCTION_IDCODE, "before the trst_n run");
+    request_instruction(INSTRUCTION_MBIST, "in the trst_n run");
+    core_cycles(900);
+    reg_expect(ADDR_STATE, 32'h3, 32'h1, "STATE in the run for trst_n");
+    tck_enable = 1'b0;
+    #45.0;
+    edges  = tck_edges;
+    checks = request_checks;
+    @(posedge clk);
+    #0.2;
+    trst_n = 1'b0;
+    request_settled(checks + 1, "after trst_n with tck stopped");
+    withdrawn_in_run("trst_n");
+    reg_expect(ADDR_STATE, 32'h7, 32'h4, "STATE during trst_n with tck stopped");
+    if (tck_edges != edges)
+      fail("tck ran while it was to be stopped");
+    trst_n = 1'b1;
+    #30.0;
+    tck_enable = 1'b1;
+    tap_idle();
+    reg_expect(ADDR_STATE, 32'h7, 32'h4, "STATE after trst_n");
+    tap_scan(1'b0, 32, 64'h0, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE after trst_n in a run reads %h", data_out[31:0]));
+    tap_instruction(INSTRUCTION_MBIST);
+    checks = request_checks;
+    tap_scan(1'b0, 54, 64'h1, data_out);
+    request_settled(checks + 1, "after RUN follows trst_n");
+    bist_completes("after trst_n withdrew a run");
+    request_instruction(INSTRUCTION_IDCODE, "at the end of the request runs");
+    $display("BENCH BIST request: %0d edges followed at the ports, latest at clk edge %0d",
+             request_checks, request_latest);
+  endtask
+
   task automatic test_bist();
     logic [63:0] data_out;
     logic [31:0] value;
@@ -1760,6 +1994,7 @@ module bsr_tb;
 
     // BIST with the engine idle
     reg_expect(ADDR_STATE, 32'h7, 32'h4, "STATE before BIST");
+    watch_request(1'b1);
     tap_instruction(4'b1000);
     bist_busy_cycles = 0;
     bist_watch = 1'b1;
@@ -1792,6 +2027,8 @@ module bsr_tb;
     if (bist_busy_cycles < 2570)
       fail($sformatf("ref_ready low for only %0d cycles of the BIST run", bist_busy_cycles));
     bist_sample_runs(14);
+    bist_request_edges();
+    watch_request(1'b0);
 
     // withdraw, reset the core, compare again
     tap_instruction(4'b0001);
