@@ -71,19 +71,39 @@ No. Mutant                                   Outcome
 108 collar reset of partition 0 inverted     caught by ``test=bist``, which now
                                              compares two sets with
                                              ``test_mode`` at 1
-98  a constant bit of ``capture_tile`` in    survives; ``test=framing`` now puts
-    ``bsr_dispatch``                         the early ``cap_first`` in each
-                                             partition's tile and checks every
-                                             partition, but the mark reaches only
-                                             a slot that has already moved on
-107 ``assemble`` stuck at 1 in partition 3's survives; the extra loads and writes
-    transpose                                land in words that the column pass
-                                             never reads
+98  a constant bit of ``capture_tile`` in    equivalent, proved by
+    ``bsr_dispatch``                         ``tests/formal/run.sh``: where the
+                                             mutant's term differs, the slot
+                                             of partition 0 is never
+                                             allocated, the only state in
+                                             which the dispatcher reads it
+107 ``assemble`` stuck at 1 in partition 3's survives; after one rare reset it
+    transpose                                moves the start of a tile's results
+                                             within the freedom of the merge
 26  clock of one transpose macro inverted    survives; a half-cycle shift that a
                                              zero-delay simulation cannot show
 === ======================================== ==================================
 
-The readings of 98 and 107 rest on reading the RTL, not on a proof.
+The proof of 98 is a k-induction of depth 4 (SBY, smtbmc with z3) on the
+dispatcher alone, with free inputs and a reset in the first cycle, so it
+holds in every surrounding design. It took 58 s. The same check written
+for the term of partition 3, a mutant that the bench catches, is not proved
+(the induction fails on the mutant's assertion), and the script fails.
+
+Mutant 107 is not equivalent cycle for cycle, and no proof was attempted.
+The row pass delivers columns 63 down to 7 of a row on consecutive cycles
+and then holds column 6, so the extra shifts never reach a written word, and
+the extra writes at columns 63 and 59 go to words 15 and 14, which are never
+read. A reset stops the reversed read one column below the one it finds.
+When a reset finds partition 3 reading column 8 of row 63, column 7 and row
+63 stay on the transpose inputs, and the mutant raises ``tile_written`` in
+every cycle until the next row starts, which marks that buffer full. The
+column pass of the next tile in that buffer then starts at its grant, up to
+about 70 cycles before the tile is written. Its reads trail the row pass's
+writes, so the results are the same and only come earlier, which moves that
+partition's records within the merge order that the interface document
+leaves free. A test from the specification therefore cannot catch it. This
+reading rests on the RTL and was not simulated.
 
 4. Coverage
 ===========
@@ -143,12 +163,13 @@ four-state Icarus run           failed to compile on the RTL before
                                 and ``tdo`` with none unknown; an RTL copy
                                 without the reset of ``dfct_valid``'s
                                 register fails
-flat timing, placed netlists    fails on hold as expected without a clock
-                                tree (-17.3 ps at FF); a partition buffer
-                                replaced by 80 buffers fails setup at
-                                -1,529 ps. ``tests/sim_checks/run.sh`` ends
-                                with one failed test, the pass on a sound
-                                input, which needs the final runs
+flat timing, routed netlists    the partition with a buffer replaced by
+                                80 buffers, each new net annotated, fails
+                                on setup (WNS -1,870.5 ps at SS in
+                                ``func``); T5 and P4 as routed pass in
+                                ``func`` at SS (setup +1.5 ps, hold
+                                +16.3 ps). ``tests/sim_checks/run.sh``
+                                ends with no failure of its own
 =============================== ============================================
 
 The scan shift run on the routed partition of ``runs/route.rst`` (P3)

@@ -42,7 +42,10 @@ cat > "$work/scan_bad.tcl" <<'TCL'
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 
+# A flop's output can feed hold buffers off the chain as well, so every
+# buffer is followed until one leads to a scan input
 proc next_flop {net} {
+  set buffers {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
@@ -50,10 +53,19 @@ proc next_flop {net} {
       return $inst
     }
     if {$pin eq "A" && [regexp {^BUF} [[$inst getMaster] getName]]} {
-      return [next_flop [[$inst findITerm Y] getNet]]
+      lappend buffers $inst
     }
   }
-  error "chain ends at [$net getName]"
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      set found [next_flop $output]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
 }
 
 proc chain_flop {chain position} {
@@ -61,6 +73,9 @@ proc chain_flop {chain position} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   for {set index 0} {$index <= $position} {incr index} {
     set inst [next_flop $net]
+    if {$inst eq ""} {
+      error "chain $chain ends at [$net getName]"
+    }
     set net [[$inst findITerm QN] getNet]
   }
   return $inst
@@ -146,12 +161,24 @@ else
   flat_parasitics=0
 fi
 
-# Bad netlist: a buffer that feeds a register's D pin becomes a chain of 80
-python3 - "$flat_part" "$work/bsr_part_slow.v" <<'PY'
+# Bad netlist: a buffer that feeds a register's D pin becomes a chain of 80.
+# The first stage keeps the buffer's name, and the partition's parasitics
+# get the chain's nets, so that every loaded net stays annotated and the
+# case fails on setup alone.
+slow_out=$work/part_slow
+mkdir -p "$slow_out/layout" "$slow_out/parasitics"
+slow_spef=
+if [[ $flat_parasitics == 1 ]]; then
+  slow_spef=$signoff_part/parasitics/SS.spef
+fi
+python3 - "$flat_part" "$slow_out/layout/final.v" "$slow_spef" "$slow_out/parasitics/SS.spef" <<'PY'
 import re
 import sys
 
-text = open(sys.argv[1]).read()
+netlist_in, netlist_out, spef_in, spef_out = sys.argv[1:5]
+
+# Netlist
+text = open(netlist_in).read()
 pattern = re.compile(r" (BUFx2_ASAP7_75t_[RLS]+) (\w+) \(\.A\((\w+)\),\n\s+\.Y\((\w+)\)\);\n")
 for match in pattern.finditer(text):
     cell, name, source, sink = match.groups()
@@ -160,20 +187,56 @@ for match in pattern.finditer(text):
 else:
     sys.exit("no buffer in front of a D pin")
 stages = 80
-lines = [f" wire slow_chain_{index};\n" for index in range(stages - 1)]
-for index in range(stages):
-    a = source if index == 0 else f"slow_chain_{index - 1}"
-    y = sink if index == stages - 1 else f"slow_chain_{index}"
-    lines.append(f" {cell} slow_chain_buffer_{index} (.A({a}),\n    .Y({y}));\n")
+buffers = [name] + [f"slow_chain_buffer_{index}" for index in range(1, stages)]
+nets = [source] + [f"slow_chain_{index}" for index in range(stages - 1)] + [sink]
+lines = [f" wire {net};\n" for net in nets[1:-1]]
+for index, buffer in enumerate(buffers):
+    lines.append(f" {cell} {buffer} (.A({nets[index]}),\n    .Y({nets[index + 1]}));\n")
 text = text[:match.start()] + "".join(lines) + text[match.end():]
-open(sys.argv[2], "w").write(text)
+open(netlist_out, "w").write(text)
 print(f"{name} ({source} to {sink}) replaced by {stages} buffers")
+if not spef_in:
+    sys.exit(0)
+
+# Parasitics: the sink net is driven by the last stage, and each chain net
+# is a short wire of 0.2 fF and 10 ohm
+spef = open(spef_in).read()
+names = dict((value, key) for key, value in re.findall(r"^(\*\d+) (\S+)$", spef, re.M))
+buffer_key = names.get(name, name)
+sink_key = names.get(sink, sink)
+block = re.search(r"^\*D_NET " + re.escape(sink_key) + r" .*?^\*END$", spef, re.M | re.S)
+if block is None:
+    sys.exit(f"no parasitics of {sink}")
+driver = re.escape(buffer_key) + ":Y"
+sink_block, count = re.subn(r"(?<!\S)" + driver + r"(?!\S)", f"{buffers[-1]}:Y", block.group(0))
+if count == 0:
+    sys.exit(f"{name}:Y not found in the parasitics of {sink}")
+added = []
+for index in range(stages - 1):
+    net = nets[index + 1]
+    driver_pin = f"{buffer_key if index == 0 else buffers[index]}:Y"
+    load_pin = f"{buffers[index + 1]}:A"
+    added.append(
+        f"\n*D_NET {net} 0.0002\n"
+        f"*CONN\n"
+        f"*I {driver_pin} O *D {cell}\n"
+        f"*I {load_pin} I *D {cell}\n"
+        f"*CAP\n"
+        f"1 {net}:1 0.0002\n"
+        f"*RES\n"
+        f"1 {driver_pin} {net}:1 5\n"
+        f"2 {net}:1 {load_pin} 5\n"
+        f"*END\n")
+spef = spef[:block.start()] + sink_block + spef[block.end():].rstrip("\n") + "\n" + "".join(added)
+open(spef_out, "w").write(spef)
+print(f"parasitics of {sink} moved to {buffers[-1]}, {stages - 1} chain nets added")
 PY
 
 for case in good bad; do
-  part=$([[ $case == good ]] && echo "$flat_part" || echo "$work/bsr_part_slow.v")
+  part=$([[ $case == good ]] && echo "$flat_part" || echo "$slow_out/layout/final.v")
+  part_out=$([[ $case == good ]] && echo "$signoff_part" || echo "$slow_out")
   BUILD=$build THREADS=$threads FLAT_TOP_NETLIST=$flat_top FLAT_PART_NETLIST=$part \
-    FLAT_TOP_OUT=$signoff_top FLAT_PART_OUT=$signoff_part FLAT_PARASITICS=$flat_parasitics \
+    FLAT_TOP_OUT=$signoff_top FLAT_PART_OUT=$part_out FLAT_PARASITICS=$flat_parasitics \
     FLAT_CORNERS=slow FLAT_MODES=func FLAT_WORK=$work/flat_$case \
     scripts/sta/flat_timing.sh > "$work/flat_$case.log" 2>&1
 done
