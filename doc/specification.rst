@@ -404,9 +404,12 @@ reset and is carried out once the reset ends.
 The TAP controller follows IEEE 1149.1 with the IDCODE, BYPASS and MBIST
 instructions and no boundary scan. Its state and instruction registers have
 an asynchronous clear from ``trst_n`` and stay off the scan chains. The BIST
-request that reaches ``clk`` is the MBIST data register's run bit qualified
-by the decoded MBIST instruction, so a cleared instruction register withdraws
-it whatever state the data register powered up in.
+request leaves the TAP from a register clocked by ``tck``, which holds the
+MBIST data register's run bit qualified by the decoded MBIST instruction and
+is cleared asynchronously by ``trst_n``. The request therefore reaches the
+``clk`` synchronizer free of decode glitches, and ``trst_n`` withdraws it at
+once whatever state the data register powered up in and whether ``tck``
+runs or not.
 
 The BIST controller runs March C- (w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; r0) at speed on all 52 macros in parallel, over the 256
@@ -481,8 +484,21 @@ Supply comes from bumps at 50 um pitch over the whole block. The static IR
 drop limit of 3% at 1.25 times the power-virus power is 2.4% at that power,
 shared as 0.4% inside the partition and 2.0% at the top. Macros are taken at
 1.8 mW for a 256x64, 3.0 mW for a 256x128 and 1.2 mW for a two-clock macro,
-as if accessed every cycle, which gives 96 mW. Results that rest on these
-figures are estimates.
+as if accessed every cycle, which gives 96 mW. The drop analysis adds these
+figures to each macro's own power in the kit's Liberty, about 3.2 mW for a
+256-word macro and 6.2 mW for a two-clock macro at 1.125 GHz, most of it
+clock-pin energy. Macros then carry 78% of the partition's 79.4 mW and 67%
+of the top's own 73.7 mW (run T5). The drop figures rest on both and on the
+macros' typical-only models, so they are estimates.
+
+The partition's grid has M1 and M2 rails, M5 straps at 2.7 um and M6 straps
+at 5.4 um, with M5 straps at half the pitch over the two-clock macros, which
+draw about 10 mA each through their M4 bars. The top adds M7 straps at
+5.4 um, the pitch of the partitions' M6 pins, and fills M8 and M9 with 2 um
+straps at 1 um spacing, each rail a third of the layer, since the analysis
+gives those layers 0.4 ohm a square and each bump carries about 27 mA. M7
+straps take 40% of that layer, where the top's signals need under 6%, so the
+floorplan gives up no routing that it uses.
 
 Every flip-flop except those of the reset synchronizers and the TAP's state,
 instruction and TDO registers is a scan flip-flop (ASAP7 SDFH, which has no

@@ -137,11 +137,15 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
     $iterm connect $branch
     lappend load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   }
+  # The buffer stands past the halo and the first M5 strap of each rail.
+  # The rows beside a macro are fed along up to 2.7 um of the 18 nm rails
+  # from there, and a macro clock buffer at a row's end had the partition's
+  # worst drop in run P4 (3.1 mV).
   set macro_box [$inst getBBox]
   if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set buffer_x [expr {$pin_x / 1e3 - 1.5}]
+    set buffer_x [expr {$pin_x / 1e3 - 5.5}]
   } else {
-    set buffer_x [expr {$pin_x / 1e3 + 1.5}]
+    set buffer_x [expr {$pin_x / 1e3 + 5.5}]
   }
   # The resizer takes the net from a single load pin and warns if it is named
   set net_option {}

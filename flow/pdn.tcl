@@ -49,7 +49,6 @@ check_row_taps
 # Standard cell grid
 # ----------------------------------------------------------------------------
 
-# M5 straps also run over the macros, which block M1 to M4 only
 if {$level eq "bsr_part"} {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
 } else {
@@ -57,12 +56,14 @@ if {$level eq "bsr_part"} {
 }
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
 # M5 at half the M6 pitch: the partition's first drop run (1.5% against
 # its 0.4% share) was worst along rail segments far from a strap. In the
 # second (0.71%) the current crowded into the M5 to M6 vias beside the
 # macros, about 1 mA a crossing, so the partition's straps are about twice
 # as wide (the nearest widths of the layers), for about four times the cuts
-# at each crossing.
+# at each crossing. M5 straps also run over the macros, which block M1 to
+# M4 only.
 if {$level eq "bsr_part"} {
   set m5_width 0.216
   set m6_width 0.544
@@ -76,14 +77,20 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Default via arrays above M6 break the spacing rules, so the cuts are
-# given their pitch
+# ----------------------------------------------------------------------------
+# Top straps
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry power only, so each is filled with straps of the layer's
+# largest width (2 um) at its wide-metal spacing (1 um): with 1.6 um straps
+# at 10.8 and 21.6 um, run T5 dropped 48.9 mV, most of it along M9 from the
+# bumps. M7 straps stand at the pitch of the partitions' M6 pins, so that
+# every pin of either rail is crossed every 5.4 um. Cuts above M6 are given
+# their pitch, since the default arrays break the spacing rules.
 if {$level eq "bsr_top"} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-  add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.4
-  # Half the M8 pitch on M9, so that every 16 um bump pad covers a strap
-  # of its own rail
-  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.7
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
+  add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0 -offset 1.0
+  add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0 -offset 1.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -94,9 +101,20 @@ if {$level eq "bsr_top"} {
 # ----------------------------------------------------------------------------
 
 # SRAM supply pins are M4 bars, reached from the M5 straps above them
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsearch -all -inline $macro_cells fake*] \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsearch -all -inline $macro_cells fakeram*] \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The two-clock macros draw about 10 mA each through their M4 bars, so
+# they get M5 straps at half the core pitch. The grid has no halo, so that
+# the core straps next to the macro stay.
+if {$level eq "bsr_part"} {
+  define_pdn_grid -name regfile -voltage_domains CORE -macro -cells [lsearch -all -inline $macro_cells fakeregfile*] \
+    -halo {0 0 0 0}
+  add_pdn_stripe -grid regfile -layer M5 -width $m5_width -spacing 0.072 -pitch 1.35 -offset 0.300
+  add_pdn_connect -grid regfile -layers {M4 M5}
+  add_pdn_connect -grid regfile -layers {M5 M6}
+}
 
 # Partition supply pins are M6 straps, joined from the M7 straps
 if {$level eq "bsr_top"} {

@@ -7,8 +7,9 @@
 
 The bumps stand on a square grid over the whole die, VDD and VSS
 alternating in both directions, centred on the die. Each bump is a square
-pad; its rail is fed at points along every strap of that rail that the pad
-covers, as the pad's landing on the top straps would feed it.
+pad; its rail is fed along the whole length of every strap of that rail
+that the pad covers, at points one strap width apart, as the pad's landing
+on the top straps would feed it.
 """
 
 import argparse
@@ -47,6 +48,11 @@ def bumps(width, height, pitch):
             yield net, left + column * pitch, bottom + row * pitch
 
 
+def offsets(pad, width):
+    count = max(1, int(pad // width))
+    return [(index - (count - 1) / 2) * width for index in range(count)]
+
+
 def feed_points(net, x, y, pad, straps):
     half = pad / 2
     points = []
@@ -55,13 +61,13 @@ def feed_points(net, x, y, pad, straps):
         if vertical:
             centre = (x0 + x1) / 2
             if abs(centre - x) <= half:
-                for offset in (-half / 2, 0.0, half / 2):
+                for offset in offsets(pad, x1 - x0):
                     if y0 <= y + offset <= y1:
                         points.append((layer, centre, y + offset))
         else:
             centre = (y0 + y1) / 2
             if abs(centre - y) <= half:
-                for offset in (-half / 2, 0.0, half / 2):
+                for offset in offsets(pad, y1 - y0):
                     if x0 <= x + offset <= x1:
                         points.append((layer, x + offset, centre))
     if not points:

@@ -1089,29 +1089,29 @@ MACRO bsr_part
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0.256 116.91 170.933 ;
+     RECT  0 0 116.91 171.99 ;
     LAYER LVTP ;
-     RECT  0 0.256 116.91 170.933 ;
+     RECT  0 0 116.91 171.99 ;
     LAYER RVTN ;
-     RECT  0 0.256 116.91 170.933 ;
+     RECT  0 0 116.91 171.99 ;
     LAYER RVTP ;
-     RECT  0 0.256 116.91 170.933 ;
+     RECT  0 0 116.91 171.99 ;
     LAYER SLVTN ;
-     RECT  0 0.256 116.91 170.933 ;
+     RECT  0 0 116.91 171.99 ;
     LAYER SLVTP ;
-     RECT  0 0.256 116.91 170.933 ;
+     RECT  0 0 116.91 171.99 ;
     LAYER M1 ;
-     RECT  0 0.256 116.91 170.933 ;
+     RECT  0 0 116.91 171.99 ;
     LAYER M2 ;
-     RECT  0 0.256 116.91 170.933 ;
+     RECT  0 0 116.91 171.99 ;
     LAYER M3 ;
-     RECT  0 0.256 116.91 170.933 ;
+     RECT  0 0 116.91 171.99 ;
     LAYER M4 ;
-     RECT  0 0.256 116.91 170.933 ;
+     RECT  0 0 116.91 171.99 ;
     LAYER M5 ;
-     RECT  0 0.256 116.91 170.933 ;
+     RECT  0 0 116.91 171.99 ;
     LAYER M6 ;
-     RECT  0 0.256 116.91 170.933 ;
+     RECT  0 0 116.91 171.99 ;
   END
 END bsr_part
 END LIBRARY
