@@ -34,6 +34,15 @@ if {$stage eq "place"} {
 file mkdir $view_dir
 write_timing_model -library_name bsr_part_$corner $view_dir/bsr_part_$corner.lib
 if {$corner eq "slow"} {
+  # The top is floorplanned on the placed view and keeps it to the end, so
+  # both views block the whole outline on every partition layer. Bloated
+  # from the shapes alone, they left the die margin open, where the routed
+  # partition has wires and the top's router ran its own.
+  set die [[ord::get_db_block] getDieArea]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
   write_abstract_lef -bloat_occupied_layers $view_dir/bsr_part.lef
 }
 
