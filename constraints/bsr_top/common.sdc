@@ -138,7 +138,12 @@ foreach launch {clk clk_reg tck} {
 
 # The resets are asserted without a clock. rst_n and rst_reg_n pass their
 # synchronizers and trst_n clears the TAP directly, so each is bounded to one
-# core period and needs no hold check.
-set async_resets [get_ports {rst_n rst_reg_n trst_n}]
+# core period and needs no hold check. The shift mode drives rst_n and
+# rst_reg_n as data instead and times them itself.
+if {[info exists resets_as_data] && $resets_as_data} {
+  set async_resets [get_ports trst_n]
+} else {
+  set async_resets [get_ports {rst_n rst_reg_n trst_n}]
+}
 set_max_delay -ignore_clock_latency -from $async_resets 889
 set_false_path -hold -from $async_resets

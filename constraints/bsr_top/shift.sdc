@@ -9,7 +9,17 @@ set tck_period 10000
 # Scan test bypasses the reset synchronizers; scan_en stays a timed input
 set_case_analysis 1 [get_ports test_mode]
 
+# The bypass passes rst_n and rst_reg_n straight to the registers they
+# clear, so the tester drives them as data at the shift clock, with the 40%
+# budget of the other test inputs
+set resets_as_data 1
+
 source [file join [file dirname [info script]] common.sdc]
+
+set_input_delay  {*}$core     -max $test_budget [get_ports rst_n]
+set_input_delay  {*}$core     -min 0            [get_ports rst_n]
+set_input_delay  {*}$register -max $test_budget [get_ports rst_reg_n]
+set_input_delay  {*}$register -min 0            [get_ports rst_reg_n]
 
 # In scan test the reset synchronizers are bypassed, so each reset pin
 # reaches the ready, valid and acknowledge gating of its domain through
