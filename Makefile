@@ -50,7 +50,7 @@ COMMON_TCL     := flow/common.tcl flow/checks.tcl flow/bsr_part/layers.tcl flow/
 RUN_STAGE       = $(STAGE_ENV) $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(4).log; \
                   flow/check_log.sh $(BUILD)/$(1)/logs/$(4).log
 
-.PHONY: all synth-part floorplan-part place-part views-part \
+.PHONY: all synth-part floorplan-part place-part views-part test-formal \
         synth-top floorplan-top place-top ci-place ci clean FORCE \
         ci-function ci-layout model test-part bench signoff-function \
         check-floorplan early-part early-top
@@ -83,7 +83,7 @@ views-part:     $(PART_VIEWS) $(PLACE_VIEWS)
 # side: make -j2 ci.
 ci: ci-function ci-layout
 
-ci-function: model test-part signoff-function
+ci-function: model test-part test-formal signoff-function
 
 ci-layout: check-floorplan early-part early-top
 
@@ -95,6 +95,9 @@ test-part:
 
 bench:
 	bash tb/run.sh
+
+test-formal:
+	bash tests/formal/run.sh
 
 signoff-function:
 	signoff lock
@@ -199,7 +202,7 @@ $(eval $(call VIEW_RULES,final,6_final.odb,views))
 # ----------------------------------------------------------------------------
 
 .PHONY: cts-part groute-part route-part final-part gds-part \
-        cts-top groute-top route-top final-top gds-top
+        cts-top groute-top route-top eco-top final-top gds-top
 
 cts-part:       $(BUILD)/bsr_part/4_cts.odb
 groute-part:    $(BUILD)/bsr_part/5_groute.odb
@@ -209,6 +212,7 @@ gds-part:       $(BUILD)/bsr_part/6_final.gds
 cts-top:        $(BUILD)/bsr_top/4_cts.odb
 groute-top:     $(BUILD)/bsr_top/5_groute.odb
 route-top:      $(BUILD)/bsr_top/5_route.odb
+eco-top:        $(BUILD)/bsr_top/5_eco.odb
 final-top:      $(BUILD)/bsr_top/6_final.odb
 gds-top:        $(BUILD)/bsr_top/6_final.gds
 
@@ -226,6 +230,16 @@ GDS_EXTRA_top  := $(PLATFORM_GDS)/asap7sc7p5t_28_SL_220121a.gds $(CURDIR)/$(BUIL
 CELL_LEFS      := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 LEF_EXTRA_part :=
 LEF_EXTRA_top  := $(CURDIR)/$(BUILD)/bsr_part/views/bsr_part.lef
+
+# The top is finished from a repair round on its routed database
+ROUTED_part    := 5_route.odb
+ROUTED_top     := 5_eco.odb
+
+$(BUILD)/bsr_top/.stamp/eco: FORCE $(BUILD)/bsr_top/5_route.odb
+	@$(STAMP) $$@ $(BUILD)/bsr_top/5_route.odb $(LAYOUT_TCL) flow/eco.tcl flow/extract.tcl $(TOP_SDC_ALL)
+
+$(BUILD)/bsr_top/5_eco.odb: $(BUILD)/bsr_top/.stamp/eco $(BUILD)/bsr_top/5_route.odb
+	$(call RUN_STAGE,bsr_top,$(TOP_SDC),flow/eco.tcl,5_eco)
 
 # $(1) level, $(2) SDC, $(3) all SDC files, $(4) short name, $(5) extra
 # clock-tree inputs
@@ -251,10 +265,10 @@ $(BUILD)/$(1)/.stamp/route: FORCE $(BUILD)/$(1)/5_groute.odb
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/.stamp/route $(BUILD)/$(1)/5_groute.odb
 	$(call RUN_STAGE,$(1),$(2),flow/route.tcl,5_route)
 
-$(BUILD)/$(1)/.stamp/final: FORCE $(BUILD)/$(1)/5_route.odb
-	@$(STAMP) $$@ $(BUILD)/$(1)/5_route.odb $(LAYOUT_TCL) flow/final.tcl flow/picture.tcl $(3)
+$(BUILD)/$(1)/.stamp/final: FORCE $(BUILD)/$(1)/$(ROUTED_$(4))
+	@$(STAMP) $$@ $(BUILD)/$(1)/$(ROUTED_$(4)) $(LAYOUT_TCL) flow/final.tcl flow/picture.tcl $(3)
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.stamp/final $(BUILD)/$(1)/5_route.odb
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.stamp/final $(BUILD)/$(1)/$(ROUTED_$(4))
 	$(call RUN_STAGE,$(1),$(2),flow/final.tcl,6_final)
 	FLOW_STAGE=6_final xvfb-run -a env $(call STAGE_ENV,$(1),$(2)) openroad -no_init -no_splash -gui flow/picture.tcl 2>&1 \
 	  | tee $(BUILD)/$(1)/logs/6_picture.log
@@ -330,3 +344,5 @@ bumps-check: $(BUILD)/bsr_top/6_final.odb
 
 clean:
 	rm -rf $(BUILD)/bsr_part $(BUILD)/bsr_top $(SCRATCH)
+
+include flow/handoff.mk

@@ -8,7 +8,11 @@ source flow/reports.tcl
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-load_stage_corners $build_dir/5_route.odb
+if {$level eq "bsr_top"} {
+  load_stage_corners $build_dir/5_eco.odb
+} else {
+  load_stage_corners $build_dir/5_route.odb
+}
 set block [ord::get_db_block]
 set reports $build_dir/reports
 
