@@ -1,0 +1,285 @@
+.. ==========================================================================
+.. integration.rst
+.. Integration notes for the engine as a chip block
+.. ==========================================================================
+
+==================================
+Wismar-BSR Integration Notes
+==================================
+
+1. Design
+=========
+
+Wismar-BSR is handed to the chip as one hard block, ``bsr_top``, with its
+four partitions (``bsr_part``, instances ``u_part0`` to ``u_part3``) placed
+and merged into its layout. The ports, registers, protocols and resets are
+specified in the interface document (Wismar-BSR Interface Specification),
+and the clocking and floorplan in the Wismar-BSR Engine Specification. This
+document gives what the chip needs beyond them.
+
+The design is not signed off. Every figure below names the run that gave
+it. T5 is the top's routed run and P4 the partition's, both recorded in
+``runs/route.rst``. Section 9 lists what is still open.
+
+2. Hand-off views
+=================
+
+``make handoff`` writes every view into ``build/handoff/`` from the routed
+databases, and first rebuilds any stage that is missing or out of date. It
+also writes ``MANIFEST.txt``, which gives each view's size, SHA-256 and
+source database. The views are listed below.
+
+================================ ============================================
+File                             Content
+================================ ============================================
+``bsr_top.gds``                  top layout with the four partitions merged
+``bsr_part.gds``                 partition layout
+``bsr_part.lef``                 partition abstract
+``bsr_part_<corner>.lib``        partition timing model at ``slow`` (SS),
+                                 ``typical`` (TT) and ``fast`` (FF)
+``bsr_top.v``, ``bsr_part.v``    final netlists, without taps and fillers
+``<level>_<corner>.spef``        parasitics of each level at SS, TT and FF
+``<level>_<mode>.sdc``           constraints of each level in ``func``,
+                                 ``shift`` and ``mbist``
+================================ ============================================
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction. Each SDC file is written from the mode's own
+constraint files read on the routed level, so that every port budget names
+its reference register (section 5) and the file needs no script of the
+project. The top has no abstract or timing model of its own. It is timed
+from its netlist and SPEF with the partition's Liberty files, as sign-off
+times it, or flat with the partition's netlist and SPEF under each of the
+four instances.
+
+3. Outline and pins
+===================
+
+The top is a rectangle of 337.014 x 366.66 um (run T5). It routes signals
+on M1 to M7, and M8 and M9 carry only power. The partition is 116.91 x
+171.99 um (run P4) and routes on M1 to M6.
+
+The pins are placed by edge as follows. Pins on the south and north edges
+are M5, those on the west edge M4, every pin 0.024 um square at a pitch of
+0.144 um. The east edge holds no pin.
+
+====== ===== ====================================================== ==========
+Edge   Pins  Ports, from west to east or from south to north        Span (um)
+====== ===== ====================================================== ==========
+south  365   ``ref_*``, ``pt_in``, ``rst_n``, ``clk``, ``cap_*``    x 140.412
+                                                                    to 192.828
+north  322   ``pt_out``, ``dfct_*``                                 x 150.060
+                                                                    to 196.284
+west   180   register port with ``clk_reg`` and ``rst_reg_n``, TAP, y 170.364
+             ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  to 196.140
+====== ===== ====================================================== ==========
+
+The pass-through bus crosses the block from south to north in the spine.
+Bit i of ``pt_in`` and bit i of ``pt_out`` lie at the same x within
+0.144 um, and the bit index increases from west to east on both edges. The
+sensor deserializer south of the block and the review store north of it
+must present the bus in that order, bit 0 westmost. On the south edge
+``rst_n`` and ``clk`` sit between ``pt_in[127]`` and ``pt_in[128]``, at
+x = 168.348 and 168.492 um. The table below gives the ends of each half of
+the bus in run T5.
+
+============ ============= ============= ============= =============
+Edge         Bit 0         Bit 127       Bit 128       Bit 255
+============ ============= ============= ============= =============
+south, x um  149.916       168.204       168.636       186.924
+north, x um  150.060       168.348       168.492       186.780
+============ ============= ============= ============= =============
+
+4. Power
+========
+
+The block takes its supply from a bump array at 50 um pitch over the whole
+die, VDD and VSS alternating in both directions, with 16 um pads. The array
+is centred on the die, and on the T5 outline it holds 6 columns by 7 rows,
+21 bumps of each rail, with a VDD bump at the south-west corner. The top's
+VDD and VSS pins are its M9 straps, and each pad must land on a strap of its
+own rail. Sign-off feeds each rail at points on those straps under the
+pads, and ``scripts/bump_sources.py`` writes the points from the final
+straps, so the chip's bump plan must match this array.
+
+The static IR-drop limit is 3% of the supply per rail at 1.25 times the
+power-virus power, which is 2.4% at the virus power itself. It is counted
+from the pads down and is used entirely inside the block, 0.4% in the
+partition and 2.0% at the top. No share of it is left for the drop in the
+bumps, the package or the chip's own distribution, which the chip must hold
+on its own.
+
+The top's grid is being redesigned, so every grid and drop figure of the
+top will change. The table below gives the figures of run T5 and its
+sign-off. They rest on the specification's macro powers, so the drop and
+the power are estimates.
+
+=============================== ===============================================
+Item                            Run T5
+=============================== ===============================================
+M7 straps                       0.544 um, a VDD and VSS pair every 10.8 um
+M8 straps                       1.6 um, a VDD and VSS pair every 21.6 um
+M9 straps                       1.6 um, a VDD and VSS pair every 10.8 um
+power, virus workload           391.1 mW, the partitions included
+drop at the top                 6.98% on VDD (48.9 mV), 6.43% on VSS
+                                (45.0 mV), against 2.0%
+drop of both levels             7.44% on VDD, 6.84% on VSS, against 2.4%
+drop at 1.25 times the power    9.30% on VDD, 8.56% on VSS, against 3%
+=============================== ===============================================
+
+The partition's own drop in run P4 is 0.451% on VDD and 0.415% on VSS,
+against its 0.4%.
+
+5. Clocks
+=========
+
+The block has three clocks, each asynchronous to the others. The table
+gives their periods and the mean insertion delay from the port to the top's
+own registers in the sign-off of run T5. In ``shift`` all three run at
+10 ns and must be in phase, because ``scan_en`` is timed on ``clk`` alone.
+
+=========== ================== ========== ========== ==========
+Clock       Period             SS (ps)    TT (ps)    FF (ps)
+=========== ================== ========== ========== ==========
+``clk``     889 ps, 10 ns in   376.0      294.1      249.5
+            ``shift``
+``clk_reg`` 10 ns              264.2      194.0      155.2
+``tck``     20 ns, 10 ns in    223.5      164.2      132.4
+            ``shift``
+=========== ================== ========== ========== ==========
+
+The partitions' registers are balanced to the top's own. Inside the
+partition the insertion from its ``clk`` pin is 207.6 ps at SS and
+138.9 ps at FF (run P4), and the flat timing of run T5 gives 401.3 ps to
+the top's registers against 428.2 ps to the partitions' at SS.
+
+Every port budget of the interface document counts from the mean clock
+arrival at the registers. In the hand-off SDC each budget names, with
+``-reference_pin``, the register whose arrival is nearest that mean at SS
+and FF. In run T5 these are the following registers.
+
+=========== =====================================================
+Clock       Reference register
+=========== =====================================================
+``clk``     ``u_capbuf.g_write_data[3].write_word[91]$_DFF_P_``
+``clk_reg`` ``u_regs.reg_rdata[7]$_SDFFE_PN0P_``
+``tck``     ``u_tap.data_shift[48]$_DFF_P_``
+=========== =====================================================
+
+The budgets therefore count from a ``clk`` edge that reaches the block's
+registers about 376 ps after the pin at SS, and the chip's registers at
+these ports should be clocked with that insertion in mind.
+
+6. Resets
+=========
+
+Every reset is active low. The minimum lengths are given below, and the
+behaviour of each reset alone in the interface document, section 6.
+
+============= ============== ================================================
+Reset         Domain         Minimum length
+============= ============== ================================================
+``rst_n``     ``clk``        8 ``clk`` cycles, with ``clk`` running
+``rst_reg_n`` ``clk_reg``    8 ``clk_reg`` cycles, with ``clk_reg`` and
+                             ``clk`` running
+``trst_n``    ``tck``        20 ns, and ``tck`` may be stopped
+============= ============== ================================================
+
+``rst_n`` and ``rst_reg_n`` may be asserted at any time, because each
+passes a three-stage synchronizer. ``trst_n`` should be low at power-up and
+be released with ``tck`` stopped or ``tms`` high, so that the TAP stays in
+Test-Logic-Reset. A memory BIST run must be followed by ``rst_n``.
+
+7. Test access
+==============
+
+Scan test runs with ``test_mode`` at 1, which bypasses the reset
+synchronizers, and ``scan_en`` at 1 while the chains shift at 10 ns. The
+block has 46 chains, each within one clock domain. Their lengths are
+given below, from the scan chain reports of runs P4 and T5.
+
+============ =========== =========================================== =========
+Chains       Clock       Flip-flops                                  Count
+============ =========== =========================================== =========
+0 to 31      ``clk``     chain i of partition p is chain 8p + i,     32
+                         469 or 470 in the partition and one at the
+                         top beside its ``scan_out``
+32 to 43     ``clk``     680 or 681                                  12
+44           ``clk_reg`` 59                                          1
+45           ``tck``     63                                          1
+============ =========== =========================================== =========
+
+Each ``scan_in`` and ``scan_out`` is timed at 40% of its chain's clock
+period. A chain of an odd number of flip-flops delivers ``scan_in``
+inverted (interface document, section 9).
+
+The TAP follows IEEE 1149.1 without boundary scan, with a 4-bit instruction
+register. It holds the instructions below, and ``tdo`` changes on the
+falling edge of ``tck``.
+
+=========== ====== ========= ================================================
+Instruction Code   DR length Use
+=========== ====== ========= ================================================
+IDCODE      0001   32        0x1B5A0001, the reset instruction
+MBIST       1000   54        run bit in, busy, done and 52 fail bits out
+BYPASS      1111   1         every other code too
+=========== ====== ========= ================================================
+
+Memory BIST runs March C- at the ``clk`` speed on all 52 macros in parallel
+and takes 2,568 ``clk`` cycles. It starts only with the engine idle, and
+holds ``ref_ready`` and ``cap_ready`` low from its start until the request
+is withdrawn. Its fail bits can be read through the TAP and through the
+register port.
+
+8. What the timing model leaves out
+===================================
+
+The partition's Liberty files are extracted timing models of the routed
+partition, written one corner per session. They carry a setup and a hold
+check for each input, a clock-to-output arc for each output and the
+clock-tree insertion, and leave out the following.
+
+* Register-to-register paths inside the partition, which its own sign-off
+  covers.
+* ``test_mode``, which has no arc, because the models are written in
+  functional operation. The path from ``rst_n`` through the reset bypass
+  into the partitions in ``shift`` is therefore timed only flat, and run
+  T5's flat timing misses it by 266.8 ps at SS.
+* A clock driver. The models are written without one on ``clk``, so that
+  the driver of the chip's clock is not counted twice.
+* Power. The partition's power comes from its own sign-off run (79.4 mW
+  under the virus workload in run P4).
+* Slew dependence of the checks. Setup, hold and insertion are single
+  values, and only the output arcs vary with the load.
+
+The SRAM macros in both levels have typical timing views only, and are
+derated by 10% in the constraints. Figures that rest on them are estimates.
+
+9. Open items
+=============
+
+The items below are open, each with its figure from the run named.
+
+===================== ========================================================
+Item                  State
+===================== ========================================================
+top drop              6.98% on VDD and 6.43% on VSS against 2.0% (T5), with
+                      the grid being redesigned
+partition drop        0.451% on VDD against 0.4% (P4)
+drop of both levels   7.44% on VDD against 2.4% (T5 and P4, own check)
+DRC                   1,368 markers of M4.W.3 in the top's layout (T5)
+LVS                   4 shorts in the top's layout, one into ``u_part3`` (T5)
+abstract              the partition's LEF differs from its layout in the
+                      obstructions of 12 layers (T5)
+electrical            4 pins over the 320 ps slew limit at SS, worst 421.4 ps
+                      (T5)
+clock slew            21 clock pins over 60 ps at TT, worst 80.2 ps (T5
+                      sign-off), and 154.3 ps against 75 ps at SS at the
+                      partition branch's delay buffer (own check, T5)
+crossing              the TAP's BIST request is decoded ahead of its
+                      synchronizer (T5)
+flat timing           ``shift`` at SS misses by 266.8 ps through the reset
+                      bypass (T5)
+full rebuild          ``make signoff`` has not run end to end from a clean
+                      checkout
+===================== ========================================================

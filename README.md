@@ -115,6 +115,14 @@ machine with `THREADS=3`.
 Every stage keeps its database under `build/<level>/` and runs again only when
 the content of its inputs changes.
 
+`make handoff` gathers the views for chip integration in `build/handoff/`:
+the top's GDS with the partitions merged, the partition's GDS, abstract and
+Liberty at SS, TT and FF, the final netlists of both levels, their SPEF at
+SS, TT and FF and their SDC in `func`, `shift` and `mbist`. It rebuilds any
+stage that is missing first, and writes `MANIFEST.txt` with each file's
+size, SHA-256 and source database. `doc/integration.rst` describes the views
+and what the chip must provide.
+
 ## Documents
 
 - `doc/specification.rst`: the specification, with number formats, floorplan and clocking
