@@ -1,6 +1,6 @@
 # ============================================================================
 # cts_top.tcl
-# Partition clock branch and insertion balance at the top
+# Top clock branches, group balance, macro clocks and slew
 # ============================================================================
 
 # insert_buffer appends a number to the names that it is given, so a name
@@ -62,6 +62,15 @@ proc connect_partition_clocks {pins} {
     -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $middle_x $middle_y] \
     -buffer_name clkbuf_partitions -net_name clknet_partitions
   set branch_net [output_net [inserted_inst clkbuf_partitions]]
+
+  # The port sits at the die's edge, about 185 um from the middle of the
+  # pins. Run T5 had 154 ps of slew at the end of that wire, so a repeater
+  # halfway drives the branch.
+  lassign [pin_center [[inserted_inst clkbuf_port] findITerm Y]] port_x port_y
+  insert_buffer -net [$port_net getName] -load_pins [get_pins [[inserted_inst clkbuf_partitions] getName]/A] \
+    -buffer_cell BUFx16f_ASAP7_75t_SL \
+    -location [list [expr {($port_x + $middle_x) / 2}] [expr {($port_y + $middle_y) / 2}]] \
+    -buffer_name clkbuf_partitions_trunk -net_name clknet_partitions_trunk
   foreach side {north south} {
     set group {}
     set group_x 0.0
@@ -140,11 +149,60 @@ proc branch_latency {flops times} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-# The tree builder puts the clock gates on a tree of their own, and the
-# gated registers could come well after the free ones. Below the first net
-# where the tree splits, the earliest branch gets buffers ahead of it until
-# it is within 16 ps of the others.
-proc balance_gated_clocks {report} {
+proc pin_of {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK clk}} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no clock input"
+}
+
+# Moves a clock input onto the input net of the buffer that drives it, and
+# takes that buffer out if nothing else hangs on it. A driver more than
+# 60 um away is left alone, because without that bound one macro's clock
+# buffer had 266 ps of input slew.
+proc raise_clock_input {iterm} {
+  set old_net [$iterm getNet]
+  set driver [$old_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set upper [$driver getInst]
+  if {![string match BUF* [[$upper getMaster] getName]] || [string match clkbuf_port* [$upper getName]]} {
+    return 0
+  }
+  set new_driver [[[$upper findITerm A] getNet] getFirstOutput]
+  if {$new_driver eq "NULL"} {
+    return 0
+  }
+  lassign [pin_center $new_driver] driver_x driver_y
+  lassign [pin_center $iterm] load_x load_y
+  if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > 60} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect [[$upper findITerm A] getNet]
+  set loads 0
+  foreach load [$old_net getITerms] {
+    if {[$load isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $upper
+    odb::dbNet_destroy $old_net
+  }
+  return 1
+}
+
+# Net below the port buffer where the register tree and the clock gates'
+# tree part, and the register tree's pin on it
+proc register_tree_pin {} {
   set net [output_net [inserted_inst clkbuf_port]]
   while {1} {
     set branches {}
@@ -164,61 +222,228 @@ proc balance_gated_clocks {report} {
     }
     set net [output_net [[lindex $branches 0 0] getInst]]
   }
-  puts "Clock tree splits at [$net getName] into [llength $branches] branches"
+  set best ""
+  set most -1
+  foreach branch $branches {
+    set free 0
+    foreach flop [lindex $branch 1] {
+      if {![info exists ::gated_flop([string map {\\ {}} $flop])]} {
+        incr free
+      }
+    }
+    if {$free > $most} {
+      set best [lindex $branch 0]
+      set most $free
+    }
+  }
+  return $best
+}
+
+# The tree builder balances each clock gate's registers only coarsely
+# against the register tree: run T5 had the gates' register groups between
+# 364 and 435 ps at SS and the ungated registers at 398 ps, and scan chains
+# that run across the groups made a third of its hold misses. Every group
+# gets buffers ahead of its gate, and the ungated registers ahead of their
+# tree's root, until it is within 10 ps of the latest group. Moving late
+# gates up the tree instead loaded the upper nets and made them later.
+proc balance_gate_groups {report} {
+  set block [ord::get_db_block]
+  array unset ::gated_flop
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set flops [branch_flops $inst]
+      foreach flop $flops {
+        set ::gated_flop([string map {\\ {}} $flop]) 1
+      }
+      lappend groups [list [clock_input $inst] $flops]
+    }
+  }
+  set free {}
+  dict for {name time} [flop_latencies slow] {
+    if {![info exists ::gated_flop($name)] && ![string match u_part* $name]} {
+      lappend free $name
+    }
+  }
+  lappend groups [list [register_tree_pin] $free]
+
+  set times [flop_latencies slow]
+  set target ""
+  foreach group $groups {
+    set mean [branch_latency [lindex $group 1] $times]
+    if {$mean ne "" && ($target eq "" || $mean > $target)} {
+      set target $mean
+    }
+  }
+
   set buffers 0
-  set previous ""
-  while {1} {
+  for {set round 0} {$round < 6} {incr round} {
     set times [flop_latencies slow]
+    set early {}
     set means {}
-    set counts {}
-    foreach branch $branches {
-      lappend means [branch_latency [lindex $branch 1] $times]
-      lappend counts [llength [lindex $branch 1]]
-    }
-    set early 0
-    for {set i 1} {$i < [llength $means]} {incr i} {
-      if {[lindex $means $i] < [lindex $means $early]} {
-        set early $i
+    set index 0
+    foreach group $groups {
+      set mean [branch_latency [lindex $group 1] $times]
+      if {$mean ne ""} {
+        lappend means $mean
+        if {$target - $mean > 10e-12} {
+          lappend early [list $index [expr {$target - $mean}]]
+        }
       }
+      incr index
     }
-    set others 0.0
-    set other_count 0
-    foreach mean $means count $counts index [lsearch -all $means *] {
-      if {$index != $early} {
-        set others [expr {$others + $mean * $count}]
-        incr other_count $count
-      }
-    }
-    set others [expr {$others / $other_count}]
-    set difference [expr {$others - [lindex $means $early]}]
-    puts $report [format "branch buffers %2d  early branch %6d flops %6.1f ps  others %6d flops %6.1f ps" \
-      $buffers [lindex $counts $early] [expr {[lindex $means $early] * 1e12}] $other_count [expr {$others * 1e12}]]
+    puts $report [format "round %d  target %6.1f ps  groups %6.1f to %6.1f ps  early %d" $round \
+      [expr {$target * 1e12}] [expr {[tcl::mathfunc::min {*}$means] * 1e12}] \
+      [expr {[tcl::mathfunc::max {*}$means] * 1e12}] [llength $early]]
     flush $report
-    # A buffer moves a branch by about 32 ps at SS, so the balance stops
-    # within half of that
-    if {$difference < 16e-12 || $buffers >= 16} {
+    if {[llength $early] == 0} {
       break
     }
-    set pin [lindex $branches $early 0]
-    set name clkbuf_branch_${buffers}_
-    insert_buffer -net [$net getName] \
-      -load_pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] \
-      -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name clknet_branch_${buffers}_
-    set buffer [inserted_inst $name]
-    lset branches $early 0 [$buffer findITerm A]
-    incr buffers
+    # An RVT BUFx4 adds about 30 ps at SS and an SLVT BUFx12f about 15.
+    # Each group is delayed at its newest buffer from then on.
+    foreach entry $early {
+      lassign $entry index deficit
+      set iterm [lindex $groups $index 0]
+      set cell [expr {$deficit > 28e-12 ? "BUFx4_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_SL"}]
+      set name clkbuf_gate_${buffers}_
+      insert_buffer -load_pins [pin_of $iterm] -buffer_cell $cell -location [pin_center $iterm] \
+        -buffer_name $name -net_name clknet_gate_${buffers}_
+      lset groups $index 0 [[inserted_inst $name] findITerm A]
+      incr buffers
+    }
     detailed_placement
     estimate_parasitics -placement
   }
-  puts "Delay buffers between the branches: $buffers"
+  puts "Delay buffers ahead of the gate groups: $buffers"
+}
 
-  # The earliest registers, for the record
-  set times [flop_latencies slow]
-  set ranked [lsort -real -stride 2 -index 1 $times]
-  foreach {name time} [lrange $ranked 0 39] {
-    puts $report [format "early register %6.1f ps  %s" [expr {$time * 1e12}] $name]
+# The captured-image macros need 50 ps of hold on every input and have
+# several hundred picoseconds of setup slack on them. Their clock buffers
+# therefore move up the register tree, one level a round, until the macro
+# is clocked at least 90 ps at SS before the top's mean register or the next
+# driver up is too far away. The lead leaves most of their inputs' hold to
+# the write registers' own clock-to-output.
+proc advance_macro_clocks {report} {
+  set block [ord::get_db_block]
+  set lead 90e-12
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_macro_\d+$} [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set goal [expr {[mean_flop_latency slow] - $lead}]
+    set moved 0
+    foreach buffer $buffers {
+      set input [$buffer findITerm A]
+      foreach iterm [[output_net $buffer] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [pin_of $iterm]
+        }
+      }
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+      puts $report [format "round %d  %-28s %6.1f ps, goal %6.1f ps" $round [$buffer getName] \
+        [expr {$arrival * 1e12}] [expr {$goal * 1e12}]]
+      if {$arrival <= $goal} {
+        continue
+      }
+      incr moved [raise_clock_input $input]
+    }
+    flush $report
+    if {$moved == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# Clock pins over the limit at SS: a pin far from its driver gets a
+# repeater halfway, and a near one a stronger driver. A weak clock gate is
+# sized up either way. The pins are all read before any change, because the
+# estimates go stale after an edit (EST-0104).
+proc repair_clock_slew {report limit} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set worst [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|ICG|SDF|DFF)} $master] && ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [pin_of $iterm]
+      if {![sta::is_clock $pin]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      set net [$iterm getNet]
+      if {$slew > $limit && (![dict exists $worst $net] || $slew > [lindex [dict get $worst $net] 0])} {
+        dict set worst $net [list $slew $iterm]
+      }
+    }
+  }
+
+  set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  set strong_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set repeaters 0
+  dict for {net entry} $worst {
+    lassign $entry slew iterm
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[string match clkbuf_port* [$source getName]]} {
+      continue
+    }
+    lassign [pin_center $driver] driver_x driver_y
+    lassign [pin_center $iterm] load_x load_y
+    set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    puts $report [format "slew %6.1f ps at %s, %5.1f um from %s" $slew [get_full_name [pin_of $iterm]] \
+      $distance [$source getName]]
+    if {[string match ICGx1_* [[$source getMaster] getName]]} {
+      $source swapMaster $strong_gate
+    }
+    if {$distance > 30} {
+      # A net of a few buffers, such as the partition branch, gets a
+      # repeater for each far load, so that its branches stay alike. A
+      # leaf net gets one for all of its loads.
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] <= 4} {
+        set groups [lmap load $loads {list $load}]
+      } else {
+        set groups [list $loads]
+      }
+      foreach group $groups {
+        if {[llength $group] == 1} {
+          lassign [pin_center [lindex $group 0]] load_x load_y
+          if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= 30} {
+            continue
+          }
+        }
+        insert_buffer -net [$net getName] -load_pins [lmap load $group {pin_of $load}] \
+          -buffer_cell BUFx16f_ASAP7_75t_SL \
+          -location [list [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]] \
+          -buffer_name clkbuf_repeater_${repeaters}_ -net_name clknet_repeater_${repeaters}_
+        incr repeaters
+      }
+    } elseif {[regexp {^BUFx(2|3|4|5|6f|8|10|12|12f)_} [[$source getMaster] getName]]} {
+      $source swapMaster $strong_buffer
+    }
   }
   flush $report
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Clock nets repaired for slew: [dict size $worst], repeaters $repeaters"
 }
 
 # ----------------------------------------------------------------------------
@@ -287,14 +512,26 @@ proc unbuffer {name} {
 # or the early side turns late.
 proc balance_partition_clocks {report_file} {
   set report [open $report_file w]
-  balance_gated_clocks $report
+
+  # Sign-off holds clock pins to 60 ps at TT. A wire-limited pin reads
+  # almost the same at TT as at SS on placement estimates (run T5: 72 and
+  # 75 ps), and routing added about 10%, so the tree is held to 50 ps at SS.
+  repair_clock_slew $report 50
+  repair_clock_slew $report 50
+
+  # The macros' buffers load the upper register tree nets that they move
+  # onto, so the groups are balanced after them
+  advance_macro_clocks $report
+  repair_clock_slew $report 50
+  balance_gate_groups $report
   set insertion [partition_insertion]
   set port_net [output_net [inserted_inst clkbuf_port]]
-  set partition_buffer [inserted_inst clkbuf_partitions]
+  set partition_buffer [inserted_inst clkbuf_partitions_trunk]
   set root_pins {}
   foreach iterm [$port_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $partition_buffer} {
-      lappend root_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend root_pins [pin_of $iterm]
+      set root_location [pin_center $iterm]
     }
   }
   set partition_pins [get_pins [$partition_buffer getName]/A]
@@ -358,12 +595,14 @@ proc balance_partition_clocks {report_file} {
     set name clkbuf_delay_${buffers}_
     if {$difference > 0} {
       insert_buffer -net [$port_net getName] -load_pins $root_pins \
-        -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name clknet_delay_${buffers}_
+        -buffer_cell BUFx4_ASAP7_75t_R -location $root_location \
+        -buffer_name $name -net_name clknet_delay_${buffers}_
       set root_pins [get_pins [[inserted_inst $name] getName]/A]
       set last_buffer [[inserted_inst $name] getName]
     } else {
       insert_buffer -net [$port_net getName] -load_pins $partition_pins \
-        -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name clknet_delay_${buffers}_
+        -buffer_cell BUFx4_ASAP7_75t_R -location [pin_center [$partition_buffer findITerm A]] \
+        -buffer_name $name -net_name clknet_delay_${buffers}_
       set partition_pins [get_pins [[inserted_inst $name] getName]/A]
       set last_buffer [[inserted_inst $name] getName]
     }
@@ -379,4 +618,10 @@ proc balance_partition_clocks {report_file} {
 
   # The port budgets' reference registers are chosen again
   read_sdc $::sdc_file
+
+  # The kit's HB delay cells fall under the platform's *xp* exclusion. The
+  # top's hold repair, after the setup repair that follows, takes them: one
+  # mends a scan input that otherwise takes two or three buffers (trial on
+  # T5's tree: 10,192 hold buffers became 5,915).
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 }
