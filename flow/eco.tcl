@@ -79,15 +79,23 @@ if {$slew_before + $load_before > 0} {
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]
 
-  # Only new and resized cells move in legalization
+  # Only new and resized cells move in legalization, two sites clear of
+  # their neighbours, whose pins the router must still reach
   set locked {}
+  set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend moved $name
     }
+  }
+  if {[llength $moved] > 0} {
+    set_placement_padding -instances [get_cells $moved] -left 2 -right 2
   }
   detailed_placement
   foreach inst $locked {
@@ -143,55 +151,68 @@ if {$slew_before + $load_before > 0} {
   puts "Changed cells: [llength $changed]"
   puts "Nets routed again: $rerouted"
 
-  detailed_route \
-    -output_drc $reports/5_eco_drc.rpt \
-    -output_maze $scratch_dir/5_eco_maze.log \
-    -verbose 1
-
-  set fillers {}
-  foreach vt {R L SL} {
-    foreach name {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t} {
-      lappend fillers ${name}_$vt
+  # The router can stop at a pin that the new cells leave without an access
+  # point (DRT-1231), a second trial on T5 did so after 30 minutes. The
+  # routed database then goes on unchanged, and the misses stay in the
+  # report for sign-off to judge.
+  set failure ""
+  if {[catch {detailed_route \
+      -output_drc $reports/5_eco_drc.rpt \
+      -output_maze $scratch_dir/5_eco_maze.log \
+      -verbose 1} message]} {
+    set failure "the router stopped: $message"
+  } elseif {![design_is_routed]} {
+    set failure "nets are left unrouted"
+  } else {
+    set drc_count 0
+    set stream [open $reports/5_eco_drc.rpt]
+    while {[gets $stream line] >= 0} {
+      if {[string match violation* [string trim $line]]} {
+        incr drc_count
+      }
+    }
+    close $stream
+    if {$drc_count > 0} {
+      set failure "the route leaves $drc_count violations"
     }
   }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-  if {![design_is_routed]} {
-    write_db $build_dir/5_eco_failed.odb
-    error "nets are left unrouted"
-  }
-  set drc_count 0
-  set stream [open $reports/5_eco_drc.rpt]
-  while {[gets $stream line] >= 0} {
-    if {[string match violation* [string trim $line]]} {
-      incr drc_count
+  if {$failure eq ""} {
+    set fillers {}
+    foreach vt {R L SL} {
+      foreach name {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t} {
+        lappend fillers ${name}_$vt
+      }
     }
-  }
-  close $stream
-  if {$drc_count > 0} {
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    write_db $scratch_dir/5_eco_routed.odb
+    extract $scratch_dir/5_eco_routed.odb
+  } else {
     write_db $build_dir/5_eco_failed.odb
-    error "the ECO route leaves $drc_count violations"
   }
-
-  write_db $scratch_dir/5_eco_routed.odb
-  extract $scratch_dir/5_eco_routed.odb
 }
 
-lassign [electrical_report $reports/5_eco_after.txt] slew_after load_after
-set timing_after [report_corner_slack "after ECO"]
-puts $timing_after
 set summary [open $reports/5_eco.txt w]
-puts $summary "Slew violations:  $slew_before before, $slew_after after"
-puts $summary "Load violations:  $load_before before, $load_after after"
+puts $summary "Slew violations before:  $slew_before"
+puts $summary "Load violations before:  $load_before"
 puts $summary $timing_before
-puts $summary $timing_after
-close $summary
-puts "After ECO: $slew_after slew and $load_after load violations"
-
-if {$slew_before + $load_before > 0} {
-  file copy -force $scratch_dir/5_eco_routed.odb $build_dir/5_eco.odb
-} else {
+if {$slew_before + $load_before == 0} {
+  puts $summary "No repair needed; the routed database goes on unchanged"
   file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+} elseif {$failure ne ""} {
+  puts $summary "ECO round failed, $failure; the routed database goes on unchanged"
+  puts "ECO round failed, $failure; the routed database goes on unchanged"
+  file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+} else {
+  lassign [electrical_report $reports/5_eco_after.txt] slew_after load_after
+  set timing_after [report_corner_slack "after ECO"]
+  puts $timing_after
+  puts $summary "Slew violations after:   $slew_after"
+  puts $summary "Load violations after:   $load_after"
+  puts $summary $timing_after
+  puts "After ECO: $slew_after slew and $load_after load violations"
+  file copy -force $scratch_dir/5_eco_routed.odb $build_dir/5_eco.odb
 }
+close $summary
 puts "FLOW STAGE DONE 5_eco.odb"

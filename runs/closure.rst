@@ -176,3 +176,119 @@ The top's sign-off configuration now names the LEFs of the partition's
 three macros. On a clip of the top's GDS (x 36 to 58, y 236 to 249) the
 platform deck found 340 M4.W.3 markers as streamed and none with the
 SRAM's M4 pins added.
+
+6. Top clock tree and hold
+==========================
+
+T5's tree, rebuilt on a copy of its placement, gave the same hold before
+repair at FF (-60.1 ps, TNS -47,907 ps). The violating and near endpoints
+by class, with the skew as typical capture arrival less launch arrival:
+
+======================================= ========== ======== ======= ===============
+Path class                              Below 0 ps Below 15 Worst   Skew (ps)
+======================================= ========== ======== ======= ===============
+gated write registers to SRAM inputs    866        1,070    -60.1   +20 to +28
+scan Q to SI, gated to gated            669        3,433    -47.3   +13, up to +44
+scan Q to SI, gated to ungated          251        326      -33.1   +12
+scan Q to SI, ungated to gated          71         234      -22.7   +6
+input port to register                  416        462      -50.2   see below
+register to register, gated to gated    58         353      -7.1    +40
+partition pins, either way              0          41       +1.4    balanced
+``tck`` and ``clk_reg`` chains          2          35       -10.9   +12
+======================================= ========== ======== ======= ===============
+
+The SRAMs hung at leaf level and need 50 ps of hold; the clock-gate
+groups ranged from 364 to 435 ps at SS against 398 ps for the ungated
+registers, because the old balance compared only the two branch means at
+their split (396 and 398 ps) and added nothing; and the ``pt_in``,
+``ref_data`` and ``cap_data`` registers sit on leaves 52 ps later than the
+port budgets' reference register. Under all of it, a scan Q to SI path at
+zero skew has only 6 to 8 ps of hold, so about 3,000 of them lie inside
+the 15 ps margin, and with buffers of the BUFx2 class alone the repair
+spent about 1.7 buffers an endpoint.
+
+The clock-path slew came from the 185 um wire from the clock port buffer
+to the partitions (150.6 ps at ``clkbuf_delay_0``), from the ICGx1 gates
+of ``clk_reg`` and ``tck`` driving 45 um to their root buffers (140 and
+134 ps), and from long leaf nets in ``u_compare1``.
+
+``flow/cts_top.tcl`` now puts a BUFx16f repeater halfway along the
+partitions' trunk, repairs every clock pin over 50 ps at SS that lies more
+than 30 um from its driver (ICGx1 gates become ICGx4), moves each SRAM's
+clock buffer up the register tree until the SRAM is clocked about 90 ps
+ahead of the mean register (the SRAM inputs have 520 to 690 ps of setup
+slack), balances every gate group and the ungated tree to within 10 ps of
+the latest, and frees the kit's HB delay cells for the hold repair. 50 ps
+at SS is used because a wire-limited pin reads almost the same at TT as at
+SS on placement estimates (72 and 75 ps in T5) and routing added about
+10%. The tree-stage trials on T5's placement:
+
+======================================== ============ ============ ============
+Figure                                   T5           trial t4     as committed
+======================================== ============ ============ ============
+hold buffers, BUFx2 class only           10,844       9,675        (not run)
+hold buffers, HB cells freed             (not run)    6,006        6,184
+hold at FF before repair, WNS (ps)       -60.1        -46.5        -58.0
+clock slew at SS, own script             150.6 ps     61.7 ps      58.0 ps
+clock pins over 60 ps at TT              22           3            0
+partition registers after top registers  +15.7 ps     +11.7 ps     +14.5 ps
+======================================== ============ ============ ============
+
+The committed tree trades some hold before repair for the TT slew limit.
+The 15 ps margin at the tree stage, set after T1's 13 ps loss to global
+route, keeps about 6,000 hold cells; a smaller margin or chains ordered by
+clock arrival would take the count lower and were not tried. The insertion
+delay rose to about 481 ps at SS.
+
+7. Electrical repair on the routed top
+======================================
+
+T5's four slew misses were two long nets that the global route did not
+show as long. ``wire11267/A`` (421.4 ps) is the end of top chain 40: its
+last flop, ``u_defect_queue.dfct_data[8]``, stands at the north end of the
+spine, and its ``scan_out[40]`` port on the west edge at the middle
+channel, so the BUFx16f repeater ``wire11268`` drove about 200 um of wire
+through the middle channel. ``place9588/Y`` (343.1 ps) is a BUFx2 that
+drives 80 um into ``u_part3``'s ``pix_data[13]``; ``input10814/Y`` and
+``place9551/Y`` missed by 4.5 and 2.6 ps.
+
+The top now has a stage on its routed database (``flow/eco.tcl``, make
+target ``eco-top``). It extracts in a session of its own, since extraction
+drops the router's patches from the database it runs on, counts slew and
+load misses in every mode, and if there are any runs ``repair_design``
+with 10% margins, legalizes only new and resized cells, removes the wires
+of their nets and of every net within 3 um, and routes again. On T5 the
+extraction found exactly sign-off's four misses, and the repair inserted
+three buffers and resized one cell. A first version, which removed only
+the changed nets' wires, stopped after 31 minutes at a neighbour's scan
+enable pin that its old wires left without an access point (DRT-1231).
+
+8. BIST request crossing
+========================
+
+T5's ``crossings`` check found the TAP's request, ``run & (instruction ==
+MBIST)``, decoded ahead of ``u_mbist_ctrl.u_request_sync``: a change of
+instruction while ``run`` is set can glitch into the synchronizer. The
+request now leaves the TAP from a register clocked by ``tck`` and cleared
+by ``trst_n`` (``rtl/bsr_tap.sv``), one ``tck`` later than before. The
+interface document gives its timing, and that withdrawing the request
+abandons a run. ``test=bist`` now loads IDCODE and BYPASS in the middle of
+runs, loads MBIST again with RUN still set, and asserts ``trst_n`` with
+``tck`` stopped; a port monitor holds ``ref_ready`` and ``cap_ready`` to
+follow each modelled request edge between the third and fifth ``clk``
+edge. The bench passes 11 of 11 runs. The same test fails on a copy of the
+TAP with the old decoded request and on one without the ``trst_n`` clear.
+
+9. Resets in shift mode
+=======================
+
+Flat timing of T5 missed ``shift`` at SS by 266.8 ps: ``rst_n`` through
+the top's reset bypass into partition registers, held to the 889 ps bound
+of the asynchronous resets. In ``shift`` the tester drives ``rst_n`` and
+``rst_reg_n`` as data at the shift clock, so that mode now times them as
+inputs on ``clk`` and ``clk_reg`` with the 40% budget of the other test
+inputs (4 ns of 10 ns), with hold checked; ``func`` and ``mbist`` keep the
+889 ps bound. The partition's timing view is written in the flow's mode
+(``test_mode`` at 0), so it carries ``rst_n``'s arc to the retiming
+register but not the bypass: sign-off on the views sees the top's part of
+those paths, flat timing the whole.

@@ -86,7 +86,8 @@ the virus run) and beside the macro clock buffers.
 The project needs the tools of the machine image, used where they lie:
 `signoff` (the project's sign-off command; only SIGNOFF PASS is signed off),
 OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`),
-Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
+Yosys with `read_slang`, SBY with Z3, Verilator, Icarus Verilog, KLayout and
+Python 3.
 
 ## Test command
 
@@ -95,7 +96,8 @@ bash .ci/run
 ```
 
 runs `make -j2 ci`: the reference model tests, the partition test, the
-testbench, coverage and mutants under `signoff`, the partition flow through
+formal proof of `tests/formal`, the testbench, coverage and mutants under
+`signoff`, the partition flow through
 placement with its floorplan and scan check, and `signoff run --early` on both
 levels. On a clean checkout of commit `b788f38` it took 8 minutes on this
 machine with `THREADS=3`.
