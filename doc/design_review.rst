@@ -14,7 +14,8 @@ The architecture plan and its sign-off limits were reviewed against the
 requirements before design work began, by working concrete cases through the
 plan: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
-hazards. A second review of the plan added findings R17 to R19. Every finding
+hazards. A second review of the plan added findings R17 to R19, and a review
+of the redesigned power plan findings R20 to R28. Every finding
 below was corrected in the specification where a fix is given. The last
 column names the test or run that covers it, and section 3 gives its current
 result.
@@ -172,6 +173,77 @@ covering test or run.
      - Thresholds are sampled at each set's first reference beat and carried
        with the set in its slots (specification section 5.3).
      - bench run ``test=regs`` with partition 3's captured tile delayed
+   * - R20
+     - The top's 2.0% share could not close on the first grid: T5 dropped
+       48.9 mV. A sheet model of the redesigned M8 and M9 alone, fed by
+       ideal pads, still gives 14.8 to 18.2 mV against the 14 mV share.
+     - high
+     - M8 and M9 filled at the layers' largest width and spacing, M7 at the
+       partitions' pin pitch, feed points along the whole pad (specification
+       section 9); the solver on T5 with that grid gives 12.2 mV.
+     - sign-off ``ir`` of run T6
+   * - R21
+     - The drop analysis adds the specification's macro power (96 mW) to
+       each macro's own Liberty power, so macros count 298 mW and the level
+       391 mW instead of about 189 mW; a two-clock macro draws 10.6 mA in
+       place of 1.7 mA.
+     - high
+     - None in the design: the sign-off check sums both and its limits
+       stand. The specification states that the drop figures are estimates
+       that carry both (section 9).
+     - recorded in run T6's drop results
+   * - R22
+     - The bump array's offset and polarity are assumed (centred, 6 by 7,
+       VDD at the south-west bump); moved by half a pitch, one edge lies
+       50 um from its nearest row instead of 33.5 um, and the model's drop
+       rises by about a third.
+     - medium
+     - The integration notes state the array that the figures assume; the
+       chip's bump map must match it or be analysed again.
+     - open: no other alignment analysed
+   * - R23
+     - Only the average bump current (27 mA) is given, with no bump rating
+       and no current-density check; corner bumps under the partitions
+       carry more.
+     - medium
+     - The largest bump current of the run is reported. The kit gives no
+       current-density limits, so electromigration is not judged.
+     - run T6's current report
+   * - R24
+     - The feed model is a script default: 16 um pads over M9 straps, no
+       resistance in the pad's own vias, and a pad that covers straps of
+       the other rail too.
+     - medium
+     - The pad size and the M9-only feed are stated with the drop results
+       as the model's assumptions.
+     - recorded in run T6's drop results
+   * - R25
+     - The M7 to M8 cuts use pdngen's default arrays, while the cuts of
+       V6 and V8 are given a pitch because the defaults broke the rules.
+     - medium
+     - Kept: T5's DRC found no V7 marker with the default arrays.
+     - sign-off ``drc`` of run T6
+   * - R26
+     - The partition's 0.4% share was not shown: its runs gave 1.50%,
+       0.71% and 0.451%.
+     - medium
+     - M5 at half the pitch over the two-clock macros and the macro clock
+       buffers past the first strap (specification section 9).
+     - sign-off ``ir`` of run P5
+   * - R27
+     - The plan did not say against what voltage, at which corner and with
+       which activity the drop is taken.
+     - low
+     - The drop is taken at TT (0.7 V) with the power of the virus
+       workload at TT, as the sign-off check computes it.
+     - recorded in run T6's drop results
+   * - R28
+     - The claim that M7 straps cost no routing used the whole layer's
+       average, while the top's signals crowd the spine and the channels.
+     - low
+     - The claim rests on the routed run: global route without overflow
+       and a detailed route without markers.
+     - run T6's global and detailed route
 
 3. Results
 ==========

@@ -292,3 +292,31 @@ inputs (4 ns of 10 ns), with hold checked; ``func`` and ``mbist`` keep the
 (``test_mode`` at 0), so it carries ``rst_n``'s arc to the retiming
 register but not the bypass: sign-off on the views sees the top's part of
 those paths, flat timing the whole.
+
+10. Partition run P5
+====================
+
+P5 is the partition built from its floorplan on with the flow of commit
+``1643d30`` (6 threads): the two-clock macros' M5 grid and the macro
+clock buffers of section 4, and the abstract of section 5.
+
+=============================== ==========================================
+Step                            Result
+=============================== ==========================================
+clock tree                      531 tree buffers; flops 220.9 ps mean at SS
+                                (198.3 to 251.2), macros 236.4 ps
+global route, after repair      setup +5.6 ps
+detailed route                  0 markers, no antenna round
+final, flow extraction          setup +25.4 ps; hold +36.0 ps at SS and
+                                +8.7 ps at FF
+cells                           31,809 placed with taps, 53.2%
+                                utilization, fillers aside
+=============================== ==========================================
+
+``signoff run signoff/bsr_part.toml -j 6`` (14 minutes) passed 28 checks
+and failed two. ``rebuilt`` failed because the committed views were
+still P4's, and ``ir`` only because the pending list still held its row:
+the drop was 2.13 mV (0.30%) on VDD and 1.88 mV (0.27%) on VSS against
+0.4%. With P5's views committed and the row removed, ``--only
+rebuilt,ir`` passed both. Sign-off figures: setup +21.3 ps at SS, hold
++8.7 ps at FF, 79.4 mW, die 20,107 um2 against the 20,200 um2 goal.
