@@ -190,7 +190,8 @@ covering test or run.
      - high
      - None in the design: the sign-off check sums both and its limits
        stand. The specification states that the drop figures are estimates
-       that carry both (section 9).
+       that carry both (section 9). With the Liberty's macro power left
+       out, the new grid on T5 drops 5.5 mV (0.78%) at the top.
      - recorded in run T6's drop results
    * - R22
      - The bump array's offset and polarity are assumed (centred, 6 by 7,

@@ -318,5 +318,8 @@ and failed two. ``rebuilt`` failed because the committed views were
 still P4's, and ``ir`` only because the pending list still held its row:
 the drop was 2.13 mV (0.30%) on VDD and 1.88 mV (0.27%) on VSS against
 0.4%. With P5's views committed and the row removed, ``--only
-rebuilt,ir`` passed both. Sign-off figures: setup +21.3 ps at SS, hold
-+8.7 ps at FF, 79.4 mW, die 20,107 um2 against the 20,200 um2 goal.
+rebuilt,ir`` passed both, and the full run repeated on commit ``5e90e76``
+(``-j 5``, 16 minutes) ended SIGNOFF PASS: 30 checks passed, ``frozen``,
+``antenna``, ``levels`` and ``faults`` not applicable. Sign-off figures:
+setup +21.3 ps at SS, hold +8.7 ps at FF, 79.4 mW, die 20,107 um2 against
+the 20,200 um2 goal. ``runs/signoff_bsr_part.txt`` is the run's summary.
