@@ -151,45 +151,65 @@ if {$slew_before + $load_before > 0} {
   puts "Changed cells: [llength $changed]"
   puts "Nets routed again: $rerouted"
 
-  # The router can stop at a pin that the new cells leave without an access
-  # point (DRT-1231), a second trial on T5 did so after 30 minutes. The
-  # routed database then goes on unchanged, and the misses stay in the
-  # report for sign-off to judge.
+  # The router runs in sessions of its own. In two trials on T5 it stopped
+  # 30 minutes in (DRT-1231) at a scan enable pin far from every change,
+  # which the old wires around it left without an access point. The wires
+  # of the nets around such a pin are then removed and the route run again,
+  # up to three times; after that the routed database goes on unchanged,
+  # and the misses stay for sign-off to judge.
   set failure ""
-  if {[catch {detailed_route \
-      -output_drc $reports/5_eco_drc.rpt \
-      -output_maze $scratch_dir/5_eco_maze.log \
-      -verbose 1} message]} {
-    set failure "the router stopped: $message"
-  } elseif {![design_is_routed]} {
-    set failure "nets are left unrouted"
-  } else {
-    set drc_count 0
-    set stream [open $reports/5_eco_drc.rpt]
-    while {[gets $stream line] >= 0} {
-      if {[string match violation* [string trim $line]]} {
-        incr drc_count
+  set routed_file $scratch_dir/5_eco_routed.odb
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    write_db $scratch_dir/5_eco_placed.odb
+    set route_log $build_dir/logs/5_eco_route_$attempt.log
+    set failure ""
+    if {![catch {exec env ECO_IN=$scratch_dir/5_eco_placed.odb ECO_OUT=$routed_file \
+        openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/eco_route.tcl \
+        > $route_log 2>@1}]} {
+      set stream [open $route_log]
+      set text [read $stream]
+      close $stream
+      if {[string first "FLOW STAGE DONE eco route" $text] >= 0} {
+        break
       }
     }
+    set stream [open $route_log]
+    set text [read $stream]
     close $stream
-    if {$drc_count > 0} {
-      set failure "the route leaves $drc_count violations"
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have} $text -> blocked_inst blocked_pin]} {
+      set failure "the router stopped, see [file tail $route_log]"
+      break
     }
+    set failure "the router found no access to $blocked_inst/$blocked_pin"
+    set inst [$block findInst [string map {\\ {}} $blocked_inst]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $blocked_inst]
+    }
+    if {$inst eq "NULL"} {
+      break
+    }
+    set box [$inst getBBox]
+    set cleared 0
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach \
+          || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "Route attempt $attempt: no access to $blocked_inst/$blocked_pin; wires of $cleared nets around it removed"
   }
   if {$failure eq ""} {
-    set fillers {}
-    foreach vt {R L SL} {
-      foreach name {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t} {
-        lappend fillers ${name}_$vt
-      }
-    }
-    filler_placement $fillers
-    global_connect
-    check_placement -verbose
-    write_db $scratch_dir/5_eco_routed.odb
-    extract $scratch_dir/5_eco_routed.odb
+    extract $routed_file
   } else {
-    write_db $build_dir/5_eco_failed.odb
+    puts "ECO route failed: $failure"
   }
 }
 
@@ -212,7 +232,7 @@ if {$slew_before + $load_before == 0} {
   puts $summary "Load violations after:   $load_after"
   puts $summary $timing_after
   puts "After ECO: $slew_after slew and $load_after load violations"
-  file copy -force $scratch_dir/5_eco_routed.odb $build_dir/5_eco.odb
+  file copy -force $routed_file $build_dir/5_eco.odb
 }
 close $summary
 puts "FLOW STAGE DONE 5_eco.odb"
