@@ -9,6 +9,12 @@ set -euo pipefail
 stamp=$1
 shift
 
+# A stamp written over a stage's output destroys it
+case $stamp in
+  */.stamp/*) ;;
+  *) echo "stamp.sh: $stamp is not under a .stamp folder" >&2; exit 1 ;;
+esac
+
 files=()
 while [ $# -gt 0 ] && [ "$1" != "--" ]; do
   files+=("$1")
