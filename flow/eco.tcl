@@ -45,6 +45,11 @@ set timing_before [report_corner_slack "routed"]
 puts $timing_before
 puts "Routed: $slew_before slew and $load_before load violations"
 
+# Hold at FF moves by a few picoseconds from global route to extraction
+# (T6: -1.3 ps at FF after a global-route repair to +8.0 ps)
+set hold_before [lindex [corner_slack fast min] 0]
+set repairs [expr {$slew_before + $load_before + ($hold_before < 0 ? 1 : 0)}]
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -61,7 +66,7 @@ proc net_pins {net} {
 
 # Routed nets fail only where repair_design finds a long wire the global
 # route did not show; the rest of the layout stays as it is.
-if {$slew_before + $load_before > 0} {
+if {$repairs > 0} {
   set pins_before [dict create]
   set masters [dict create]
   foreach net [$block getNets] {
@@ -78,6 +83,9 @@ if {$slew_before + $load_before > 0} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]
+  if {$hold_before < 0} {
+    repair_timing -hold -hold_margin 3
+  }
 
   # Only new and resized cells move in legalization, two sites clear of
   # their neighbours, whose pins the router must still reach
@@ -217,7 +225,7 @@ set summary [open $reports/5_eco.txt w]
 puts $summary "Slew violations before:  $slew_before"
 puts $summary "Load violations before:  $load_before"
 puts $summary $timing_before
-if {$slew_before + $load_before == 0} {
+if {$repairs == 0} {
   puts $summary "No repair needed; the routed database goes on unchanged"
   file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
 } elseif {$failure ne ""} {
