@@ -18,7 +18,8 @@ and the clocking and floorplan in the Wismar-BSR Engine Specification. This
 document gives what the chip needs beyond them.
 
 The design is not signed off. Every figure below names the run that gave
-it. T5 is the top's routed run and P4 the partition's, both recorded in
+it. T6 is the top's latest routed run and P5 the partition's, recorded in
+``runs/closure.rst``; T5 and P4 are the runs before them, in
 ``runs/route.rst``. Section 9 lists what is still open.
 
 2. Hand-off views
@@ -109,26 +110,29 @@ partition and 2.0% at the top. No share of it is left for the drop in the
 bumps, the package or the chip's own distribution, which the chip must hold
 on its own.
 
-The top's grid is being redesigned, so every grid and drop figure of the
-top will change. The table below gives the figures of run T5 and its
-sign-off. They rest on the specification's macro powers, so the drop and
-the power are estimates.
+The grid and the drop of the closure runs are given below (run T6 of the
+top, P5 of the partition, ``runs/closure.rst``). They rest on the
+specification's macro powers added to the macros' own Liberty power, so
+the drop and the power are estimates.
 
 =============================== ===============================================
-Item                            Run T5
+Item                            Run T6
 =============================== ===============================================
-M7 straps                       0.544 um, a VDD and VSS pair every 10.8 um
-M8 straps                       1.6 um, a VDD and VSS pair every 21.6 um
-M9 straps                       1.6 um, a VDD and VSS pair every 10.8 um
+M7 straps                       0.544 um, a VDD and VSS pair every 5.4 um
+M8 straps                       2.0 um at 1.0 um spacing, a pair every 6.0 um
+M9 straps                       2.0 um at 1.0 um spacing, a pair every 6.0 um
 power, virus workload           391.1 mW, the partitions included
-drop at the top                 6.98% on VDD (48.9 mV), 6.43% on VSS
-                                (45.0 mV), against 2.0%
-drop of both levels             7.44% on VDD, 6.84% on VSS, against 2.4%
-drop at 1.25 times the power    9.30% on VDD, 8.56% on VSS, against 3%
+drop at the top                 1.74% on VDD (12.2 mV), 1.78% on VSS
+                                (12.5 mV), against 2.0%
+drop in the partition (P5)      0.30% on VDD, 0.27% on VSS, against 0.4%
+drop of both levels             2.04% on VDD, 2.05% on VSS, against 2.4%
+drop at 1.25 times the power    2.55% on VDD, 2.56% on VSS, against 3%
 =============================== ===============================================
 
-The partition's own drop in run P4 is 0.451% on VDD and 0.415% on VSS,
-against its 0.4%.
+Each pad feeds the M9 straps of its rail that it covers, along their
+whole length under the pad. The pad's own vias and the bumps are not
+modelled. The bump array, offset and polarity above are assumed; a chip
+whose bumps differ must analyse the block again.
 
 5. Clocks
 =========
@@ -258,28 +262,22 @@ derated by 10% in the constraints. Figures that rest on them are estimates.
 9. Open items
 =============
 
-The items below are open, each with its figure from the run named.
+The items below are open, each with its figure from the run named. The
+partition is signed off at its own level (P5).
 
 ===================== ========================================================
 Item                  State
 ===================== ========================================================
-top drop              6.98% on VDD and 6.43% on VSS against 2.0% (T5), with
-                      the grid being redesigned
-partition drop        0.451% on VDD against 0.4% (P4)
-drop of both levels   7.44% on VDD against 2.4% (T5 and P4, own check)
-DRC                   1,368 markers of M4.W.3 in the top's layout (T5)
-LVS                   4 shorts in the top's layout, one into ``u_part3`` (T5)
-abstract              the partition's LEF differs from its layout in the
-                      obstructions of 12 layers (T5)
-electrical            4 pins over the 320 ps slew limit at SS, worst 421.4 ps
-                      (T5)
-clock slew            21 clock pins over 60 ps at TT, worst 80.2 ps (T5
-                      sign-off), and 154.3 ps against 75 ps at SS at the
-                      partition branch's delay buffer (own check, T5)
-crossing              the TAP's BIST request is decoded ahead of its
-                      synchronizer (T5)
-flat timing           ``shift`` at SS misses by 266.8 ps through the reset
-                      bypass (T5)
+hold at the top       -1.3 ps at FF in ``func`` and ``mbist`` (5 endpoints),
+                      and -27.5 ps at SS in ``shift`` on ``rst_n`` into the
+                      first stage of its synchronizer (T6)
+electrical            10 pins over the 320 ps slew limit at SS, worst
+                      384.6 ps (T6)
+DRC                   see ``runs/closure.rst``, section 12 (T6)
 full rebuild          ``make signoff`` has not run end to end from a clean
                       checkout
 ===================== ========================================================
+
+Sections 3 and 5 to 8 still give the figures of runs T5 and P4 where they
+name them (chain lengths, insertion delays, reference registers); T6 was
+not read again for them.
