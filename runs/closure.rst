@@ -22,6 +22,17 @@ routed database whose grid was taken up and built again with
 its run's figure exactly with the grid left as it was (6.98% for T5,
 0.451% for P4).
 
+========= ========================================== =======================
+Run       Change                                     Record
+========= ========================================== =======================
+P5        two-clock macros' M5 grid, macro clock     section 10
+          buffers past the first strap, abstract
+          over the whole outline
+T6        new top grid, clock tree of section 6,     section 11
+          BIST request register, shift resets,
+          ECO stage; on P5's views
+========= ========================================== =======================
+
 2. Drop at the top in T5
 ========================
 
@@ -323,3 +334,174 @@ rebuilt,ir`` passed both, and the full run repeated on commit ``5e90e76``
 ``antenna``, ``levels`` and ``faults`` not applicable. Sign-off figures:
 setup +21.3 ps at SS, hold +8.7 ps at FF, 79.4 mW, die 20,107 um2 against
 the 20,200 um2 goal. ``runs/signoff_bsr_part.txt`` is the run's summary.
+
+11. Top run T6
+==============
+
+T6 is the top built from its synthesis on, on P5's views, with the flow
+of commit ``2dd1192``: the new grid, the clock tree of section 6, the
+registered BIST request and the ECO stage. Placement, the tree and global
+route ran on 8 threads. The first detailed route (8 threads, 68 minutes,
+0 markers) was lost when the ECO stage's stamp rule wrote its digest over
+``5_route.odb``: the rule sat outside a ``define`` and named its stamp
+``$$@``, which the shell read as its own, empty ``$@``. The rule is
+mended, ``flow/stamp.sh`` now refuses a path outside a ``.stamp`` folder,
+and the route and the stages after it ran again on 14 threads.
+
+=============================== ==========================================
+Step                            Result
+=============================== ==========================================
+placement                       setup +0.9 ps, 80.0% utilization, 42,171
+                                cells with taps
+clock tree, before repair       setup -65.4 ps; hold -70.8 ps at SS and
+                                -58.0 ps at FF (TNS -28,183 ps)
+clock tree, after repair        setup +14.0 ps; hold +14.9 ps at SS and
+                                +13.2 ps at FF; 238 cells for setup, 6,164
+                                for hold (T5: 10,844)
+top registers, SS               477.9 ps mean after repair (1,130 tree
+                                buffers); the partitions' registers
+                                14.5 ps later
+global route                    no overflow; before repair setup -23.5 ps,
+                                hold +0.9 ps at FF
+global route, after repair      setup +5.0 ps, hold +17.3 ps at SS and
+                                +8.0 ps at FF
+detailed route                  0 markers (14 threads; the 8-thread route
+                                before it gave the same counts at every
+                                pass); setup +7.1 ps, hold +24.1 ps at SS
+                                and -1.3 ps at FF (TNS -3.2 ps) from the
+                                ECO stage's extraction
+electrical, routed              10 pins over 320 ps at SS, worst
+                                ``place9244/Y`` 384.6 ps, all BUFx2 repair
+                                buffers and port buffers on long nets
+=============================== ==========================================
+
+The ECO stage found the 10 slew misses and 12 hold endpoints at FF,
+inserted 2 buffers and resized 7 cells for slew and inserted 12 hold
+buffers, and removed the wires of 3,220 nets around the 21 changed cells.
+Its first route stopped in the third pass, 35 minutes in, at
+``u_capbuf.bist_group[97]$_DFFE_PP_/SI`` (DRT-1231), a pin far from every
+change. The second attempt, with the wires of 139 nets around that pin
+removed, was killed by the kernel for want of memory 14 minutes in, while
+the sign-off run below and the own checks ran beside it. The stage then
+went on as written: T6's final database is its routed one, with the 10
+slew misses and the 1.3 ps hold miss at FF, and the cells, 49,741 with
+taps (46,031 standard cells: 28.7% LVT, 67.7% RVT, 3.6% SLVT), fill 80.7%
+of the core. Whether the ECO's route ends cleanly with memory to spare
+is not known.
+
+12. Sign-off of T6
+==================
+
+So that sign-off could start before the ECO stage ended, it ran on run
+T6r: T6's routed database taken through the final stage and the GDS in a
+scratch checkout of the same commit, with ``make`` told that the ECO
+database was up to date. T6r's netlist and DEF are byte for byte T6's
+(``6_final.v`` and ``6_final.def`` have the same MD5), since T6's ECO fell
+back to the routed database. ``signoff run signoff/bsr_top.toml -j 12``
+on T6r, with P5's views and the partition's run above:
+
+=================== =====================================================
+Check               Result
+=================== =====================================================
+ir                  pass: 1.74% on VDD (12.2 mV), 1.78% on VSS (12.5 mV),
+                    against 2.0%; T5 6.98% and 6.43%
+lvs                 pass (T5: 4 shorts)
+macros              pass (T5: 12 layers' obstructions differed)
+clocks              pass (T5: 21 pins over 60 ps at TT)
+crossings           pass once its entry names ``u_tap.bist_request``
+                    (``--only crossings``); the full run had the old entry
+structure, equiv,   pass
+gatesim, bench,
+coverage, power,
+grid, placement,
+parasitics, corners,
+sdc, constrained,
+exceptions, size
+slack               fail: hold -1.3 ps at FF in ``func`` and ``mbist``
+                    (5 endpoints, ``u_dispatch.class_data[81]`` to
+                    ``u_capbuf`` write words); in ``shift`` ``rst_n`` to
+                    ``u_rst_sync_core.stage[0]/D`` -27.5 ps at SS, -15.6 ps
+                    at FF. Setup is met in every mode
+electrical          fail: 10 pins over 320 ps at SS, worst ``place9244/Y``
+                    384.6 ps
+drc                 fail: 1,557 M4.W.3 markers, the same pads as T5's; the
+                    check added the top's macros' LEF pins but not those
+                    of the SRAMs inside the partition, although the
+                    configuration now names their LEFs (a ``tool:`` row)
+levels, goals       pass
+record              fail: the recorded figures are T5's
+=================== =====================================================
+
+The shift-mode hold miss comes from section 9: ``rst_n`` is now timed as
+data in ``shift``, with a minimum input delay of 0, while the flow's own
+constraints hold the resets to the 889 ps bound without a hold check, so
+the flow never repaired hold on them. The first stage of the reset
+synchronizer captures ``rst_n`` 27.5 ps too early. In ``shift`` the
+synchronizers are bypassed, so nothing that stage captures is used, but
+no proof or assertion of that was written, and no exception was added.
+The fix is in the flow: hold repair on the reset inputs to their
+synchronizers' first stages (a few delay cells in front of a 889 ps
+bound), which needs the top to be built again from its clock tree.
+
+13. Drop results
+================
+
+The drop of each level at the power-virus workload, at TT (0.7 V), with
+the ``ir`` check's feed points and resistances; at 1.25 times the power
+the drop is 1.25 times as large. Power is the check's: each level's own
+cells at the virus activity, each macro's Liberty power and the
+specification's macro power on top of it (R21), each partition at its own
+run's 79.4 mW. The figures are estimates, since they rest on the
+specification's macro power and on typical-only macro models.
+
+=========== ====== ============== ================= ================== =================
+Level       Rail   Drop           At 1.25 times     Worst place        Power, macros
+=========== ====== ============== ================= ================== =================
+bsr_part    VDD    0.30% 2.13 mV  0.38%             a row's start at   79.4 mW, 78% in
+                                                    a transpose stack  macros
+bsr_part    VSS    0.27% 1.88 mV  0.34%             tree buffer
+                                                    ``clkbuf_5_5_0``
+bsr_top     VDD    1.74% 12.2 mV  2.18%             ``u_part3``'s      391.1 mW, partitions
+                                                    terminal           included; 73.7 mW
+                                                                       own, 67% in macros
+bsr_top     VSS    1.78% 12.5 mV  2.23%             ``u_part3``'s
+                                                    terminal
+both        VDD    2.04%          2.55% (3% limit)
+both        VSS    2.05%          2.56% (3% limit)
+=========== ====== ============== ================= ================== =================
+
+The top's own cells drop at most 7.8 mV on VDD and 7.9 mV on VSS, along
+the south edge; the partitions, each taken as one terminal, are the
+worst nodes. ``runs/ir_T6_VDD.png`` and ``runs/ir_T6_VSS.png`` map the
+top's own cells on a scale of 15 mV, ``runs/ir_P5_VDD.png`` and
+``runs/ir_P5_VSS.png`` the partition's cells on 3 mV; macros and
+partitions are grey. The sums are the two levels' worst drops added,
+as ``scripts/signoff/ir_budget.py`` adds them.
+
+14. Own checks on T6
+====================
+
+Run on T6r's databases in the scratch checkout: scan shift through all 46
+chains passes (after the ICGx4 gates got a model in ``tb/cells``; the
+first try stopped at Verilator for the missing module), the four-state
+run passes, and SLVT share, pin sides, macro orientation and channel
+widths pass. Flat timing of both netlists with their extracted
+parasitics:
+
+====== ====== ============ ============
+Corner Mode   Setup WNS    Hold WNS
+====== ====== ============ ============
+SS     func   +7.1 ps      +24.1 ps
+SS     shift  +50.8 ps     -27.0 ps
+SS     mbist  +7.1 ps      +24.1 ps
+FF     func   +185.7 ps    -5.5 ps
+FF     shift  +432.1 ps    -34.2 ps
+====== ====== ============ ============
+
+``shift`` setup at SS, 266.8 ps short in T5, now passes; the hold misses
+are those of section 12, read 4 ps worse flat at FF, as the partition's
+hold inside the top reads worse than alone. The own clock-path slew
+script and the summed drop script were not run on T6 (the summed drop
+above is the two sign-off figures added by hand); a first attempt at the
+slew script started to rebuild the partition in the scratch checkout and
+was stopped.

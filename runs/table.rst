@@ -40,5 +40,12 @@ bsr_top    dfc21be  placement    +2.4      0         n/a    n/a      n/a   80.0%
 bsr_top    9552ae1  clock tree   +3.3      0         +11.6  n/a      n/a   n/a           ``runs/route.rst``
 bsr_top    9552ae1  global route +5.1      0         +8.2   0        n/a   n/a           ``runs/route.rst``
 bsr_top    9552ae1+ final (T5)   +1.5      0         +5.5   0        0     80.9%         ``runs/route.rst``
-bsr_top    9552ae1+ sign-off T5  +20.8     0         +5.5   0        fail  80.9%         ``runs/route.rst``
+bsr_top    9552ae1+ sign-off T5  +1.5      0         +5.5   0        fail  80.9%         ``runs/route.rst``
+bsr_part   1643d30  final (P5)   +25.4     0         +8.7   0        0     53.2%         ``runs/closure.rst``
+bsr_part   5e90e76  sign-off P5  +21.3     0         +8.7   0        0     53.2%         ``runs/closure.rst``
+bsr_top    2dd1192  placement    +0.9      0         n/a    n/a      n/a   80.0%         ``runs/closure.rst``
+bsr_top    2dd1192  clock tree   +14.0     0         +13.2  n/a      n/a   n/a           ``runs/closure.rst``
+bsr_top    2dd1192  global route +5.0      0         +8.0   0        n/a   n/a           ``runs/closure.rst``
+bsr_top    2dd1192+ final (T6)   +7.1      0         -1.3   0        0     80.7%         ``runs/closure.rst``
+bsr_top    2dd1192+ sign-off T6r +7.1      0         -27.5  0        fail  80.7%         ``runs/closure.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ============= =========================

@@ -17,69 +17,63 @@ pass-through bus. The core clock is 1.125 GHz (889 ps) at SS.
 
 <img src="runs/bsr_top_final.png" width="320" alt="Routed top"> <img src="runs/bsr_part_final.png" width="200" alt="Routed partition">
 
-*The routed top (run T5 of `runs/route.rst`): four partitions, the
+*The routed top (run T5 of `runs/route.rst`; the flow's picture of T6
+came out without its cells and is not shown): four partitions, the
 captured-image SRAM pairs beside them and the spine logic between; and the
-routed partition (run P4): two stacks of four transpose macros around the
+routed partition (run P5 of `runs/closure.rst`): two stacks of four transpose macros around the
 central channel, the row pass west, the column pass and resampler east.*
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit
-`a657782`; later RTL changes need a reason from a report, a review or a
-failing test. Both levels have a GDS and a complete `signoff run` on
-record (run P4 of the partition, run T5 of the top, `runs/route.rst`).
+`a657782`; the one RTL change since, the TAP's registered BIST request,
+has its reason from T5's `crossings` report. The closure runs are P5 of the
+partition and T6 of the top (`runs/closure.rst`), both built by `make`.
 
-- The partition's run ends SIGNOFF OPEN with 27 checks passed and one
-  open: its static IR drop is 0.451% against its 0.4% share.
-- The top's run (run T5, the flow of commit `9552ae1` with its routed
-  database renamed by `scripts/eco/rename_port_nets.tcl`) meets setup and
-  hold in every mode at SS and FF (+20.8 ps and +5.5 ps) and passes
-  structure, equivalence, gate-level simulation, power and grid. It fails
-  `electrical` (4 pins over the slew limit, worst 421.4 ps against 320),
-  `clocks` (21 clock pins over 60 ps of slew at TT, worst 80.2 ps),
-  `crossings` (the TAP's BIST request is decoded ahead of its
-  synchronizer), `macros` (the partition's abstract differs from its
-  layout in 12 layers' obstructions), `lvs` (4 shorts, one of them into
-  the partition `u_part3`), `drc` (1,368 M4.W.3 markers) and `ir` (6.98%
-  against 2%). The figures are in `signoff/pending` and
-  `runs/route.rst`.
+- The partition (run P5) is signed off at its level: `signoff run
+  signoff/bsr_part.toml` ends SIGNOFF PASS with 30 checks passed
+  (`runs/signoff_bsr_part.txt`). Its drop is 0.30% on VDD and 0.27% on
+  VSS against its 0.4% share.
+- The top (run T6, sign-off run on an identical copy, T6r) now passes
+  `ir` (1.74% VDD, 1.78% VSS against 2.0%), `lvs`, `macros`, `clocks`
+  and `crossings`, and every check that passed before. It fails `slack`
+  on hold (-1.3 ps at FF in `func` and `mbist`; -27.5 ps at SS in `shift`
+  on `rst_n` into the first stage of its synchronizer) and `electrical`
+  (10 pins over the slew limit, worst 384.6 ps against 320); `drc` keeps
+  1,557 M4.W.3 markers on the partition's SRAM pads, which the check reads
+  without the SRAMs' pins (a `tool:` row), and `record` holds T5's
+  figures. The ECO
+  stage that repairs both on the routed database ran out of memory in
+  this run, and T6 went on without its repair. `signoff/pending` lists
+  each open item with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 889 ps | setup +22.5 ps, hold +9.8 ps (sign-off, every mode) | `runs/route.rst` P4 |
-| Core clock at SS, top | 889 ps | setup +20.8 ps, hold +5.5 ps at FF (sign-off on the partition's views, every mode) | `runs/route.rst` T5 |
-| Flat timing | met at SS and FF in every mode | `func`, `mbist` and FF `shift` met (setup +1.5 ps at SS, hold +5.5 ps at FF); `shift` at SS misses the reset bound by 266.8 ps through the reset bypass | `runs/route.rst` T5 |
-| SLVT share | at most 25% of cells at each level | partition 3.0%; top 3.47% (own script) | `runs/route.rst` |
-| Partition utilization | 53% | 53.2% (cells, taps and macros over core, fillers aside) | `runs/route.rst` P4 |
-| Partition insertion delay | 250 ps at SS | 207.6 ps mean | `runs/route.rst` P4 |
-| Top registers against the partitions' (R9) | equal | 401.3 ps against 428.2 ps at SS (flat timing, extracted) | `runs/route.rst` T5 |
-| Static IR drop, partition | 0.4% per rail at the virus power | 0.451% VDD, 0.415% VSS (open) | `runs/route.rst` P4 |
-| Static IR drop, top | 2.0% per rail at the virus power | 6.98% VDD, 6.43% VSS (open) | `runs/route.rst` T5 |
-| Static IR drop, both levels | 2.4% at the virus power, 3% at 1.25 times | 7.44% VDD, 6.84% VSS; 9.30% and 8.56% at 1.25 times (own script) | `runs/route.rst` T5 |
-| Routing, DRC, LVS, partition | clean | 0 router markers; DRC and LVS pass | `runs/route.rst` P4 |
-| Routing, DRC, LVS, top | clean | 0 router markers; DRC 1,368 M4.W.3 markers, LVS 4 shorts (open) | `runs/route.rst` T5 |
-| Cells, partition | about 26,000 planned | 22,980 after synthesis; 31,812 placed with taps | `runs/route.rst` P4 |
-| Cells, whole engine | about 120,000 | 181,331 placed with taps (4 x 31,812 + 54,083), 10,844 of the top's being hold buffers | `runs/route.rst` T5 |
+| Core clock at SS, partition | 889 ps | setup +21.3 ps, hold +8.7 ps at FF (sign-off, every mode) | `runs/closure.rst` P5 |
+| Core clock at SS, top | 889 ps | setup +7.1 ps; hold -1.3 ps at FF in `func` and `mbist`, -27.5 ps at SS in `shift` (open) | `runs/closure.rst` T6 |
+| Flat timing | met at SS and FF in every mode | setup met everywhere (`shift` at SS +50.8 ps, T5 -266.8); hold -5.5 ps at FF in `func`, -34.2 ps in `shift` (open) | `runs/closure.rst` T6 |
+| SLVT share | at most 25% of cells at each level | partition 2.98% of logic cells (own script) | `runs/closure.rst` P5 |
+| Partition utilization | 53% | 53.2% (cells, taps and macros over core, fillers aside) | `runs/closure.rst` P5 |
+| Die area | partition at most 20,200 um2, top at most 124,000 um2 | 20,107 um2; 123,570 um2 | `runs/closure.rst` |
+| Top registers against the partitions' (R9) | within 16 ps | 14.5 ps apart at SS after the tree | `runs/closure.rst` T6 |
+| Static IR drop, partition | 0.4% per rail at the virus power | 0.30% VDD, 0.27% VSS | `runs/closure.rst` P5 |
+| Static IR drop, top | 2.0% per rail at the virus power | 1.74% VDD, 1.78% VSS | `runs/closure.rst` T6 |
+| Static IR drop, both levels | 2.4% at the virus power, 3% at 1.25 times | 2.04% VDD, 2.05% VSS; 2.55% and 2.56% at 1.25 times (the two sign-off figures added) | `runs/closure.rst` |
+| Routing, DRC, LVS, partition | clean | 0 router markers; DRC and LVS pass | `runs/closure.rst` P5 |
+| Routing, DRC, LVS, top | clean | 0 router markers; LVS passes; DRC 1,557 M4.W.3 markers on the partition SRAMs' pads, which the check reads without their pins (open, `tool:` row) | `runs/closure.rst` T6 |
+| Hold cells at the top | what a stock block would add | 6,164 at the tree (T5: 10,844) | `runs/closure.rst` T6 |
+| Cells, whole engine | about 120,000 | 176,977 placed with taps (4 x 31,809 + 49,741), 6,164 of the top's being hold cells | `runs/closure.rst` |
 | Coverage | 90% of lines and branches | lines 99.06%, branches 95.62% | `runs/verification.rst` |
 | Throughput | 2250 compared pixels per 1000 cycles | 2250 (`test=virus`) | `runs/verification.rst` |
 | Testbench | every run passes | 11 of 11 | `runs/verification.rst` |
-| Mutants | 26 of 30 and 14 of 20 caught | 96.67% and 90.0% | `runs/verification.rst` |
 
-Open items are listed in `signoff/pending`, each with its figure. The
-project's own scripts ran on the routed levels: SLVT share,
-utilization, pin sides and order, macro orientation, channel widths and
-the scan shift through all 46 chains of the top passed; flat timing
-(`shift` at SS), the top's clock-path slew (154.3 ps against 75 at the
-partition branch's delay buffer) and the summed drop failed, as
-`runs/route.rst` records. `tests/sim_checks/run.sh` ends with one listed
-failure of its own (`runs/verification.rst`). `make signoff` has not
-been run end to end from a clean checkout; its steps were run one at a
-time, as `runs/route.rst` records.
-
-The partition's drop is the one partition target missed after three
-grids (1.50%, 0.71%, 0.45% against 0.4%). It sits where the sign-off
-tool feeds each macro's current (7.4 mW for the row reversal macro under
-the virus run) and beside the macro clock buffers.
+The figures above come from commit `HEAD` of this landing, whose code is that of commit `3619662`: P5's sign-off ran on it,
+and T6 was built from commit `2dd1192` with the later ECO stage, whose
+repair fell back, so T6 is its routed database.
+The project's own scripts on T6: scan shift through all 46 chains, the four-state run, SLVT share, pins, macro orientation and channels pass; flat timing fails on the hold misses above; the clock-path slew and summed-drop scripts were not run on T6. `make signoff` has not been run
+end to end from a clean checkout; its steps were run one at a time, as
+`runs/closure.rst` records. Mutant 107 survives and is listed as a
+weakness in `runs/verification.rst`; mutant 98 is proved equivalent.
 
 ## Tools
 
