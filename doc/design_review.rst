@@ -265,19 +265,18 @@ R3      closed in RTL simulation: ``test=bist`` passes with ``trst_n`` low
 R4      closed: ``test=resets`` passes with its port monitors
 R5      closed: ``test=resets`` and ``test=regs`` pass
 R6      closed: ``test=framing`` passes
-R7      open: the partition's virus run drops 0.451% on VDD and 0.415% on
-        VSS against its 0.4% share (``runs/route.rst``, P4); the top's run
-        drops 6.98% on VDD and 6.43% on VSS against 2% (T5)
+R7      closed at the partition: P5 drops 0.30% on VDD and 0.27% on VSS
+        against 0.4% (``runs/closure.rst``); the top's T6 drops 1.74% and
+        1.78% against 2.0%, and both levels 2.55% and 2.56% at 1.25 times
+        the virus power against 3%
 R8      closed: the partition's sign-off run meets setup at SS with
         extracted parasitics and 5% OCV, +22.5 ps worst over every path,
         the row loop included (``runs/route.rst``, P4)
-R9      open: flat timing of the routed levels (run T5) clocks the top's
-        registers at 401.3 ps mean at SS and the partitions' at 428.2 ps;
-        flat setup is +1.5 ps at SS and hold +5.5 ps at FF in ``func``
-R10     closed at the partition (P4) and in the top's sign-off on the
-        partition's views (T5, setup +20.8 ps, hold +5.5 ps in ``shift``);
-        open in flat timing, where ``shift`` at SS misses the reset bound by
-        266.8 ps through the reset bypass (``runs/route.rst``, T5)
+R9      closed at the tree: T6 clocks the partitions' registers 14.5 ps
+        after the top's at SS (``runs/closure.rst``)
+R10     closed at the partition (P5) and for setup in flat timing of T6,
+        where ``shift`` at SS now passes (+50.8 ps); open for hold at the
+        top (-1.3 ps at FF, and -27.5 ps on ``rst_n`` in ``shift``, T6)
 R11     closed: ``test=virus`` gives 2250 with ``ref_ready`` never low
 R12     closed: every bench run uses the project's models
 R13     closed: ``test=bist`` passes
@@ -291,4 +290,18 @@ R18     closed: ``test=resets`` passes; the reset synchronizers assert and
         release at a clock edge
 R19     closed: ``test=regs`` passes with partition 3's captured tile
         delayed across two threshold changes
+R20     closed: T6 drops 1.74% on VDD and 1.78% on VSS against 2.0%
+R21     recorded: 0.78% at the top with the Liberty's macro power left out
+        (trial on T5); the sign-off figures carry both
+R22     open: no other bump alignment analysed
+R23     open: the run's largest bump current was not read out
+R24     recorded in ``runs/closure.rst``, section 13
+R25     open: T6's DRC windows hold 282,386 V7.M8.AUX.2 markers (a cut
+        narrower than the M8 strap it sits in), a rule that the check does
+        not judge because stock blocks break it too (T5: 31,796); no V7 pitch
+        was tried
+R26     closed: P5 drops 0.30% and 0.27% against 0.4%
+R27     recorded in ``runs/closure.rst``, section 13
+R28     closed: T6's global route has no overflow and its detailed route
+        no marker
 ======= ===================================================================

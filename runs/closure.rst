@@ -427,7 +427,10 @@ electrical          fail: 10 pins over 320 ps at SS, worst ``place9244/Y``
 drc                 fail: 1,557 M4.W.3 markers, the same pads as T5's; the
                     check added the top's macros' LEF pins but not those
                     of the SRAMs inside the partition, although the
-                    configuration now names their LEFs (a ``tool:`` row)
+                    configuration now names their LEFs (a ``tool:`` row);
+                    of the rules the check does not judge, V7.M8.AUX.2
+                    rose from 31,796 markers in T5's windows to 282,386,
+                    the default M7 to M8 cuts inside the wider M8 straps
 levels, goals       pass
 record              fail: the recorded figures are T5's
 =================== =====================================================
