@@ -44,8 +44,13 @@ ORFS_LOGS       = $(SCRATCH)/orfs/logs/asap7/$(1)/base
 # Own stages
 # ----------------------------------------------------------------------------
 
-OPENROAD       := openroad -no_init -no_splash -exit -threads $(THREADS)
-STAGE_ENV       = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_SDC=$(2) FLOW_THREADS=$(THREADS)
+# Threads for each level, and for one stage by its log name (for example
+# THREADS_bsr_top_5_route=14). A stage repeats exactly at a fixed count.
+THREADS_bsr_part ?= $(THREADS)
+THREADS_bsr_top  ?= $(THREADS)
+STAGE_THREADS   = $(or $(THREADS_$(1)_$(4)),$(THREADS_$(1)),$(THREADS))
+OPENROAD        = openroad -no_init -no_splash -exit -threads $(STAGE_THREADS)
+STAGE_ENV       = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_SDC=$(2) FLOW_THREADS=$(STAGE_THREADS)
 COMMON_TCL     := flow/common.tcl flow/checks.tcl flow/bsr_part/layers.tcl flow/bsr_top/layers.tcl
 RUN_STAGE       = $(STAGE_ENV) $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(4).log; \
                   flow/check_log.sh $(BUILD)/$(1)/logs/$(4).log
@@ -299,29 +304,32 @@ $(eval $(call LAYOUT_RULES,bsr_top,$(TOP_SDC),$(TOP_SDC_ALL),top,flow/cts_top.tc
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The command runs on each level, the partition first, and then the
-# project's own scripts. Every step runs, whatever an earlier one found;
-# the target fails at the end if any of them failed.
+# The command runs on each level, and then the project's own scripts.
+# Every step runs, whatever an earlier one found; the target fails at the
+# end if any of them failed. Under make -j2 the partition's sign-off runs
+# while the top is still built, on fewer cores. SIGNOFF_ARGS may add --record or --release.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
+SIGNOFF_JOBS_part ?= 6
+SIGNOFF_JOBS_top  ?= 12
+SIGNOFF_ARGS   ?=
 
 .PHONY: signoff signoff-part signoff-top own-checks bumps-check
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	-$(MAKE) --no-print-directory signoff-part
-	-$(MAKE) --no-print-directory signoff-top
+	-$(MAKE) --no-print-directory -k signoff-part signoff-top
 	-$(MAKE) --no-print-directory -k own-checks
 	flow/signoff_status.sh $(SIGNOFF_STATUS) signoff-part signoff-top own-checks
 
 signoff-part: $(BUILD)/bsr_part/6_final.gds $(PART_VIEWS)
 	mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/bsr_part.toml 2>&1 | tee $(BUILD)/signoff/bsr_part.log
+	signoff run signoff/bsr_part.toml -j $(SIGNOFF_JOBS_part) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff/bsr_part.log
 	touch $(SIGNOFF_STATUS)/$@
 
 signoff-top: $(BUILD)/bsr_top/6_final.gds bumps-check
 	mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/bsr_top.toml 2>&1 | tee $(BUILD)/signoff/bsr_top.log
+	signoff run signoff/bsr_top.toml -j $(SIGNOFF_JOBS_top) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff/bsr_top.log
 	touch $(SIGNOFF_STATUS)/$@
 
 own-checks: own-layout own-scan-part own-scan-top own-xcheck own-flat

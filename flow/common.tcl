@@ -94,44 +94,62 @@ proc set_flow_dont_use {} {
 # its port buffer (run T2: 627 ps of slew after routing, against 320). The
 # repair therefore runs with the case lifted, and with a margin for the
 # routes' detours (run T2's routed slews were up to 3 times further over
-# the limit than at global route). The resizer also left the input buffers
-# of the scan inputs, which reach the partitions' pins about 180 um away,
-# over the limit: an input buffer whose net spans more than 100 um is
-# sized up.
+# the limit than at global route). Small buffers whose nets span more than
+# 100 um are then sized up to BUFx6f of their own threshold voltage: in T6
+# eight BUFx2 repair buffers on the spine drove 160 to 220 um to the
+# partitions' pix_data pins and two scan input buffers about 145 um, and
+# routed they reached 323 to 385 ps at SS. Spans are measured between pin
+# shapes; T6's rule measured them between cell origins, which for a
+# partition is its corner, and sized none.
+proc pin_centre {shape} {
+  set box [$shape getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_span_um {net} {
+  set xs {}
+  set ys {}
+  foreach shape [concat [$net getITerms] [$net getBTerms]] {
+    lassign [pin_centre $shape] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+
 proc repair_top_electrical {} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports test_mode]
-  set block [ord::get_db_block]
-  set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
-  set sized 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^(input\d+|port_buffer_\d+_\d*)$} $name]} {
+  set db [ord::get_db]
+  set sized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx(2|3|4|4f)_ASAP7_75t_(L|R|SL)$} $master -> drive vt]} {
       continue
     }
-    if {![string match BUFx2_* [[$inst getMaster] getName]]} {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
       continue
     }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
       continue
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    set span [net_span_um $net]
     if {$span > 100.0} {
-      $inst swapMaster $strong
-      incr sized
+      $inst swapMaster [$db findMaster BUFx6f_ASAP7_75t_$vt]
+      lappend sized [format "%s %s %.0f um" [$inst getName] $master $span]
     }
   }
-  puts "Input buffers sized up for spans over 100 um: $sized"
+  puts "Buffers sized up to BUFx6f for spans over 100 um: [llength $sized]"
+  foreach line $sized {
+    puts "  $line"
+  }
 }
 
 # ----------------------------------------------------------------------------

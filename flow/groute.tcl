@@ -85,11 +85,12 @@ route_changes repair_design
 # From global route to extraction the partition lost 7.6 ps of hold at FF,
 # and flat timing reads a block's hold 4 to 6 ps worse than alone. The top
 # repairs hold with its margin at the clock tree, where it is fast, and
-# here only what the routed estimate took below 8 ps (flow/cts.tcl): run
-# T2, at 5 ps here, kept +0.3 ps at FF after extraction.
+# here only what the routed estimate took below 12 ps (flow/cts.tcl): run
+# T2, at 5 ps here, kept +0.3 ps at FF after extraction, and T6, at 8 ps,
+# lost 9.3 ps to -1.3 ps at FF (5 endpoints into u_capbuf's write words).
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {$level eq "bsr_top"} {
-  repair_timing -hold -hold_margin 8
+  repair_timing -hold -hold_margin 12
 } else {
   repair_timing -hold -hold_margin 20
 }
