@@ -50,6 +50,32 @@ endef
 $(eval $(call OWN_DATABASE_CHECKS,bsr_part,part,$(OWN_PART_ODB)))
 $(eval $(call OWN_DATABASE_CHECKS,bsr_top,top,$(OWN_TOP_ODB)))
 
+# ----------------------------------------------------------------------------
+# DRC over the SRAMs inside the partitions
+# ----------------------------------------------------------------------------
+
+# Stands in for the sign-off drc check's tool: row: the platform deck over
+# every SRAM copy with the SRAMs' LEF pins drawn in. The same windows
+# without the pins must fail first, so that a check that finds nothing is
+# seen to find the markers.
+OWN_TOP_GDS    ?= $(BUILD)/bsr_top/6_final.gds
+OWN_SRAM_LEFS   = $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128, \
+                    $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+OWN_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: own-drc-nested-top
+
+own-drc-nested-top: $(OWN_TOP_GDS)
+	mkdir -p $(OWN_LOGS)
+	if $(OWN_PYTHON) scripts/signoff/drc_nested_srams.py $(OWN_TOP_GDS) $(OWN_LOGS)/drc_nested_no_pins \
+	    $(OWN_SRAM_LEFS) --no-pins > $(OWN_LOGS)/drc_nested_no_pins.log 2>&1; then \
+	  echo "drc_nested_srams.py passed without the SRAM pins"; exit 1; fi
+	grep -E 'DRC NESTED SRAMS FAIL: [1-9]' $(OWN_LOGS)/drc_nested_no_pins.log
+	$(call OWN_RUN,FLOW_HOME=$(FLOW_HOME) $(OWN_PYTHON) scripts/signoff/drc_nested_srams.py $(OWN_TOP_GDS) \
+	  $(OWN_LOGS)/drc_nested $(OWN_SRAM_LEFS),drc_nested_bsr_top)
+
+own-layout-top: own-drc-nested-top
+
 .PHONY: own-utilization-part own-channels-top
 
 own-utilization-part: $(OWN_PART_ODB)
