@@ -561,8 +561,9 @@ module bsr_tb;
   bit      skips_since_reset;
   int      sets_complete;
   int      set_done_parts [64];
-  longint  first_record_cycle [64];
-  int      first_record_seen [64];
+  longint  first_record_cycle [4][64];
+  int      first_record_seen [4][64];
+  longint  ref_last_cycle [64];
 
   function automatic void create_jobs(int set_id);
     tile_set ts;
@@ -576,8 +577,9 @@ module bsr_tb;
     if (threshold_pending != 0)
       fail($sformatf("set %0d starts during a threshold write", ts.number));
     set_done_parts[ts.number] = 0;
-    first_record_seen[ts.number] = 0;
+    ref_last_cycle[ts.number] = 0;
     for (int p = 0; p < lane_count; p++) begin
+      first_record_seen[p][ts.number] = 0;
       j = new();
       j.set_id    = set_id;
       j.number    = ts.number;
@@ -644,9 +646,9 @@ module bsr_tb;
     gap    = int'((word[63:54] - 10'(expect_count[p])) & 10'h3FF);
     records_total++;
     delivered[p]++;
-    if (p == 0 && !first_record_seen[number]) begin
-      first_record_seen[number]  = 1;
-      first_record_cycle[number] = cycle;
+    if (!first_record_seen[p][number]) begin
+      first_record_seen[p][number]  = 1;
+      first_record_cycle[p][number] = cycle;
     end
     while (jobs[p].size() > 0 && jobs[p][0].number != number) begin
       j = jobs[p][0];
@@ -812,9 +814,9 @@ module bsr_tb;
 
     // throughput window
     if (!virus_window_done && window_end_set >= 0) begin
-      if (!window_open && first_record_seen[window_start_set] != 0)
+      if (!window_open && first_record_seen[0][window_start_set] != 0)
         window_open = 1'b1;
-      if (window_open && first_record_seen[window_end_set] != 0) begin
+      if (window_open && first_record_seen[0][window_end_set] != 0) begin
         window_open = 1'b0;
         virus_window_done = 1'b1;
       end
@@ -837,6 +839,8 @@ module bsr_tb;
       ref_accepted++;
       if (ref_current.index == 8 * 64)
         ref_listed_number = sets[ref_current.set_id].number;
+      if (ref_current.index == PIXELS - 1)
+        ref_last_cycle[sets[ref_current.set_id].number] = cycle;
       if (ref_current.start)
         create_jobs(ref_current.set_id);
       ref_have = 1'b0;
@@ -1454,8 +1458,10 @@ module bsr_tb;
     ref_listed_number  = -1;
     cap_waiting_number = -1;
     for (int n = 0; n < 64; n++) begin
-      first_record_seen[n] = 0;
-      set_done_parts[n]    = 0;
+      for (int p = 0; p < lane_count; p++)
+        first_record_seen[p][n] = 0;
+      set_done_parts[n] = 0;
+      ref_last_cycle[n] = 0;
     end
     for (int p = 0; p < lane_count; p++) begin
       tiles_complete[p] = 0;
@@ -1509,8 +1515,9 @@ module bsr_tb;
   // ==========================================================================
 
   task automatic test_virus();
-    real figure;
-    int  first;
+    real    figure;
+    int     first;
+    longint window_cycles;
     drops_allowed      = 1'b1;
     dfct_ready_percent = 100;
     pt_invert          = 1'b1;
@@ -1525,11 +1532,10 @@ module bsr_tb;
     wait (virus_window_done);
     wait_idle(60000);
     check_counters(1'b1);
-    figure = 1000.0 * 3.0 * 9216.0 /
-             real'(first_record_cycle[window_end_set] - first_record_cycle[window_start_set]);
+    window_cycles = first_record_cycle[0][window_end_set] - first_record_cycle[0][window_start_set];
+    figure = 1000.0 * 3.0 * 9216.0 / real'(window_cycles);
     $display("FIGURE compared_per_kcycle %0d", $rtoi(figure + 0.5));
-    $display("BENCH window of %0d cycles, ref_ready low in %0d of them",
-             first_record_cycle[window_end_set] - first_record_cycle[window_start_set],
+    $display("BENCH window of %0d cycles, ref_ready low in %0d of them", window_cycles,
              ref_ready_low_in_window);
     if (ref_ready_low_in_window != 0)
       fail($sformatf("ref_ready low in %0d cycles of the throughput window",
@@ -2312,6 +2318,81 @@ module bsr_tb;
     end
   endtask
 
+  // Resets the idle engine, after which every partition fills the same
+  // transpose buffer first.
+  task automatic restart_engine();
+    pulse_core_reset(8);
+    while (core_high_run < 4)
+      @(posedge clk);
+    set_thresholds(30, 20, 4095, 4095);
+  endtask
+
+  function automatic void record_latency(int set_id, output longint latency [4]);
+    int number;
+    number = sets[set_id].number;
+    for (int p = 0; p < lane_count; p++) begin
+      if (first_record_seen[p][number] == 0)
+        fail($sformatf("partition %0d sent no record of set %0d", p, number));
+      latency[p] = first_record_cycle[p][number] - ref_last_cycle[number];
+    end
+  endfunction
+
+  // The pin falls 53 to 57 edges after a tile's last reference beat, so the
+  // partitions see the reset while they read row 63 back at column 10, 9, 8
+  // or 7, or one edge later, before the tile is complete in its transpose
+  // buffer. The next tile fills that buffer and must not start its results
+  // early, so one set, sent again after each of these resets, must leave
+  // exactly as it did after a reset of the idle engine.
+  task automatic reset_at_tile_end();
+    int      no_case [4];
+    int      repeated_id;
+    int      number;
+    longint  expected [4];
+    longint  latency [4];
+    tile_set ts;
+    dfct_ready_percent = 100;
+    ts = make_set(PIXELS_SMOOTH, CAPTURE_PREDICTED, 1, no_case, 10);
+    repeated_id = sets.size() - 1;
+
+    // timing after an idle reset
+    restart_engine();
+    queue_ref(repeated_id, REF_NORMAL, 0);
+    queue_cap(repeated_id, CAP_NORMAL, 0, -1);
+    wait_idle(40000);
+    check_counters(1'b1);
+    record_latency(repeated_id, expected);
+    $display("BENCH first records %0d %0d %0d %0d cycles after the last reference beat",
+             expected[0], expected[1], expected[2], expected[3]);
+
+    // resets at the end of a tile
+    for (int lag = 53; lag <= 57; lag++) begin
+      restart_engine();
+      send_sets(1, PIXELS_SMOOTH, CAPTURE_PREDICTED, 1, 10);
+      number = sets[sets.size() - 1].number;
+      ref_last_cycle[number] = 0;
+      do
+        @(negedge clk);
+      while (ref_last_cycle[number] == 0 || cycle < ref_last_cycle[number] + longint'(lag));
+      rst_n = 1'b0;
+      repeat (8)
+        @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      while (core_high_run < 4)
+        @(posedge clk);
+      set_thresholds(30, 20, 4095, 4095);
+      queue_ref(repeated_id, REF_NORMAL, 0);
+      queue_cap(repeated_id, CAP_NORMAL, 0, -1);
+      wait_idle(40000);
+      check_counters(1'b1);
+      record_latency(repeated_id, latency);
+      for (int p = 0; p < lane_count; p++)
+        if (latency[p] != expected[p])
+          fail($sformatf("reset at lag %0d: partition %0d's first record after %0d cycles, not %0d",
+                         lag, p, latency[p], expected[p]));
+    end
+  endtask
+
   task automatic test_resets();
     logic [63:0] data_out;
     logic [31:0] rdata;
@@ -2425,6 +2506,9 @@ module bsr_tb;
     check_counters(1'b1);
     if (tiles_complete[0] < 2)
       fail("traffic did not resume after all resets");
+
+    // rst_n as a tile is completed
+    reset_at_tile_end();
   endtask
 
   // ==========================================================================
