@@ -294,6 +294,11 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
 
 endef
 
+# The partition's clock report comes with its final database, and the top's
+# tree reads it
+$(BUILD)/bsr_part/reports/6_final_clock.txt: $(BUILD)/bsr_part/6_final.odb
+	test -f $@
+
 BSR_MACROS_part := fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
 BSR_MACROS_top  := fakeram_256x128
 
