@@ -77,9 +77,11 @@ No. Mutant                                   Outcome
                                              of partition 0 is never
                                              allocated, the only state in
                                              which the dispatcher reads it
-107 ``assemble`` stuck at 1 in partition 3's survives; after one rare reset it
-    transpose                                moves the start of a tile's results
-                                             within the freedom of the merge
+107 ``assemble`` stuck at 1 in partition 3's caught by ``test=resets``, which now
+    transpose                                resets the engine at the end of a
+                                             tile and requires the next set's
+                                             first records as after an idle
+                                             reset
 26  clock of one transpose macro inverted    survives; a half-cycle shift that a
                                              zero-delay simulation cannot show
 === ======================================== ==================================
@@ -90,20 +92,36 @@ holds in every surrounding design. It took 58 s. The same check written
 for the term of partition 3, a mutant that the bench catches, is not proved
 (the induction fails on the mutant's assertion), and the script fails.
 
-Mutant 107 is not equivalent cycle for cycle, and no proof was attempted.
-The row pass delivers columns 63 down to 7 of a row on consecutive cycles
-and then holds column 6, so the extra shifts never reach a written word, and
-the extra writes at columns 63 and 59 go to words 15 and 14, which are never
-read. A reset stops the reversed read one column below the one it finds.
-When a reset finds partition 3 reading column 8 of row 63, column 7 and row
-63 stay on the transpose inputs, and the mutant raises ``tile_written`` in
-every cycle until the next row starts, which marks that buffer full. The
-column pass of the next tile in that buffer then starts at its grant, up to
-about 70 cycles before the tile is written. Its reads trail the row pass's
-writes, so the results are the same and only come earlier, which moves that
-partition's records within the merge order that the interface document
-leaves free. A test from the specification therefore cannot catch it. This
-reading rests on the RTL and was not simulated.
+Mutant 107 is not equivalent cycle for cycle. The row pass delivers
+columns 63 down to 7 of a row on consecutive cycles and then holds column
+6, so the extra shifts never reach a written word, and the extra writes at
+columns 63 and 59 go to words 15 and 14, which are never read. A reset
+stops the reversed read one column below the one it finds. When a reset
+finds partition 3 reading column 8 of row 63, the mutant raises
+``tile_written`` in every cycle until the next row starts, which marks that
+buffer full, and the column pass of the next tile in that buffer starts up
+to about 70 cycles early. The results are the same and only come earlier,
+within the merge order that the interface document leaves free.
+
+A reset clears the engine completely, so the same set must leave in the
+same cycles after any reset. ``test=resets`` now ends by measuring, for each
+partition, the cycles from a set's last reference beat to its first defect
+record after a reset of the idle engine, and then drops ``rst_n`` 53 to 57
+edges after the last reference beat of a set in flight (the partitions then
+read row 63 at columns 10 to 7, or have just finished), sends the same set
+again and requires the same latencies. It checks at the ports only, since
+the mutant and gate-level runs simulate a flattened netlist. On a copy of
+the RTL with the mutant in partition 3 alone the run fails with ``reset at
+lag 55: partition 3's first record after 600 cycles, not 665``; on the RTL
+all eleven runs pass, ``test=resets`` with seeds 2 to 7 too, and the run's
+simulated time grows from 92 to 158 us. ``signoff run signoff/bsr_top.toml
+--only bench,coverage,mutants,gatesim`` on commit ``7b76ffb`` passed all
+four checks. The survivors left are 26 (the inverted clock of one
+transpose macro, a half-cycle shift that a zero-delay simulation cannot
+show) and 98 (proved equivalent above). The sweep of 53 to 57 edges follows
+the present pipeline depth: a change of more than two cycles in the
+partition's latency would let the reset miss column 8, and the mutant would
+survive again.
 
 4. Coverage
 ===========
