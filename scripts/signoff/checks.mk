@@ -125,3 +125,12 @@ own-ir: $(OWN_SIGNOFF)/bsr_part/report.json $(OWN_SIGNOFF)/bsr_top/report.json
 	$(call OWN_RUN,python3 scripts/signoff/ir_budget.py $^,ir_budget)
 
 own-layout-top: own-ir
+
+# Current of each bump; fails unless the bumps add up to the rail current
+.PHONY: own-bumps-top
+
+own-bumps-top: $(OWN_SIGNOFF)/bsr_top/report.json
+	$(call OWN_RUN,python3 scripts/power/bump_currents.py signoff/bsr_top.toml $(OWN_SIGNOFF)/bsr_top/ir \
+	  --report $<,bump_currents_bsr_top)
+
+own-layout-top: own-bumps-top
