@@ -45,10 +45,15 @@ set timing_before [report_corner_slack "routed"]
 puts $timing_before
 puts "Routed: $slew_before slew and $load_before load violations"
 
-# Hold at FF moves by a few picoseconds from global route to extraction
-# (T6: -1.3 ps at FF after a global-route repair to +8.0 ps)
+# Slack moves by a few picoseconds from global route to extraction (T6:
+# hold -1.3 ps at FF after a repair to +8.0 ps; T7: setup -13.0 ps at SS
+# after +5.0 ps, hold -2.9 ps at FF after +12.0 ps)
+set setup_before [lindex [corner_slack slow max] 0]
 set hold_before [lindex [corner_slack fast min] 0]
-set repairs [expr {$slew_before + $load_before + ($hold_before < 0 ? 1 : 0)}]
+set repairs [expr {$slew_before + $load_before + ($setup_before < 0 ? 1 : 0) + ($hold_before < 0 ? 1 : 0)}]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $reports/5_eco_before.txt
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 >> $reports/5_eco_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $reports/5_eco_before.txt
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -83,6 +88,9 @@ if {$repairs > 0} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin 3 -repair_tns 100
+  }
   if {$hold_before < 0} {
     repair_timing -hold -hold_margin 3
   }
