@@ -130,6 +130,18 @@ if {$repairs > 0} {
       lappend changed [$inst getBBox]
     }
   }
+  # Every cell on a net whose pins changed counts too: in T6 and T7 the
+  # router stopped (DRT-1231) at scan inputs that had just got a hold
+  # buffer, with their neighbours' old wires left around them
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [dict exists $pins_before $name] \
+        && [dict get $pins_before $name] ne [net_pins $net]} {
+      foreach iterm [$net getITerms] {
+        lappend changed [[$iterm getInst] getBBox]
+      }
+    }
+  }
   set reach 3000
   set touched [dict create]
   foreach box $changed {
@@ -192,35 +204,38 @@ if {$repairs > 0} {
     set stream [open $route_log]
     set text [read $stream]
     close $stream
-    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have} $text -> blocked_inst blocked_pin]} {
+    set blocked [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have} $text]
+    if {[llength $blocked] == 0} {
       set failure "the router stopped, see [file tail $route_log]"
       break
     }
-    set failure "the router found no access to $blocked_inst/$blocked_pin"
-    set inst [$block findInst [string map {\\ {}} $blocked_inst]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst $blocked_inst]
-    }
-    if {$inst eq "NULL"} {
-      break
-    }
-    set box [$inst getBBox]
+    set failure "the router found no access to [llength $blocked] pins"
     set cleared 0
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach \
-          || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+    foreach {match blocked_inst} $blocked {
+      set inst [$block findInst [string map {\\ {}} $blocked_inst]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $blocked_inst]
+      }
+      if {$inst eq "NULL"} {
         continue
       }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
+      set box [$inst getBBox]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach \
+            || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+          }
         }
       }
     }
-    puts "Route attempt $attempt: no access to $blocked_inst/$blocked_pin; wires of $cleared nets around it removed"
+    puts "Route attempt $attempt: no access to [expr {[llength $blocked] / 2}] pins; wires of $cleared nets around them removed"
   }
   if {$failure eq ""} {
     extract $routed_file
