@@ -294,7 +294,10 @@ R20     closed: T6 drops 1.74% on VDD and 1.78% on VSS against 2.0%
 R21     recorded: 0.78% at the top with the Liberty's macro power left out
         (trial on T5); the sign-off figures carry both
 R22     open: no other bump alignment analysed
-R23     open: the run's largest bump current was not read out
+R23     recorded: ``scripts/power/bump_currents.py`` on T6's ``ir`` run
+        gives 39.6 mA at the largest VDD bump and 37.7 mA at the largest
+        VSS bump, 26.6 mA on average, and the bumps add up to the rail
+        current within 0.1%; no rating is judged
 R24     recorded in ``runs/closure.rst``, section 13
 R25     open: T6's DRC windows hold 282,386 V7.M8.AUX.2 markers (a cut
         narrower than the M8 strap it sits in), a rule that the check does

@@ -17,10 +17,11 @@ specified in the interface document (Wismar-BSR Interface Specification),
 and the clocking and floorplan in the Wismar-BSR Engine Specification. This
 document gives what the chip needs beyond them.
 
-The design is not signed off. Every figure below names the run that gave
-it. T6 is the top's latest routed run and P5 the partition's, recorded in
-``runs/closure.rst``; T5 and P4 are the runs before them, in
-``runs/route.rst``. Section 9 lists what is still open.
+The design is not signed off at the top. Every figure below names the run
+that gave it. P6 and T7 are the partition and the top as a clean checkout
+builds them (``runs/closure.rst``, section 15), and T6 is the top run
+before T7, whose sign-off is the last complete one of the top. Section 9
+lists what is still open.
 
 2. Hand-off views
 =================
@@ -56,9 +57,9 @@ four instances.
 3. Outline and pins
 ===================
 
-The top is a rectangle of 337.014 x 366.66 um (run T5). It routes signals
+The top is a rectangle of 337.176 x 366.66 um (run T7). It routes signals
 on M1 to M7, and M8 and M9 carry only power. The partition is 116.91 x
-171.99 um (run P4) and routes on M1 to M6.
+171.99 um (run P6) and routes on M1 to M6.
 
 The pins are placed by edge as follows. Pins on the south and north edges
 are M5, those on the west edge M4, every pin 0.024 um square at a pitch of
@@ -67,10 +68,10 @@ are M5, those on the west edge M4, every pin 0.024 um square at a pitch of
 ====== ===== ====================================================== ==========
 Edge   Pins  Ports, from west to east or from south to north        Span (um)
 ====== ===== ====================================================== ==========
-south  365   ``ref_*``, ``pt_in``, ``rst_n``, ``clk``, ``cap_*``    x 140.412
-                                                                    to 192.828
-north  322   ``pt_out``, ``dfct_*``                                 x 150.060
-                                                                    to 196.284
+south  365   ``ref_*``, ``pt_in``, ``rst_n``, ``clk``, ``cap_*``    x 140.508
+                                                                    to 192.924
+north  322   ``pt_out``, ``dfct_*``                                 x 150.156
+                                                                    to 196.380
 west   180   register port with ``clk_reg`` and ``rst_reg_n``, TAP, y 170.364
              ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  to 196.140
 ====== ===== ====================================================== ==========
@@ -81,14 +82,14 @@ Bit i of ``pt_in`` and bit i of ``pt_out`` lie at the same x within
 sensor deserializer south of the block and the review store north of it
 must present the bus in that order, bit 0 westmost. On the south edge
 ``rst_n`` and ``clk`` sit between ``pt_in[127]`` and ``pt_in[128]``, at
-x = 168.348 and 168.492 um. The table below gives the ends of each half of
-the bus in run T5.
+x = 168.444 and 168.588 um. The table below gives the ends of each half of
+the bus in run T7.
 
 ============ ============= ============= ============= =============
 Edge         Bit 0         Bit 127       Bit 128       Bit 255
 ============ ============= ============= ============= =============
-south, x um  149.916       168.204       168.636       186.924
-north, x um  150.060       168.348       168.492       186.780
+south, x um  150.012       168.300       168.732       187.020
+north, x um  150.156       168.444       168.588       186.876
 ============ ============= ============= ============= =============
 
 4. Power
@@ -96,7 +97,7 @@ north, x um  150.060       168.348       168.492       186.780
 
 The block takes its supply from a bump array at 50 um pitch over the whole
 die, VDD and VSS alternating in both directions, with 16 um pads. The array
-is centred on the die, and on the T5 outline it holds 6 columns by 7 rows,
+is centred on the die, and on the T7 outline it holds 6 columns by 7 rows,
 21 bumps of each rail, with a VDD bump at the south-west corner. The top's
 VDD and VSS pins are its M9 straps, and each pad must land on a strap of its
 own rail. Sign-off feeds each rail at points on those straps under the
@@ -200,7 +201,7 @@ Test-Logic-Reset. A memory BIST run must be followed by ``rst_n``.
 Scan test runs with ``test_mode`` at 1, which bypasses the reset
 synchronizers, and ``scan_en`` at 1 while the chains shift at 10 ns. The
 block has 46 chains, each within one clock domain. Their lengths are
-given below, from the scan chain reports of runs P4 and T5.
+given below, from the scan chain reports of runs P6 and T7.
 
 ============ =========== =========================================== =========
 Chains       Clock       Flip-flops                                  Count
@@ -247,12 +248,13 @@ clock-tree insertion, and leave out the following.
   covers.
 * ``test_mode``, which has no arc, because the models are written in
   functional operation. The path from ``rst_n`` through the reset bypass
-  into the partitions in ``shift`` is therefore timed only flat, and run
-  T5's flat timing misses it by 266.8 ps at SS.
+  into the partitions in ``shift`` is therefore timed only flat. There it
+  is timed as data on the shift clock, and run T6's flat timing meets it
+  with 50.8 ps to spare at SS.
 * A clock driver. The models are written without one on ``clk``, so that
   the driver of the chip's clock is not counted twice.
 * Power. The partition's power comes from its own sign-off run (79.4 mW
-  under the virus workload in run P4).
+  under the virus workload in run P6).
 * Slew dependence of the checks. Setup, hold and insertion are single
   values, and only the output arcs vary with the load.
 
@@ -263,21 +265,22 @@ derated by 10% in the constraints. Figures that rest on them are estimates.
 =============
 
 The items below are open, each with its figure from the run named. The
-partition is signed off at its own level (P5).
+partition is signed off at its own level (P6, with ``--release``).
 
 ===================== ========================================================
 Item                  State
 ===================== ========================================================
-hold at the top       -1.3 ps at FF in ``func`` and ``mbist`` (5 endpoints),
-                      and -27.5 ps at SS in ``shift`` on ``rst_n`` into the
-                      first stage of its synchronizer (T6)
-electrical            10 pins over the 320 ps slew limit at SS, worst
-                      384.6 ps (T6)
-DRC                   see ``runs/closure.rst``, section 12 (T6)
-full rebuild          ``make signoff`` has not run end to end from a clean
-                      checkout
+setup at the top      -156.0 ps at SS in ``func`` and ``mbist`` on ``rst_n``
+                      into its synchronizer, behind delay cells that the
+                      flow added for hold in ``shift`` (T7r); the changed
+                      constraints that remove them have not been run
+hold at the top       -2.9 ps at FF on two scan inputs (T7r), which the ECO
+                      stage repairs when its route completes
+ECO route             stopped twice at DRT-1231 on two scan inputs (T7)
+DRC                   the check reads the partition's SRAM pads without the
+                      SRAMs' pins (1,557 M4.W.3 markers in T6, a ``tool:``
+                      row); the own check over all 52 SRAMs finds none
+IR drop, lvs          not run on T7; the figures of section 4 are T6's
+full rebuild          ``make signoff`` ran from a clean checkout and had not
+                      finished the top's sign-off
 ===================== ========================================================
-
-Sections 3 and 5 to 8 still give the figures of runs T5 and P4 where they
-name them (chain lengths, insertion delays, reference registers); T6 was
-not read again for them.

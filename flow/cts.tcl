@@ -107,7 +107,10 @@ puts "Ungated leaf nets: [llength $leaf_nets]"
 # therefore gets a buffer of its own, beside it, on the net that drives the
 # nearest leaf buffer, so that it is clocked with that leaf's flops.
 set macro_count 0
-foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
+# By name, since handles sort by address and numbered the buffers
+# differently from run to run (P5 and its rebuild P6)
+foreach name [lsort -unique [lmap iterm $macro_clock_pins {[$iterm getInst] getName}]] {
+  set inst [$block findInst $name]
   set pins {}
   foreach iterm $macro_clock_pins {
     if {[$iterm getInst] eq $inst} {

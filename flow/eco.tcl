@@ -130,9 +130,9 @@ if {$repairs > 0} {
       lappend changed [$inst getBBox]
     }
   }
-  # Every cell on a net whose pins changed counts too: in T6 and T7 the
-  # router stopped (DRT-1231) at scan inputs that had just got a hold
-  # buffer, with their neighbours' old wires left around them
+  # Every cell on a net whose pins changed counts too. In T6 and T7 the
+  # router stopped (DRT-1231) at scan inputs near changed cells, driven by
+  # hold cells of the tree stage; this rule did not prevent T7's stop
   foreach net [$block getNets] {
     set name [$net getName]
     if {![$net isSpecial] && [dict exists $pins_before $name] \

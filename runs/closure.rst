@@ -508,3 +508,171 @@ script and the summed drop script were not run on T6 (the summed drop
 above is the two sign-off figures added by hand); a first attempt at the
 slew script started to rebuild the partition in the scratch checkout and
 was stopped.
+
+15. Clean rebuild: runs P6 and T7
+=================================
+
+P6 and T7 are both levels built by ``make -j2 signoff`` in a clean clone
+of the repository (empty build folder), with ``THREADS_bsr_part=6``,
+``THREADS_bsr_top=8``, 14 threads for the top's detailed route and ECO
+stage, and ``SIGNOFF_ARGS=--record``. Three fixes from T6's sign-off went
+in first (commit ``9f57694``):
+
+=================================== =======================================
+Fix                                 Cause in T6
+=================================== =======================================
+``rst_n`` and ``rst_reg_n`` timed   the flow held them to the 889 ps bound
+as data in the flow's constraints,  without a hold check, while ``shift``
+setup and hold                      times them with a minimum input delay
+                                    of 0, so hold into the synchronizers'
+                                    first stages was never repaired
+                                    (-27.5 ps at SS)
+global-route hold margin 12 ps at   T6 lost 9.3 ps of hold at FF from
+the top (was 8)                     global route to extraction
+small buffers whose nets span more  the rule measured spans between cell
+than 100 um sized up to BUFx6f,     origins, which for a partition pin is
+spans between pin shapes            the partition's corner, and sized none;
+                                    8 repair buffers driving 160 to 220 um
+                                    to the partitions' ``pix_data`` pins and
+                                    2 scan input buffers were over 320 ps
+=================================== =======================================
+
+The build did not go through in one invocation. The first stopped at
+once on the top's side: the top's clock-tree stamp names the partition's
+clock report, which no rule made, so make gave up on the top while the
+partition was built. The report is now a product of the partition's final
+stage (``e322bdb``). The partition, P6, was complete by then, and the
+second invocation went on from its stages. The third and fourth went on
+from the top's routed database after changes to the ECO stage, below.
+
+P6 is not P5 bit for bit, although both ran the same partition flow at 6
+threads: the clock-tree stage numbers the macro clock buffers in the
+order of the macros' database handles, which sort by address, so buffer
+names and then the detailed route differ. Placement and the tree's
+timing reports are identical. The views differ by up to 0.2 ps in their
+arcs, and P6's views are committed. The stage now sorts the macros by
+instance name; that change came after the run, and no run has shown yet
+that the partition then repeats.
+
+=============================== ==========================================
+P6 step                         Result
+=============================== ==========================================
+clock tree                      flops 206.3 ps mean at SS, 137.7 ps at FF
+detailed route                  0 markers, 19 minutes
+final, flow extraction          setup +27.5 ps; hold +35.8 ps at SS and
+                                +8.8 ps at FF
+cells                           31,809 placed with taps, 53.2%
+                                utilization, fillers aside
+sign-off                        SIGNOFF PASS, and with ``--release`` too
+                                (30 checks passed)
+=============================== ==========================================
+
+The top's stages of T7:
+
+=============================== ==========================================
+T7 step                         Result
+=============================== ==========================================
+placement                       setup +0.92 ps, 38,461 standard cells
+clock tree, before repair       hold -471.9 ps at SS and -300.3 ps at FF,
+                                the reset inputs now among the endpoints
+clock tree, after repair        setup +15.4 ps; hold +15.3 ps at SS and
+                                +10.5 ps at FF; 235 cells for setup,
+                                6,344 for hold (T6: 6,164)
+top registers, SS               477.8 ps mean after repair; the
+                                partitions' registers 14.5 ps later
+global route                    no overflow; 7 buffers sized up for
+                                spans of 100 to 107 um; before repair
+                                setup -24.6 ps, hold +2.5 ps at FF
+global route, after repair      setup +5.0 ps, hold +16.3 ps at SS and
+                                +12.0 ps at FF (57 hold cells)
+detailed route                  0 markers (14 threads)
+routed, extracted               setup -13.0 ps at SS (3 endpoints, worst
+                                ``u_compare3.emit_mask[0]``), hold
+                                -2.9 ps at FF (20 endpoints), no slew or
+                                load miss
+=============================== ==========================================
+
+Global route to extraction took 18 ps of setup at SS and 15 ps of hold at
+FF, twice T6's loss. The ECO stage had repaired only slew, load and hold,
+so the second invocation was stopped in its ECO stage, and the stage now
+repairs setup too (``a8eb935``): 7 endpoints, 22 cells resized, 20 hold
+buffers. Its route then stopped 30 minutes in with DRT-1231 at two scan
+inputs, ``u_capbuf.g_read_data[1].read_word[5]`` and
+``u_defect_queue.g_queue[1].g_entry[9].entry[11]``, whose nets lost their
+wires as neighbours of a changed cell. Both are fed by HB4xp67 hold cells
+that the tree stage placed beside them, not by cells of the ECO. The
+retry cleared the wires around the first named pin only, so it would have
+stopped at the second. The third invocation was stopped, the retry now
+clears around every pin that the router names, and the stage removes the
+wires around every cell on a net whose pins changed as well
+(``c93c3a1``). The comment in ``flow/eco.tcl`` that tied the stops to new
+hold buffers was wrong, as the check of the database above shows, and is
+corrected after the run.
+
+The fourth invocation, on ``c93c3a1``, repaired the same 7 setup and 20
+hold endpoints and removed the wires of 12,826 nets (792 cells counted as
+changed). Its first route stopped again with DRT-1231 at the same two scan
+inputs in the same pass, about 50 minutes into the route, so the new
+clearing rule did not reach them; the second attempt, with the wires
+around both pins removed, was still routing when this record was written.
+Both pins are driven by hold cells that stood in the routed database
+before the ECO. Both flops stand at x = 152.172 um, with the same
+neighbours as in the routed database, so the cause lies in how the router
+treats these pins once their wires are gone, and was not found.
+
+16. Sign-off of T7r
+===================
+
+So that T7 could be judged while its ECO route ran, run T7r takes T7's
+routed database through the final stage and the GDS in a scratch clone
+of commit ``c93c3a1``, with make told that the ECO database is the routed
+one, which is what the ECO stage writes when its route fails.
+``signoff run signoff/bsr_top.toml --only
+slack,electrical,clocks,crossings,sdc,constrained,exceptions,corners,parasitics
+-j 4`` gave the following; ``ir``, ``lvs``, ``drc`` and the function
+checks were not run on T7r.
+
+=================== =====================================================
+Check               Result
+=================== =====================================================
+electrical          every item passes (T6: 10 pins over 320 ps); the
+                    check fails only because the pending row is stale
+crossings           pass
+parasitics, corners pass
+slack               setup misses by 156.0 ps at SS in ``func`` and
+                    ``mbist`` on ``rst_n`` to
+                    ``u_rst_sync_core.stage[0]``; hold misses by 2.9 ps
+                    at FF in every mode, 2 endpoints (scan inputs in
+                    ``u_defect_queue``). ``shift`` hold at SS passes (T6:
+                    -27.5 ps)
+=================== =====================================================
+
+The setup miss is new, and the fix of section 15 made it. The flow now
+repairs hold on ``rst_n`` into the synchronizer's first stage, and against
+a clock that arrives 478 ps after the pin at SS and 306 ps at FF it put 7
+HB4xp67 delay cells on the input, 920 ps at SS. ``func`` and ``mbist``
+bound the same path to 889 ps without clock latency, so the path that
+``shift``'s hold wants long is one that ``func`` wants short, and no delay
+meets both at SS and FF. In ``shift`` the synchronizers are bypassed
+(``test_mode`` selects ``rst_n`` itself) and their flops are not scan
+flops, so nothing the first stage captures in test mode is used or
+observed. The fix that follows from this is to take the resets out of the
+flow's hold repair again (as in T6) and to exclude hold into the
+synchronizers' first stages in ``shift`` with that reason, backed by a
+proof that the synchronizer's output equals its input whenever
+``test_mode`` is 1. Both were written after T7r: ``flow.sdc`` no longer
+times the resets as data, ``shift.sdc`` excludes hold into the two first
+stages with that reason, and ``tests/formal/rst_sync_bypass.sby`` proves
+the bypass by k-induction (it fails on a copy whose output is the last
+stage alone). The early sign-off check on the synthesized top reads the
+new constraints (``sdc``, ``exceptions``, ``constrained`` pass, 12
+exceptions). The top must be built again from its floorplan for it, and
+that run has not been made.
+
+The hold misses at FF are the extraction's loss from global route that
+the ECO stage repairs (section 15). With the ECO's route stopped, they
+stay.
+
+On T7r the own DRC check over the 52 SRAM copies passes with the SRAM
+pins drawn in and fails without them, as on T6. ``make handoff`` in the
+same clone wrote every view and the manifest from T7r's databases.

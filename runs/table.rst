@@ -48,4 +48,11 @@ bsr_top    2dd1192  clock tree   +14.0     0         +13.2  n/a      n/a   n/a  
 bsr_top    2dd1192  global route +5.0      0         +8.0   0        n/a   n/a           ``runs/closure.rst``
 bsr_top    2dd1192+ final (T6)   +7.1      0         -1.3   0        0     80.7%         ``runs/closure.rst``
 bsr_top    2dd1192+ sign-off T6r +7.1      0         -27.5  0        fail  80.7%         ``runs/closure.rst``
+bsr_part   9f57694  final (P6)   +27.5     0         +8.8   0        0     53.2%         ``runs/closure.rst``
+bsr_part   e322bdb  sign-off P6  +22.9     0         +8.8   0        0     53.2%         ``runs/closure.rst``
+bsr_top    9f57694  placement    +0.9      0         n/a    n/a      n/a   n/a           ``runs/closure.rst``
+bsr_top    9f57694  clock tree   +15.4     0         +10.5  n/a      n/a   n/a           ``runs/closure.rst``
+bsr_top    9f57694  global route +5.0      0         +12.0  0        n/a   n/a           ``runs/closure.rst``
+bsr_top    e322bdb  routed (T7)  -13.0     -15.2     -2.9   0        0     80.8%         ``runs/closure.rst``
+bsr_top    c93c3a1  sign-off T7r -156.0    -171.2    -2.9   0        n/a   80.8%         ``runs/closure.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ============= =========================

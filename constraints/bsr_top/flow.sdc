@@ -14,21 +14,17 @@ set constraints [file dirname [info script]]
 # reset bypass that it selects is timed in the shift mode at sign-off.
 set_case_analysis 0 [get_ports test_mode]
 
-# rst_n and rst_reg_n are timed here as data on their own clocks, setup and
-# hold, as the shift mode times them at sign-off: their hold into the
-# reset synchronizers' first stages is repaired only where the flow sees
-# it (T6, which held them to the 889 ps bound without a hold check, missed
-# hold in shift by 27.5 ps at SS on rst_n to u_rst_sync_core.stage[0]).
-# The functional modes at sign-off keep them unclocked, bounded by 889 ps.
-set resets_as_data 1
+# The resets keep the 889 ps bound without a hold check here. Run T7 timed
+# rst_n as data, and its hold repair put 920 ps of delay cells in front of
+# the synchronizer, against that bound; shift mode excludes hold into the
+# synchronizers' first stages instead (shift.sdc).
 
 source [file join $constraints common.sdc]
 source [file join $constraints scan.sdc]
 
 # The flow's check_setup wants a startpoint on every reset synchronizer, so
-# the resets get a zero delay on their own clocks here. trst_n stays bounded
-# by the maximum delay of common.sdc, without a hold check; rst_n and
-# rst_reg_n are timed as data (above).
+# the asynchronous resets get a zero delay on their own clocks here. Sign-off
+# modes leave them unclocked, bounded only by the maximum delay above.
 set_input_delay 0 -clock clk     [get_ports rst_n]
 set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
 set_input_delay 0 -clock tck     [get_ports trst_n]

@@ -21,6 +21,14 @@ set_input_delay  {*}$core     -min 0            [get_ports rst_n]
 set_input_delay  {*}$register -max $test_budget [get_ports rst_reg_n]
 set_input_delay  {*}$register -min 0            [get_ports rst_reg_n]
 
+# In test mode each reset synchronizer passes its input straight through
+# (tests/formal/rst_sync_bypass.sby) and its stages are not scan flops, so
+# nothing that a first stage captures is used or observed. Its hold against
+# rst_n, which the tester may change at the clock edge, is not checked: the
+# delay that the check wants (920 ps at SS in run T7) breaks the 889 ps
+# bound of the functional modes.
+set_false_path -hold -to [get_pins {u_rst_sync_core.stage\[0\]$_DFF_P_/D u_rst_sync_reg.stage\[0\]$_DFF_P_/D}]
+
 # In scan test the reset synchronizers are bypassed, so each reset pin
 # reaches the ready, valid and acknowledge gating of its domain through
 # logic alone. The functional ports are not used while the chains shift, so

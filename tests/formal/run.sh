@@ -16,7 +16,7 @@ failures=0
 
 # SBY resolves [files] from the working directory
 cd tests/formal
-for proof in dispatch_no_data; do
+for proof in dispatch_no_data rst_sync_bypass; do
   log=$work/$proof.log
   timeout 1200 sby -f -d "$work/$proof" "$proof.sby" > "$log" 2>&1
   status=$?

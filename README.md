@@ -25,55 +25,69 @@ central channel, the row pass west, the column pass and resampler east.*
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit
-`a657782`; the one RTL change since, the TAP's registered BIST request,
-has its reason from T5's `crossings` report. The closure runs are P5 of the
-partition and T6 of the top (`runs/closure.rst`), both built by `make`.
+The design is **not signed off**, and release 1.0 is **not declared**: the
+partition passes sign-off, the top does not. RTL freeze is declared at
+commit `a657782`; the one RTL change since, the TAP's registered BIST
+request, has its reason from T5's `crossings` report. The runs are
+recorded in `runs/closure.rst`.
 
-- The partition (run P5) is signed off at its level: `signoff run
-  signoff/bsr_part.toml` ends SIGNOFF PASS with 30 checks passed
-  (`runs/signoff_bsr_part.txt`). Its drop is 0.30% on VDD and 0.27% on
-  VSS against its 0.4% share.
-- The top (run T6, sign-off run on an identical copy, T6r) now passes
-  `ir` (1.74% VDD, 1.78% VSS against 2.0%), `lvs`, `macros`, `clocks`
-  and `crossings`, and every check that passed before. It fails `slack`
-  on hold (-1.3 ps at FF in `func` and `mbist`; -27.5 ps at SS in `shift`
-  on `rst_n` into the first stage of its synchronizer) and `electrical`
-  (10 pins over the slew limit, worst 384.6 ps against 320); `drc` keeps
-  1,557 M4.W.3 markers on the partition's SRAM pads, which the check reads
-  without the SRAMs' pins (a `tool:` row), and `record` holds T5's
-  figures. The ECO
-  stage that repairs both on the routed database ran out of memory in
-  this run, and T6 went on without its repair. `signoff/pending` lists
-  each open item with its figure.
+- The partition, built by `make -j2 signoff` in a clean clone (run P6,
+  commit `e322bdb`), ends SIGNOFF PASS with 30 checks passed, with
+  `--release` too (`runs/signoff_bsr_part.txt`). Its drop is 0.30% on
+  VDD against its 0.4% share.
+- The top of the same clean build (run T7) routed with 0 markers, but its
+  ECO stage's route stopped twice at two scan inputs (DRT-1231), and the
+  `make signoff` run had not reached the top's sign-off when this landed.
+  T7r, T7's routed database taken to its final stage as the ECO stage
+  leaves it on failure, passes `electrical` (T6: 10 pins over the limit),
+  `crossings`, `corners` and `parasitics`, and `shift` hold at SS (T6:
+  -27.5 ps). It fails `slack`: the flow's new hold repair on `rst_n` put
+  920 ps of delay cells in front of the reset synchronizer, which `func`
+  and `mbist` bound to 889 ps (setup -156.0 ps at SS), and hold misses by
+  2.9 ps at FF on two scan inputs that the ECO stage repairs. The fix
+  (the resets out of the flow's hold repair again, and shift's hold into
+  the bypassed synchronizers excluded, with a proof) is committed after
+  the run and needs the top built again (`runs/closure.rst`, section 16).
+- The last complete sign-off of the top is T6's (T6r): `ir` (1.74% VDD,
+  1.78% VSS against 2.0%), `lvs`, `macros`, `clocks` and `crossings`
+  pass; `drc` keeps 1,557 M4.W.3 markers on the partition's SRAM pads,
+  which the check reads without the SRAMs' pins (a `tool:` row, with an
+  own check standing in), and `record` holds T5's figures.
+  `signoff/pending` lists each open item with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 889 ps | setup +21.3 ps, hold +8.7 ps at FF (sign-off, every mode) | `runs/closure.rst` P5 |
-| Core clock at SS, top | 889 ps | setup +7.1 ps; hold -1.3 ps at FF in `func` and `mbist`, -27.5 ps at SS in `shift` (open) | `runs/closure.rst` T6 |
-| Flat timing | met at SS and FF in every mode | setup met everywhere (`shift` at SS +50.8 ps, T5 -266.8); hold -5.5 ps at FF in `func`, -34.2 ps in `shift` (open) | `runs/closure.rst` T6 |
-| SLVT share | at most 25% of cells at each level | partition 2.98% of logic cells (own script) | `runs/closure.rst` P5 |
-| Partition utilization | 53% | 53.2% (cells, taps and macros over core, fillers aside) | `runs/closure.rst` P5 |
-| Die area | partition at most 20,200 um2, top at most 124,000 um2 | 20,107 um2; 123,570 um2 | `runs/closure.rst` |
-| Top registers against the partitions' (R9) | within 16 ps | 14.5 ps apart at SS after the tree | `runs/closure.rst` T6 |
-| Static IR drop, partition | 0.4% per rail at the virus power | 0.30% VDD, 0.27% VSS | `runs/closure.rst` P5 |
-| Static IR drop, top | 2.0% per rail at the virus power | 1.74% VDD, 1.78% VSS | `runs/closure.rst` T6 |
-| Static IR drop, both levels | 2.4% at the virus power, 3% at 1.25 times | 2.04% VDD, 2.05% VSS; 2.55% and 2.56% at 1.25 times (the two sign-off figures added) | `runs/closure.rst` |
-| Routing, DRC, LVS, partition | clean | 0 router markers; DRC and LVS pass | `runs/closure.rst` P5 |
-| Routing, DRC, LVS, top | clean | 0 router markers; LVS passes; DRC 1,557 M4.W.3 markers on the partition SRAMs' pads, which the check reads without their pins (open, `tool:` row) | `runs/closure.rst` T6 |
-| Hold cells at the top | what a stock block would add | 6,164 at the tree (T5: 10,844) | `runs/closure.rst` T6 |
-| Cells, whole engine | about 120,000 | 176,977 placed with taps (4 x 31,809 + 49,741), 6,164 of the top's being hold cells | `runs/closure.rst` |
+| Core clock at SS, partition | 889 ps | setup +22.9 ps, hold +8.8 ps at FF (sign-off, every mode) | P6 |
+| Core clock at SS, top | 889 ps | setup -156.0 ps on `rst_n` into its synchronizer, elsewhere -13.0 ps before the ECO; hold -2.9 ps at FF (open) | T7r |
+| Flat timing | met at SS and FF in every mode | T6: setup met everywhere; hold -5.5 ps at FF in `func`, -34.2 ps in `shift`; not run on T7 | T6 |
+| SLVT share | at most 25% of cells at each level | partition 2.98% of logic cells; top 3.7% of standard cells (flow report) | P6, T7 |
+| Partition utilization | 53% | 53.2% (cells, taps and macros over core, fillers aside) | P6 |
+| Die area | partition at most 20,200 um2, top at most 124,000 um2 | 20,107 um2; 123,629 um2 | P6, T7 |
+| Top registers against the partitions' (R9) | within 16 ps | 14.5 ps apart at SS after the tree | T7 |
+| Static IR drop, partition | 0.4% per rail at the virus power | 0.30% | P6 |
+| Static IR drop, top | 2.0% per rail at the virus power | 1.74% VDD, 1.78% VSS; not run on T7 | T6 |
+| Static IR drop, both levels | 2.4% at the virus power, 3% at 1.25 times | 2.04% VDD, 2.05% VSS; 2.55% and 2.56% at 1.25 times (the two sign-off figures added) | P5, T6 |
+| Routing, DRC, LVS, partition | clean | 0 router markers; DRC and LVS pass | P6 |
+| Routing, DRC, LVS, top | clean | 0 router markers (T7); LVS passes (T6); DRC 1,557 M4.W.3 markers on the partition SRAMs' pads, which the check reads without their pins (open, `tool:` row); the own check over all 52 SRAMs with their pins finds none (T6, T7) | T6, T7 |
+| Electrical, top | no slew, load or fanout miss | every item passes | T7r |
+| Hold cells at the top | what a stock block would add | 6,344 at the tree (T5: 10,844) | T7 |
+| Cells, whole engine | about 120,000 | 177,188 placed with taps (4 x 31,809 + 49,952), 6,344 of the top's being hold cells | P6, T7 |
 | Coverage | 90% of lines and branches | lines 99.06%, branches 95.62% | `runs/verification.rst` |
+| Mutants | the sign-off bars | pass; survivors 26 and 98 (98 proved equivalent); 107 now caught | `runs/verification.rst` |
 | Throughput | 2250 compared pixels per 1000 cycles | 2250 (`test=virus`) | `runs/verification.rst` |
 | Testbench | every run passes | 11 of 11 | `runs/verification.rst` |
 
-The figures above come from commit `HEAD` of this landing, whose code is that of commit `3619662`: P5's sign-off ran on it,
-and T6 was built from commit `2dd1192` with the later ECO stage, whose
-repair fell back, so T6 is its routed database.
-The project's own scripts on T6: scan shift through all 46 chains, the four-state run, SLVT share, pins, macro orientation and channels pass; flat timing fails on the hold misses above; the clock-path slew and summed-drop scripts were not run on T6. `make signoff` has not been run
-end to end from a clean checkout; its steps were run one at a time, as
-`runs/closure.rst` records. Mutant 107 survives and is listed as a
-weakness in `runs/verification.rst`; mutant 98 is proved equivalent.
+The figures come from runs P6, T7 and T7r, built from commits `9f57694`
+to `c93c3a1` as `runs/closure.rst` (section 15) records: every stage's
+inputs are those of `c93c3a1`. T6's figures come from commit `2dd1192`
+and its ECO stage. The own scripts on P6 pass (SLVT share, pins, macro
+orientation, utilization, clock-path slew in every mode and corner, scan
+shift); on T7 the own DRC check over the SRAMs passes, and flat timing,
+scan shift, the four-state run, clock-path slew and the summed drop were
+not run. `make signoff` ran from a clean checkout, resumed three times
+after flow fixes, and had not finished the top when this landed. The
+picture above is T5's, since the flow's picture of T6 and T7 comes out
+without its cells.
 
 ## Tools
 
@@ -93,8 +107,8 @@ runs `make -j2 ci`: the reference model tests, the partition test, the
 formal proof of `tests/formal`, the testbench, coverage and mutants under
 `signoff`, the partition flow through
 placement with its floorplan and scan check, and `signoff run --early` on both
-levels. On a clean checkout of commit `b788f38` it took 8 minutes on this
-machine with `THREADS=3`.
+levels. On a clean checkout of commit `5492b81`, with an empty HOME, it
+took 10 minutes on this machine with the default threads.
 
 ## Build
 
@@ -105,11 +119,16 @@ machine with `THREADS=3`.
 | `make place-part`, `make place-top` | placed levels |
 | `make gds-part`, `make gds-top` | routed levels: `build/<level>/6_final.{odb,gds,v,sdc,spef}` |
 | `make views-part` | the partition's abstract and timing views, from the placed (`views_place/`) and the routed database (`views/`, committed in `views/bsr_part/`) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own scripts (`scripts/signoff`, `scripts/sim`, `scripts/sta`) |
+| `make -j2 signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's while the top is built), then the project's own scripts (`scripts/signoff`, `scripts/sim`, `scripts/sta`); `SIGNOFF_ARGS` adds `--record` or `--release` |
 | `make ci` | the checks of CI |
 
 Every stage keeps its database under `build/<level>/` and runs again only when
-the content of its inputs changes.
+the content of its inputs changes. `THREADS` sets the threads of every
+stage, `THREADS_bsr_part` and `THREADS_bsr_top` those of one level, and
+`THREADS_<level>_<stage log>` those of one stage (P6 and T7 used 6 for the
+partition, 8 for the top and 14 for its `5_route` and `5_eco`). A stage
+repeats exactly only at the same count; the partition's clock-tree stage
+did not even then, for the cause in `runs/closure.rst`, section 15.
 
 `make handoff` gathers the views for chip integration in `build/handoff/`:
 the top's GDS with the partitions merged, the partition's GDS, abstract and
