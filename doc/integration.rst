@@ -139,40 +139,41 @@ whose bumps differ must analyse the block again.
 =========
 
 The block has three clocks, each asynchronous to the others. The table
-gives their periods and the mean insertion delay from the port to the top's
-own registers in the sign-off of run T5. In ``shift`` all three run at
+gives their periods and the mean clock arrival at the registers that
+sign-off reports for run T7r. In ``shift`` all three run at
 10 ns and must be in phase, because ``scan_en`` is timed on ``clk`` alone.
 
 =========== ================== ========== ========== ==========
 Clock       Period             SS (ps)    TT (ps)    FF (ps)
 =========== ================== ========== ========== ==========
-``clk``     889 ps, 10 ns in   376.0      294.1      249.5
+``clk``     889 ps, 10 ns in   466.7      360.2      302.2
             ``shift``
-``clk_reg`` 10 ns              264.2      194.0      155.2
-``tck``     20 ns, 10 ns in    223.5      164.2      132.4
+``clk_reg`` 10 ns              228.2      175.9      147.2
+``tck``     20 ns, 10 ns in    223.2      169.4      140.3
             ``shift``
 =========== ================== ========== ========== ==========
 
 The partitions' registers are balanced to the top's own. Inside the
-partition the insertion from its ``clk`` pin is 207.6 ps at SS and
-138.9 ps at FF (run P4), and the flat timing of run T5 gives 401.3 ps to
-the top's registers against 428.2 ps to the partitions' at SS.
+partition the insertion from its ``clk`` pin is 206.3 ps at SS and
+137.7 ps at FF (run P6), and after T7's clock tree the flow estimates
+480.7 ps to the top's registers against 495.2 ps to the partitions' at
+SS.
 
 Every port budget of the interface document counts from the mean clock
 arrival at the registers. In the hand-off SDC each budget names, with
 ``-reference_pin``, the register whose arrival is nearest that mean at SS
-and FF. In run T5 these are the following registers.
+and FF. In run T7r these are the following registers.
 
 =========== =====================================================
 Clock       Reference register
 =========== =====================================================
-``clk``     ``u_capbuf.g_write_data[3].write_word[91]$_DFF_P_``
-``clk_reg`` ``u_regs.reg_rdata[7]$_SDFFE_PN0P_``
+``clk``     ``u_compare2.result[41]$_DFF_P_``
+``clk_reg`` ``u_regs.reg_rdata[27]$_SDFFE_PN0P_``
 ``tck``     ``u_tap.data_shift[48]$_DFF_P_``
 =========== =====================================================
 
 The budgets therefore count from a ``clk`` edge that reaches the block's
-registers about 376 ps after the pin at SS, and the chip's registers at
+registers about 467 ps after the pin at SS, and the chip's registers at
 these ports should be clocked with that insertion in mind.
 
 6. Resets

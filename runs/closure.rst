@@ -638,7 +638,11 @@ Check               Result
 electrical          every item passes (T6: 10 pins over 320 ps); the
                     check fails only because the pending row is stale
 crossings           pass
-parasitics, corners pass
+clocks              pass, 33 items; clock-path slew 50.8 ps, port skew
+                    66.9 ps
+sdc, constrained,   pass (11 exceptions, 1,710 excepted endpoints)
+exceptions,
+parasitics, corners
 slack               setup misses by 156.0 ps at SS in ``func`` and
                     ``mbist`` on ``rst_n`` to
                     ``u_rst_sync_core.stage[0]``; hold misses by 2.9 ps
