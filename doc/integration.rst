@@ -19,9 +19,10 @@ document gives what the chip needs beyond them.
 
 The design is not signed off at the top. Every figure below names the run
 that gave it. P6 and T7 are the partition and the top as a clean checkout
-builds them (``runs/closure.rst``, section 15), and T6 is the top run
-before T7, whose sign-off is the last complete one of the top. Section 9
-lists what is still open.
+builds them (``runs/closure.rst``, sections 15 and 16), T7r and T7e are
+T7 before and after its ECO stage, taken to their final stage, and T6 is
+the top run before T7, whose sign-off is the last complete one of the
+top. Section 9 lists what is still open.
 
 2. Hand-off views
 =================
@@ -271,17 +272,17 @@ partition is signed off at its own level (P6, with ``--release``).
 ===================== ========================================================
 Item                  State
 ===================== ========================================================
-setup at the top      -156.0 ps at SS in ``func`` and ``mbist`` on ``rst_n``
+setup at the top      -153.1 ps at SS in ``func`` and ``mbist`` on ``rst_n``
                       into its synchronizer, behind delay cells that the
-                      flow added for hold in ``shift`` (T7r); the changed
+                      flow added for hold in ``shift`` (T7e); the changed
                       constraints that remove them have not been run
-hold at the top       -2.9 ps at FF on two scan inputs (T7r), which the ECO
-                      stage repairs when its route completes
-ECO route             stopped twice at DRT-1231 on two scan inputs (T7)
+ECO stage             routed clean at its second attempt (T7), but the
+                      stage's log check failed on a timer warning and make
+                      deleted its database
 DRC                   the check reads the partition's SRAM pads without the
                       SRAMs' pins (1,557 M4.W.3 markers in T6, a ``tool:``
                       row); the own check over all 52 SRAMs finds none
 IR drop, lvs          not run on T7; the figures of section 4 are T6's
-full rebuild          ``make signoff`` ran from a clean checkout and had not
-                      finished the top's sign-off
+full rebuild          ``make signoff`` ran from a clean checkout and stopped
+                      at the top's ECO stage, before the top's sign-off
 ===================== ========================================================

@@ -613,8 +613,15 @@ The fourth invocation, on ``c93c3a1``, repaired the same 7 setup and 20
 hold endpoints and removed the wires of 12,826 nets (792 cells counted as
 changed). Its first route stopped again with DRT-1231 at the same two scan
 inputs in the same pass, about 50 minutes into the route, so the new
-clearing rule did not reach them; the second attempt, with the wires
-around both pins removed, was still routing when this record was written.
+clearing rule did not reach them. The second attempt, with the wires of
+466 nets around both pins removed as well, routed clean in about 55 minutes
+(0 markers), and the extraction after it gave setup +6.9 ps at SS, hold
++21.4 ps at SS and +2.8 ps at FF, and no slew or load miss. The stage's
+log check then failed on one warning of the timer, STA-0349 (instance
+``u_compare0.result\[50\]$_DFF_P_`` not found), printed in the ECO
+session, and make deleted ``5_eco.odb``; the cause of the warning was not
+found. Run T7e takes the ECO's routed database from the stage's scratch
+folder instead (below).
 Both pins are driven by hold cells that stood in the routed database
 before the ECO. Both flops stand at x = 152.172 um, with the same
 neighbours as in the routed database, so the cause lies in how the router
@@ -680,3 +687,23 @@ stay.
 On T7r the own DRC check over the 52 SRAM copies passes with the SRAM
 pins drawn in and fails without them, as on T6. ``make handoff`` in the
 same clone wrote every view and the manifest from T7r's databases.
+
+Run T7e is T7 after its ECO stage: the stage's routed database, taken from
+its scratch folder, through the final stage and the GDS in the same
+scratch clone. ``signoff run signoff/bsr_top.toml --only slack,electrical
+-j 12``:
+
+=================== =====================================================
+Check               Result
+=================== =====================================================
+electrical          every item passes; the check fails only because the
+                    clone's pending list still held the T6 row
+slack               hold passes in every mode (+2.8 ps at FF); setup
+                    passes everywhere but on ``rst_n`` to
+                    ``u_rst_sync_core.stage[0]``, -153.1 ps at SS in
+                    ``func`` and ``mbist``, the one endpoint
+=================== =====================================================
+
+The other checks were not run on T7e. With the reset fix above, the top's
+timing, as far as it was judged, would be met; that needs the top built
+again, which has not been done.

@@ -35,19 +35,22 @@ recorded in `runs/closure.rst`.
   commit `e322bdb`), ends SIGNOFF PASS with 30 checks passed, with
   `--release` too (`runs/signoff_bsr_part.txt`). Its drop is 0.30% on
   VDD against its 0.4% share.
-- The top of the same clean build (run T7) routed with 0 markers, but its
-  ECO stage's route stopped twice at two scan inputs (DRT-1231), and the
-  `make signoff` run had not reached the top's sign-off when this landed.
-  T7r, T7's routed database taken to its final stage as the ECO stage
-  leaves it on failure, passes `electrical` (T6: 10 pins over the limit),
-  `crossings`, `corners` and `parasitics`, and `shift` hold at SS (T6:
-  -27.5 ps). It fails `slack`: the flow's new hold repair on `rst_n` put
-  920 ps of delay cells in front of the reset synchronizer, which `func`
-  and `mbist` bound to 889 ps (setup -156.0 ps at SS), and hold misses by
-  2.9 ps at FF on two scan inputs that the ECO stage repairs. The fix
-  (the resets out of the flow's hold repair again, and shift's hold into
-  the bypassed synchronizers excluded, with a proof) is committed after
-  the run and needs the top built again (`runs/closure.rst`, section 16).
+- The top of the same clean build (run T7) routed with 0 markers. Its ECO
+  stage repaired setup and hold on the routed database and routed clean
+  at the second attempt (the first stopped at DRT-1231 on two scan
+  inputs), but the stage's log check then failed on a timer warning and
+  make deleted the result, so `make signoff` did not reach the top's
+  sign-off. T7e, that ECO database taken to its final stage and GDS,
+  passes `electrical` (T6: 10 pins over the limit) and hold in every mode
+  (+2.8 ps at FF). Setup misses on one endpoint: the flow's new hold
+  repair on `rst_n` put 920 ps of delay cells in front of the reset
+  synchronizer, which `func` and `mbist` bound to 889 ps (-153.1 ps at
+  SS). T7r, the routed database without the ECO, also passes `clocks`,
+  `crossings`, `sdc`, `constrained` and `exceptions`. The fix (the resets
+  out of the flow's hold repair again, and shift's hold into the
+  bypassed synchronizers excluded, with a proof) is committed after the
+  run and needs the top built again (`runs/closure.rst`, sections 15 and
+  16).
 - The last complete sign-off of the top is T6's (T6r): `ir` (1.74% VDD,
   1.78% VSS against 2.0%), `lvs`, `macros`, `clocks` and `crossings`
   pass; `drc` keeps 1,557 M4.W.3 markers on the partition's SRAM pads,
@@ -58,7 +61,7 @@ recorded in `runs/closure.rst`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition | 889 ps | setup +22.9 ps, hold +8.8 ps at FF (sign-off, every mode) | P6 |
-| Core clock at SS, top | 889 ps | setup -156.0 ps on `rst_n` into its synchronizer, elsewhere -13.0 ps before the ECO; hold -2.9 ps at FF (open) | T7r |
+| Core clock at SS, top | 889 ps | setup -153.1 ps on `rst_n` into its synchronizer, met elsewhere; hold +2.8 ps at FF (open) | T7e |
 | Flat timing | met at SS and FF in every mode | T6: setup met everywhere; hold -5.5 ps at FF in `func`, -34.2 ps in `shift`; not run on T7 | T6 |
 | SLVT share | at most 25% of cells at each level | partition 2.98% of logic cells; top 3.7% of standard cells (flow report) | P6, T7 |
 | Partition utilization | 53% | 53.2% (cells, taps and macros over core, fillers aside) | P6 |
@@ -69,7 +72,7 @@ recorded in `runs/closure.rst`.
 | Static IR drop, both levels | 2.4% at the virus power, 3% at 1.25 times | 2.04% VDD, 2.05% VSS; 2.55% and 2.56% at 1.25 times (the two sign-off figures added) | P5, T6 |
 | Routing, DRC, LVS, partition | clean | 0 router markers; DRC and LVS pass | P6 |
 | Routing, DRC, LVS, top | clean | 0 router markers (T7); LVS passes (T6); DRC 1,557 M4.W.3 markers on the partition SRAMs' pads, which the check reads without their pins (open, `tool:` row); the own check over all 52 SRAMs with their pins finds none (T6, T7) | T6, T7 |
-| Electrical, top | no slew, load or fanout miss | every item passes | T7r |
+| Electrical, top | no slew, load or fanout miss | every item passes | T7r, T7e |
 | Hold cells at the top | what a stock block would add | 6,344 at the tree (T5: 10,844) | T7 |
 | Cells, whole engine | about 120,000 | 177,188 placed with taps (4 x 31,809 + 49,952), 6,344 of the top's being hold cells | P6, T7 |
 | Coverage | 90% of lines and branches | lines 99.06%, branches 95.62% | `runs/verification.rst` |
@@ -77,7 +80,7 @@ recorded in `runs/closure.rst`.
 | Throughput | 2250 compared pixels per 1000 cycles | 2250 (`test=virus`) | `runs/verification.rst` |
 | Testbench | every run passes | 11 of 11 | `runs/verification.rst` |
 
-The figures come from runs P6, T7 and T7r, built from commits `9f57694`
+The figures come from runs P6, T7, T7r and T7e, built from commits `9f57694`
 to `c93c3a1` as `runs/closure.rst` (section 15) records: every stage's
 inputs are those of `c93c3a1`. T6's figures come from commit `2dd1192`
 and its ECO stage. The own scripts on P6 pass (SLVT share, pins, macro
@@ -85,7 +88,9 @@ orientation, utilization, clock-path slew in every mode and corner, scan
 shift); on T7 the own DRC check over the SRAMs passes, and flat timing,
 scan shift, the four-state run, clock-path slew and the summed drop were
 not run. `make signoff` ran from a clean checkout, resumed three times
-after flow fixes, and had not finished the top when this landed. The
+after flow fixes, and its last invocation stopped at the top's ECO stage
+(the log check above), so the top's sign-off and own scripts in it did
+not run. The
 picture above is T5's, since the flow's picture of T6 and T7 comes out
 without its cells.
 
