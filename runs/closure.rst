@@ -704,6 +704,7 @@ slack               hold passes in every mode (+2.8 ps at FF); setup
                     ``func`` and ``mbist``, the one endpoint
 =================== =====================================================
 
-The other checks were not run on T7e. With the reset fix above, the top's
+The other checks were not run on T7e. ``runs/signoff_bsr_top_T7.txt``
+holds both runs' summaries (lines cut at 400 characters, notes left out). With the reset fix above, the top's
 timing, as far as it was judged, would be met; that needs the top built
 again, which has not been done.
