@@ -110,8 +110,19 @@ if {$repairs > 0} {
       lappend moved $name
     }
   }
-  if {[llength $moved] > 0} {
-    set_placement_padding -instances [get_cells $moved] -left 2 -right 2
+  # get_cells reads a database name such as result\[50\] as a pattern and
+  # finds nothing (STA-0349 in T7's ECO, which left that cell unpadded);
+  # find_instance takes the name as it is
+  set moved_insts {}
+  foreach name $moved {
+    set sta_inst [sta::find_instance $name]
+    if {$sta_inst eq "NULL" || $sta_inst eq ""} {
+      error "ECO: instance $name not found by the timer"
+    }
+    lappend moved_insts $sta_inst
+  }
+  if {[llength $moved_insts] > 0} {
+    set_placement_padding -instances $moved_insts -left 2 -right 2
   }
   detailed_placement
   foreach inst $locked {

@@ -88,10 +88,14 @@ route_changes repair_design
 # here only what the routed estimate took below 12 ps (flow/cts.tcl): run
 # T2, at 5 ps here, kept +0.3 ps at FF after extraction, and T6, at 8 ps,
 # lost 9.3 ps to -1.3 ps at FF (5 endpoints into u_capbuf's write words).
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# T7, at 12 ps, lost 14.9 ps to -2.9 ps at FF, and its setup, repaired to
+# +5.0 ps, lost 18.0 ps to -13.0 ps at SS (u_compare3.emit_mask[0]); each
+# left an ECO route of about an hour. The top's margins cover those losses.
 if {$level eq "bsr_top"} {
-  repair_timing -hold -hold_margin 12
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+  repair_timing -hold -hold_margin 18
 } else {
+  repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 20
 }
 route_changes repair_timing
