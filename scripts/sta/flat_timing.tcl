@@ -60,6 +60,25 @@ foreach instance $partitions {
 
 set parasitics [expr {$top_spef ne ""}]
 set ::clock_tree_built $parasitics
+
+# The port budgets refer to the register nearest the mean clock arrival,
+# which the SDC measures as it is read: with the parasitics read first, as
+# the sign-off command does, it measures the extracted tree
+proc read_parasitics {} {
+  global top_spef part_spef partitions
+  foreach file [list $top_spef $part_spef] {
+    if {![file readable $file]} {
+      stop "missing parasitics $file"
+    }
+  }
+  read_spef $top_spef
+  foreach instance $partitions {
+    read_spef -path $instance $part_spef
+  }
+}
+if {$parasitics} {
+  read_parasitics
+}
 foreach file [list constraints/bsr_top/$mode.sdc constraints/bsr_top/scan.sdc] {
   if {![file readable $file]} {
     stop "missing constraints $file"
@@ -81,17 +100,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fak
 # Parasitics of each level
 # ----------------------------------------------------------------------------
 
-# Read after the SDC, so that its port loads are part of the annotation
+# Read again after the SDC, as the sign-off command does, so that its port
+# loads are part of the annotation
 if {$parasitics} {
-  foreach file [list $top_spef $part_spef] {
-    if {![file readable $file]} {
-      stop "missing parasitics $file"
-    }
-  }
-  read_spef $top_spef
-  foreach instance $partitions {
-    read_spef -path $instance $part_spef
-  }
+  read_parasitics
 
   # A SPEF whose names miss the netlist leaves nets bare, which reads
   # optimistic. Drivers of nets without loads (unused port bits, spare tie
