@@ -116,9 +116,24 @@ lag 55: partition 3's first record after 600 cycles, not 665``; on the RTL
 all eleven runs pass, ``test=resets`` with seeds 2 to 7 too, and the run's
 simulated time grows from 92 to 158 us. ``signoff run signoff/bsr_top.toml
 --only bench,coverage,mutants,gatesim`` on commit ``7b76ffb`` passed all
-four checks. The survivors left are 26 (the inverted clock of one
+four checks. The survivors left then were 26 (the inverted clock of one
 transpose macro, a half-cycle shift that a zero-delay simulation cannot
-show) and 98 (proved equivalent above). The sweep of 53 to 57 edges follows
+show) and 98 (proved equivalent above).
+
+Mutant 26 is now caught. Each macro model in ``tb/macros`` checks the
+zero-delay form of its setup and hold windows: its inputs come from
+registers on its own rising clock edge, so they change only in the time
+step of that edge, and an input that changes strictly between two edges
+while the port is enabled is an error. On copies of the RTL with the clock
+inverted at the 256x64 macros, at the register files' read clock, at their
+write clock and at the captured-image macros, every one of the eleven runs
+fails on that error; on the RTL all eleven pass. ``signoff run
+signoff/bsr_top.toml --only design,bench,coverage,mutants`` on the changed
+models passed all four checks, with 26 caught by ``test=overflow`` and 98
+the only survivor (proved equivalent above). The check needs the models'
+process that waits on the inputs to be an ``initial forever`` loop: as an
+``always`` block with a sensitivity list Verilator never ran it, and the
+check first passed the mutant. The sweep of 53 to 57 edges follows
 the present pipeline depth: a change of more than two cycles in the
 partition's latency would let the reset miss column 8, and the mutant would
 survive again.

@@ -24,4 +24,23 @@ module fakeram_256x128 (
     end
   end
 
+  // Zero-delay form of the port's setup and hold windows: its inputs come
+  // from registers on its own rising clock edge, so they change only in the
+  // time step of that edge. An input that changed strictly between two edges
+  // while the port is enabled means a clock half a cycle or more off the
+  // registers' clock, which a zero-delay run would otherwise pass
+  realtime clk_edge   = 0;
+  realtime clk_change = 0;
+  initial forever begin
+    @(ce_in or we_in or addr_in or wd_in);
+    clk_change = $realtime;
+  end
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && clk_change > clk_edge && clk_change < $realtime) begin
+      $error("fakeram_256x128 %m: port inputs changed at %0.3f, between its clock edges at %0.3f and %0.3f",
+             clk_change, clk_edge, $realtime);
+    end
+    clk_edge = $realtime;
+  end
+
 endmodule

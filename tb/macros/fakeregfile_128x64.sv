@@ -31,4 +31,42 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Zero-delay form of the write port's setup and hold windows: its inputs come
+  // from registers on its own rising clock edge, so they change only in the
+  // time step of that edge. An input that changed strictly between two edges
+  // while the port is enabled means a clock half a cycle or more off the
+  // registers' clock, which a zero-delay run would otherwise pass
+  realtime wclk_edge   = 0;
+  realtime wclk_change = 0;
+  initial forever begin
+    @(wen_in or waddr_in or wdata_in or wmask_in);
+    wclk_change = $realtime;
+  end
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1 && wclk_change > wclk_edge && wclk_change < $realtime) begin
+      $error("fakeregfile_128x64 %m: write port inputs changed at %0.3f, between its clock edges at %0.3f and %0.3f",
+             wclk_change, wclk_edge, $realtime);
+    end
+    wclk_edge = $realtime;
+  end
+
+  // Zero-delay form of the read port's setup and hold windows: its inputs come
+  // from registers on its own rising clock edge, so they change only in the
+  // time step of that edge. An input that changed strictly between two edges
+  // while the port is enabled means a clock half a cycle or more off the
+  // registers' clock, which a zero-delay run would otherwise pass
+  realtime rclk_edge   = 0;
+  realtime rclk_change = 0;
+  initial forever begin
+    @(ren_in or raddr_in);
+    rclk_change = $realtime;
+  end
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1 && rclk_change > rclk_edge && rclk_change < $realtime) begin
+      $error("fakeregfile_128x64 %m: read port inputs changed at %0.3f, between its clock edges at %0.3f and %0.3f",
+             rclk_change, rclk_edge, $realtime);
+    end
+    rclk_edge = $realtime;
+  end
+
 endmodule

@@ -76,7 +76,7 @@ recorded in `runs/closure.rst`.
 | Hold cells at the top | what a stock block would add | 6,344 at the tree (T5: 10,844) | T7 |
 | Cells, whole engine | about 120,000 | 177,188 placed with taps (4 x 31,809 + 49,952), 6,344 of the top's being hold cells | P6, T7 |
 | Coverage | 90% of lines and branches | lines 99.06%, branches 95.62% | `runs/verification.rst` |
-| Mutants | the sign-off bars | pass; survivors 26 and 98 (98 proved equivalent); 107 now caught | `runs/verification.rst` |
+| Mutants | the sign-off bars | pass; survivor 98 only, proved equivalent; 26 and 107 caught | `runs/verification.rst` |
 | Throughput | 2250 compared pixels per 1000 cycles | 2250 (`test=virus`) | `runs/verification.rst` |
 | Testbench | every run passes | 11 of 11 | `runs/verification.rst` |
 
