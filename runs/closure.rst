@@ -708,3 +708,94 @@ The other checks were not run on T7e. ``runs/signoff_bsr_top_T7.txt``
 holds both runs' summaries (lines cut at 400 characters, notes left out). With the reset fix above, the top's
 timing, as far as it was judged, would be met; that needs the top built
 again, which has not been done.
+
+17. Clean rebuild: runs P7 and T8
+=================================
+
+P7 and T8 are both levels built by ``make -j2 signoff`` in a clean clone
+of commit ``f9268ad`` (empty build folder), with ``THREADS_bsr_part=6``,
+``THREADS_bsr_top=8`` and 14 threads for the top's detailed route and ECO
+stage. Into this run went, besides the fixes of section 16 (resets out of
+the flow's hold repair, shift's hold into the bypassed synchronizers
+excluded, macros ordered by name in the partition's tree stage):
+
+=================================== =======================================
+Change                              Cause
+=================================== =======================================
+the ECO stage finds the cells it    ``get_cells`` read a database name such
+pads by ``sta::find_instance``, and as ``result\[50\]`` as a pattern and
+stops if one is not found           found nothing: the STA-0349 warning
+                                    that failed T7's ECO stage; that cell
+                                    went unpadded
+global-route margins at the top:    T7 lost 18.0 ps of setup at SS and
+setup 20 ps (was 5), hold 18 ps     14.9 ps of hold at FF from global route
+(was 12)                            to extraction, and each loss took an
+                                    ECO route of about an hour
+=================================== =======================================
+
+Changed during the run, in files that no stage of the flow reads (the
+clone was brought to each commit before the step that reads it):
+
+=================================== =======================================
+Change                              Cause
+=================================== =======================================
+flat timing reads the parasitics    on T7e the flat run chose the port
+before the constraints, as the      budgets' reference register on
+sign-off command does (``7257537``) unannotated clock arrivals, and read
+                                    hold at FF 9.2 ps short on ``pt_in``
+                                    into ``u_passthru``; read in this order
+                                    T7e passes hold at FF in every mode
+                                    (+1.2 ps) and misses only the setup of
+                                    ``rst_n`` (-153.1 ps), as sign-off does
+the macro models check that their   mutant 26 (an inverted macro clock)
+inputs change only with their own   survived every zero-delay run
+clock edge (``f21cd6a``)            (``runs/verification.rst``)
+P7's partition views committed      the rebuilt check of P7 against P6's
+(``f21cd6a``)                       views failed on 95 Liberty entries
+                                    over 1% (pin capacitances of the
+                                    ``mbist_*`` inputs, for one): the tree
+                                    stage's new macro order changes the
+                                    layout
+=================================== =======================================
+
+``SIGNOFF_ARGS`` was given as ``--release --record``, which the command
+refuses (SIGNOFF ERROR: a release compares figures with the record and
+may not write it), so make's sign-off steps ended at once on both levels.
+Sign-off was run again in the same clone from the databases that make had
+built: ``signoff run signoff/bsr_part.toml -j 6 --record``, then with
+``--release`` into a folder of its own.
+
+=============================== ==========================================
+P7 step                         Result
+=============================== ==========================================
+final, flow extraction          setup +26.5 ps; hold +35.8 ps at SS and
+                                +9.0 ps at FF
+sign-off                        SIGNOFF PASS, 29 checks passed (``lock``
+                                and ``rebuilt`` on P7's committed views):
+                                setup +22.1 ps, hold +9.0 ps at FF, power
+                                79.36 mW
+=============================== ==========================================
+
+=============================== ==========================================
+T8 step                         Result
+=============================== ==========================================
+clock tree, after repair        setup +15.4 ps; hold +15.3 ps at SS and
+                                +10.5 ps at FF; 235 cells for setup,
+                                6,333 for hold (T7: 6,344); flops 477.8 ps
+                                mean at SS, as in T7
+global route, before repair     setup -22.2 ps, hold +2.1 ps at FF
+global route, after repair      setup +2.5 ps, hold +21.0 ps at SS and
+                                +15.9 ps at FF; 1,337 hold cells for
+                                1,320 endpoints under 18 ps (T7: 57 under
+                                12 ps)
+=============================== ==========================================
+
+The hold repair at global route took about an hour, where T7's took under
+one: every hold cell makes the global router update its dirty nets and
+their congestion neighbourhood (a stack sample of the stage showed
+``RepairHold::makeHoldDelay`` in ``GlobalRouter::updateDirtyRoutes``),
+and the 18 ps margin raised the endpoints from 57 to 1,320. The setup
+repair ended at +19.9 ps, and the stage's report after the hold repair
+and the antenna diodes reads +2.5 ps; which of the two took the margin
+was not measured. If it was the hold repair, that repair needs the setup
+margin as well (``-setup_margin``); that change is not in this run.

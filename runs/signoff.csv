@@ -5,13 +5,13 @@ bsr_part,core_area_um2,19488
 bsr_part,die_area_um2,20107.4
 bsr_part,excepted_endpoints,0
 bsr_part,exceptions,7
-bsr_part,hold_slack_ns,0.008759
+bsr_part,hold_slack_ns,0.009017
 bsr_part,period_ns,0.889
-bsr_part,power_mw,79.3584
-bsr_part,setup_slack_ns,0.02292
+bsr_part,power_mw,79.3588
+bsr_part,setup_slack_ns,0.022116
 bsr_part,synth_cells,22980
 bsr_part,timed_endpoints,29197
-bsr_part,wire_length_um,166865
+bsr_part,wire_length_um,166830
 bsr_top,bench_compared_per_kcycle,2250
 bsr_top,cell_area_um2,6919.77
 bsr_top,core_area_um2,122054

@@ -56,4 +56,8 @@ bsr_top    9f57694  global route +5.0      0         +12.0  0        n/a   n/a  
 bsr_top    e322bdb  routed (T7)  -13.0     -15.2     -2.9   0        0     80.8%         ``runs/closure.rst``
 bsr_top    c93c3a1  sign-off T7r -156.0    -171.2    -2.9   0        n/a   80.8%         ``runs/closure.rst``
 bsr_top    c93c3a1  sign-off T7e -153.1    -153.1    +2.8   0        n/a   80.8%         ``runs/closure.rst``
+bsr_part   f9268ad  final (P7)   +26.5     0         +9.0   0        0     53.2%         ``runs/closure.rst``
+bsr_part   f21cd6a  sign-off P7  +22.1     0         +9.0   0        0     53.2%         ``runs/closure.rst``
+bsr_top    f9268ad  clock tree   +15.4     0         +10.5  n/a      n/a   n/a           ``runs/closure.rst``
+bsr_top    f9268ad  global route +2.5      0         +15.9  0        n/a   n/a           ``runs/closure.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ============= =========================
