@@ -48,9 +48,16 @@ puts "Routed: $slew_before slew and $load_before load violations"
 # Slack moves by a few picoseconds from global route to extraction (T6:
 # hold -1.3 ps at FF after a repair to +8.0 ps; T7: setup -13.0 ps at SS
 # after +5.0 ps, hold -2.9 ps at FF after +12.0 ps)
+# The flow's extraction reads setup a few picoseconds better than sign-off's
+# (T8: +0.1 ps here, -2.1 ps at sign-off on cap_data[16] into
+# u_dispatch.cap_skid_data[16]), so setup is repaired to a margin of 5 ps
+set eco_setup_margin 5
+set eco_hold_margin 3
 set setup_before [lindex [corner_slack slow max] 0]
 set hold_before [lindex [corner_slack fast min] 0]
-set repairs [expr {$slew_before + $load_before + ($setup_before < 0 ? 1 : 0) + ($hold_before < 0 ? 1 : 0)}]
+set setup_repair [expr {$setup_before < $eco_setup_margin}]
+set hold_repair [expr {$hold_before < 0}]
+set repairs [expr {$slew_before + $load_before + $setup_repair + $hold_repair}]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $reports/5_eco_before.txt
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 >> $reports/5_eco_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $reports/5_eco_before.txt
@@ -88,11 +95,11 @@ if {$repairs > 0} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]
-  if {$setup_before < 0} {
-    repair_timing -setup -setup_margin 3 -repair_tns 100
+  if {$setup_repair} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   }
-  if {$hold_before < 0} {
-    repair_timing -hold -hold_margin 3
+  if {$hold_repair} {
+    repair_timing -hold -hold_margin $eco_hold_margin
   }
 
   # Only new and resized cells move in legalization, two sites clear of
