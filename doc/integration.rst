@@ -18,11 +18,10 @@ and the clocking and floorplan in the Wismar-BSR Engine Specification. This
 document gives what the chip needs beyond them.
 
 The design is not signed off at the top. Every figure below names the run
-that gave it. P6 and T7 are the partition and the top as a clean checkout
-builds them (``runs/closure.rst``, sections 15 and 16), T7r and T7e are
-T7 before and after its ECO stage, taken to their final stage, and T6 is
-the top run before T7, whose sign-off is the last complete one of the
-top. Section 9 lists what is still open.
+that gave it. P7 and T8 are the partition and the top as a clean checkout
+builds them (``runs/closure.rst``, section 17), and T8e is T8 after the ECO
+stage that repairs setup to 5 ps. T6 is an earlier top run, named where a
+figure was not measured again. Section 9 lists what is still open.
 
 2. Hand-off views
 =================
@@ -58,9 +57,9 @@ four instances.
 3. Outline and pins
 ===================
 
-The top is a rectangle of 337.176 x 366.66 um (run T7). It routes signals
+The top is a rectangle of 337.176 x 366.66 um (run T8). It routes signals
 on M1 to M7, and M8 and M9 carry only power. The partition is 116.91 x
-171.99 um (run P6) and routes on M1 to M6.
+171.99 um (run P7) and routes on M1 to M6.
 
 The pins are placed by edge as follows. Pins on the south and north edges
 are M5, those on the west edge M4, every pin 0.024 um square at a pitch of
@@ -84,7 +83,7 @@ sensor deserializer south of the block and the review store north of it
 must present the bus in that order, bit 0 westmost. On the south edge
 ``rst_n`` and ``clk`` sit between ``pt_in[127]`` and ``pt_in[128]``, at
 x = 168.444 and 168.588 um. The table below gives the ends of each half of
-the bus in run T7.
+the bus in run T8.
 
 ============ ============= ============= ============= =============
 Edge         Bit 0         Bit 127       Bit 128       Bit 255
@@ -98,7 +97,7 @@ north, x um  150.156       168.444       168.588       186.876
 
 The block takes its supply from a bump array at 50 um pitch over the whole
 die, VDD and VSS alternating in both directions, with 16 um pads. The array
-is centred on the die, and on the T7 outline it holds 6 columns by 7 rows,
+is centred on the die, and on the T8 outline it holds 6 columns by 7 rows,
 21 bumps of each rail, with a VDD bump at the south-west corner. The top's
 VDD and VSS pins are its M9 straps, and each pad must land on a strap of its
 own rail. Sign-off feeds each rail at points on those straps under the
@@ -112,23 +111,23 @@ partition and 2.0% at the top. No share of it is left for the drop in the
 bumps, the package or the chip's own distribution, which the chip must hold
 on its own.
 
-The grid and the drop of the closure runs are given below (run T6 of the
-top, P5 of the partition, ``runs/closure.rst``). They rest on the
+The grid and the drop of the closure runs are given below (run T8 of the
+top, P7 of the partition, ``runs/closure.rst``). They rest on the
 specification's macro powers added to the macros' own Liberty power, so
 the drop and the power are estimates.
 
 =============================== ===============================================
-Item                            Run T6
+Item                            Run T8
 =============================== ===============================================
 M7 straps                       0.544 um, a VDD and VSS pair every 5.4 um
 M8 straps                       2.0 um at 1.0 um spacing, a pair every 6.0 um
 M9 straps                       2.0 um at 1.0 um spacing, a pair every 6.0 um
-power, virus workload           391.1 mW, the partitions included
+power, virus workload           391.6 mW, the partitions included
 drop at the top                 1.74% on VDD (12.2 mV), 1.78% on VSS
                                 (12.5 mV), against 2.0%
-drop in the partition (P5)      0.30% on VDD, 0.27% on VSS, against 0.4%
-drop of both levels             2.04% on VDD, 2.05% on VSS, against 2.4%
-drop at 1.25 times the power    2.55% on VDD, 2.56% on VSS, against 3%
+drop in the partition (P7)      0.30% on VDD, 0.27% on VSS, against 0.4%
+drop of both levels             2.05% on VDD, 2.05% on VSS, against 2.4%
+drop at 1.25 times the power    2.56% on VDD, 2.57% on VSS, against 3%
 =============================== ===============================================
 
 Each pad feeds the M9 straps of its rail that it covers, along their
@@ -141,40 +140,42 @@ whose bumps differ must analyse the block again.
 
 The block has three clocks, each asynchronous to the others. The table
 gives their periods and the mean clock arrival at the registers that
-sign-off reports for run T7r. In ``shift`` all three run at
+sign-off reports for run T8. In ``shift`` all three run at
 10 ns and must be in phase, because ``scan_en`` is timed on ``clk`` alone.
 
 =========== ================== ========== ========== ==========
 Clock       Period             SS (ps)    TT (ps)    FF (ps)
 =========== ================== ========== ========== ==========
-``clk``     889 ps, 10 ns in   466.7      360.2      302.2
+``clk``     889 ps, 10 ns in   465.7      359.5      301.7
             ``shift``
-``clk_reg`` 10 ns              228.2      175.9      147.2
-``tck``     20 ns, 10 ns in    223.2      169.4      140.3
+``clk_reg`` 10 ns              229.2      176.1      147.1
+``tck``     20 ns, 10 ns in    223.3      169.2      140.0
             ``shift``
 =========== ================== ========== ========== ==========
 
 The partitions' registers are balanced to the top's own. Inside the
-partition the insertion from its ``clk`` pin is 206.3 ps at SS and
-137.7 ps at FF (run P6), and after T7's clock tree the flow estimates
-480.7 ps to the top's registers against 495.2 ps to the partitions' at
+partition the insertion from its ``clk`` pin is 206.5 ps at SS and
+137.8 ps at FF (run P7), and after T8's clock tree the flow estimates
+480.7 ps to the top's registers against 495.4 ps to the partitions' at
 SS.
 
 Every port budget of the interface document counts from the mean clock
 arrival at the registers. In the hand-off SDC each budget names, with
-``-reference_pin``, the register whose arrival is nearest that mean at SS
-and FF. In run T7r these are the following registers.
+``-reference_pin``, the register whose arrival is nearest that mean; each
+corner's SDC is measured with that corner alone, so the register can
+differ by corner. In run T8's ``func`` sign-off these are the following
+registers.
 
-=========== =====================================================
-Clock       Reference register
-=========== =====================================================
-``clk``     ``u_compare2.result[41]$_DFF_P_``
-``clk_reg`` ``u_regs.reg_rdata[27]$_SDFFE_PN0P_``
-``tck``     ``u_tap.data_shift[48]$_DFF_P_``
-=========== =====================================================
+=========== ========================================= =========================================
+Clock       At SS                                     At FF
+=========== ========================================= =========================================
+``clk``     ``u_dispatch.capture_word[4]$_DFFE_PP_``  ``u_dispatch.class_data[338]$_DFFE_PP_``
+``clk_reg`` ``u_regs.reg_rdata[22]$_SDFFE_PN0P_``     ``u_regs.reg_rdata[22]$_SDFFE_PN0P_``
+``tck``     ``u_tap.data_shift[15]$_DFF_P_``          ``u_tap.data_shift[48]$_DFF_P_``
+=========== ========================================= =========================================
 
 The budgets therefore count from a ``clk`` edge that reaches the block's
-registers about 467 ps after the pin at SS, and the chip's registers at
+registers about 466 ps after the pin at SS, and the chip's registers at
 these ports should be clocked with that insertion in mind.
 
 6. Resets
@@ -203,7 +204,7 @@ Test-Logic-Reset. A memory BIST run must be followed by ``rst_n``.
 Scan test runs with ``test_mode`` at 1, which bypasses the reset
 synchronizers, and ``scan_en`` at 1 while the chains shift at 10 ns. The
 block has 46 chains, each within one clock domain. Their lengths are
-given below, from the scan chain reports of runs P6 and T7.
+given below, from the scan chain reports of runs P7 and T8.
 
 ============ =========== =========================================== =========
 Chains       Clock       Flip-flops                                  Count
@@ -256,7 +257,7 @@ clock-tree insertion, and leave out the following.
 * A clock driver. The models are written without one on ``clk``, so that
   the driver of the chip's clock is not counted twice.
 * Power. The partition's power comes from its own sign-off run (79.4 mW
-  under the virus workload in run P6).
+  under the virus workload in run P7).
 * Slew dependence of the checks. Setup, hold and insertion are single
   values, and only the output arcs vary with the load.
 

@@ -799,3 +799,77 @@ repair ended at +19.9 ps, and the stage's report after the hold repair
 and the antenna diodes reads +2.5 ps; which of the two took the margin
 was not measured. If it was the hold repair, that repair needs the setup
 margin as well (``-setup_margin``); that change is not in this run.
+
+=============================== ==========================================
+T8 step                         Result
+=============================== ==========================================
+detailed route                  0 markers, 46 minutes at 14 threads
+routed, flow extraction         setup +0.1 ps at SS, hold +24.7 ps at SS
+                                and +8.1 ps at FF, no slew or load miss;
+                                the ECO stage found nothing to repair
+cells                           51,227 placed with taps (47,517 standard
+                                cells, 4.0% SLVT), 80.9% utilization
+=============================== ==========================================
+
+``signoff run signoff/bsr_top.toml -j 12 --record`` on T8 (the clone at
+``e7a017b``; ``runs/signoff_bsr_top.txt``): SIGNOFF FAIL, 27 checks
+passed, among them ``lvs``, ``ir`` (1.74% on VDD, 1.78% on VSS against
+2.0%), ``clocks`` (port skew of ``clk`` 24.4 ps at SS against 44.5 ps,
+clock-pin slew 52.9 ps at TT against 60 ps), ``electrical``,
+``crossings``, ``gatesim``, ``mutants``, ``equiv`` and ``levels``. Three
+failed:
+
+=================== =====================================================
+Check               Result
+=================== =====================================================
+slack               setup in ``func`` at SS 2.1 ps short on one endpoint,
+                    ``cap_data[16]`` to ``u_dispatch.cap_skid_data[16]``,
+                    whose input path holds two HB4xp67 hold cells of the
+                    tree stage (234 ps); hold passes in every mode
+                    (+8.1 ps at FF). The flow's extraction read this path
+                    2.2 ps better, so the ECO stage left it
+drc                 1,440 M4.W.3 markers from (40.15, 242.64), the
+                    partition's M4 pads on its SRAMs' supply bars, read
+                    without the SRAMs' pins (``tool:`` row, as in T6)
+record              the pending row ``bsr_top:record`` had nothing left to
+                    hold once T8's figures were recorded; it is removed
+=================== =====================================================
+
+The own scripts on P7 and T8 (make's ``own-checks`` in the same clone,
+and the top's clock-path slew, summed drop, bump currents and flat timing
+again after the top's sign-off had written its outputs):
+
+=================== =====================================================
+Script              Result
+=================== =====================================================
+scan shift          pass at both levels (top: 46 chains, each the length
+                    its report gives)
+four-state run      pass
+SLVT, pins, macro   pass
+orientation,
+utilization,
+channels
+clock-path slew     pass at both levels in every mode at SS and FF (top:
+                    0 of 4,854 limited clock-tree pins over the limit)
+nested SRAM DRC     0 judged markers with the SRAMs' pins drawn, 6,216
+                    M4.W.3 without them
+summed drop         2.05% on VDD and VSS at the virus power (2.4%
+                    allowed), 2.56% and 2.57% at 1.25 times (3% allowed)
+bump currents       largest 39.6 mA (VDD) and 37.7 mA (VSS), mean
+                    26.6 mA; each rail's bumps add up to its 559.4 mA
+flat timing         fails ``func`` at SS: setup -11.9 ps on the same
+                    input path, ``cap_data[16]`` into
+                    ``u_dispatch.cap_skid_data[16]`` (TNS -31.7 ps, three
+                    endpoints); every other mode and corner passes (hold
+                    +8.1 ps at FF, ``mbist`` setup +0.1 ps at SS)
+=================== =====================================================
+
+Flat timing reads this path 9.8 ps worse than sign-off because the two
+count the input budget from different registers. Sign-off measures the
+mean clock arrival over the top's own registers, where the partitions
+are timing models; the flat run measures it over every register, the
+partitions' 15,072 among them, whose mean lies later, and so picks a
+reference register that the clock reaches at 505.5 ps, against the
+capture register's 456.4 ps. The flat check should take its reference
+registers from sign-off's constraints; that change has not been made,
+and the flat miss stays listed.

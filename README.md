@@ -17,11 +17,11 @@ pass-through bus. The core clock is 1.125 GHz (889 ps) at SS.
 
 <img src="runs/bsr_top_final.png" width="320" alt="Routed top"> <img src="runs/bsr_part_final.png" width="200" alt="Routed partition">
 
-*The routed top (run T5 of `runs/route.rst`; the flow's picture of T6
-came out without its cells and is not shown): four partitions, the
+*The routed top (run T8 of `runs/closure.rst`): four partitions, the
 captured-image SRAM pairs beside them and the spine logic between; and the
-routed partition (run P5 of `runs/closure.rst`): two stacks of four transpose macros around the
-central channel, the row pass west, the column pass and resampler east.*
+routed partition (run P7): two stacks of four transpose macros around the
+central channel, the row pass west, the column pass and resampler east.
+Both are the flow's final pictures, shrunk by `scripts/shrink_png.py`.*
 
 ## Status
 
@@ -29,70 +29,60 @@ The design is **not signed off**, and release 1.0 is **not declared**: the
 partition passes sign-off, the top does not. RTL freeze is declared at
 commit `a657782`; the one RTL change since, the TAP's registered BIST
 request, has its reason from T5's `crossings` report. The runs are
-recorded in `runs/closure.rst`.
+recorded in `runs/closure.rst` (section 17 for the runs below).
 
-- The partition, built by `make -j2 signoff` in a clean clone (run P6,
-  commit `e322bdb`), ends SIGNOFF PASS with 30 checks passed, with
-  `--release` too (`runs/signoff_bsr_part.txt`). Its drop is 0.30% on
-  VDD against its 0.4% share.
-- The top of the same clean build (run T7) routed with 0 markers. Its ECO
-  stage repaired setup and hold on the routed database and routed clean
-  at the second attempt (the first stopped at DRT-1231 on two scan
-  inputs), but the stage's log check then failed on a timer warning and
-  make deleted the result, so `make signoff` did not reach the top's
-  sign-off. T7e, that ECO database taken to its final stage and GDS,
-  passes `electrical` (T6: 10 pins over the limit) and hold in every mode
-  (+2.8 ps at FF). Setup misses on one endpoint: the flow's new hold
-  repair on `rst_n` put 920 ps of delay cells in front of the reset
-  synchronizer, which `func` and `mbist` bound to 889 ps (-153.1 ps at
-  SS). T7r, the routed database without the ECO, also passes `clocks`,
-  `crossings`, `sdc`, `constrained` and `exceptions`. The fix (the resets
-  out of the flow's hold repair again, and shift's hold into the
-  bypassed synchronizers excluded, with a proof) is committed after the
-  run and needs the top built again (`runs/closure.rst`, sections 15 and
-  16).
-- The last complete sign-off of the top is T6's (T6r): `ir` (1.74% VDD,
-  1.78% VSS against 2.0%), `lvs`, `macros`, `clocks` and `crossings`
-  pass; `drc` keeps 1,557 M4.W.3 markers on the partition's SRAM pads,
-  which the check reads without the SRAMs' pins (a `tool:` row, with an
-  own check standing in), and `record` holds T5's figures.
+- Runs P7 and T8 are one `make -j2 signoff` in a clean clone of commit
+  `f9268ad`. Its sign-off steps ended at once, since `SIGNOFF_ARGS`
+  combined `--release` and `--record`, which the command refuses; sign-off
+  was run again by hand on the databases that make built, in the same
+  clone brought to commit `e7a017b` (which changed no file that a stage
+  of the flow reads).
+- The partition (P7) ends SIGNOFF PASS: 29 checks with `--record`, 30
+  with `--release` (`runs/signoff_bsr_part.txt`). Setup +22.1 ps, hold
+  +9.0 ps at FF, drop 0.30% on VDD against its 0.4% share.
+- The top (T8) routed with 0 markers and needed no ECO by the flow's own
+  extraction (setup +0.1 ps, hold +8.1 ps at FF). Its sign-off passes 27
+  checks, `lvs`, `ir`, `clocks`, `electrical`, `crossings`, `gatesim` and
+  `mutants` among them. It fails on three items: `slack`, setup in `func`
+  at SS 2.1 ps short on one endpoint (`cap_data[16]` into
+  `u_dispatch.cap_skid_data[16]`), which sign-off's extraction reads 2.2 ps
+  worse than the flow's; `drc`, 1,440 M4.W.3 markers on the partition's
+  SRAM pads, which the check reads without the SRAMs' pins (a `tool:` row;
+  the own check over all 52 SRAM copies with their pins finds none); and
+  `record`, whose pending row T8's record made obsolete (removed since).
+- The ECO stage now repairs setup to 5 ps wherever the flow reads less
+  (commit `79d8cdf`); its run on T8's routed database is T8e, below.
   `signoff/pending` lists each open item with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 889 ps | setup +22.9 ps, hold +8.8 ps at FF (sign-off, every mode) | P6 |
-| Core clock at SS, top | 889 ps | setup -153.1 ps on `rst_n` into its synchronizer, met elsewhere; hold +2.8 ps at FF (open) | T7e |
-| Flat timing | met at SS and FF in every mode | T6: setup met everywhere; hold -5.5 ps at FF in `func`, -34.2 ps in `shift`; not run on T7 | T6 |
-| SLVT share | at most 25% of cells at each level | partition 2.98% of logic cells; top 3.7% of standard cells (flow report) | P6, T7 |
-| Partition utilization | 53% | 53.2% (cells, taps and macros over core, fillers aside) | P6 |
-| Die area | partition at most 20,200 um2, top at most 124,000 um2 | 20,107 um2; 123,629 um2 | P6, T7 |
-| Top registers against the partitions' (R9) | within 16 ps | 14.5 ps apart at SS after the tree | T7 |
-| Static IR drop, partition | 0.4% per rail at the virus power | 0.30% | P6 |
-| Static IR drop, top | 2.0% per rail at the virus power | 1.74% VDD, 1.78% VSS; not run on T7 | T6 |
-| Static IR drop, both levels | 2.4% at the virus power, 3% at 1.25 times | 2.04% VDD, 2.05% VSS; 2.55% and 2.56% at 1.25 times (the two sign-off figures added) | P5, T6 |
-| Routing, DRC, LVS, partition | clean | 0 router markers; DRC and LVS pass | P6 |
-| Routing, DRC, LVS, top | clean | 0 router markers (T7); LVS passes (T6); DRC 1,557 M4.W.3 markers on the partition SRAMs' pads, which the check reads without their pins (open, `tool:` row); the own check over all 52 SRAMs with their pins finds none (T6, T7) | T6, T7 |
-| Electrical, top | no slew, load or fanout miss | every item passes | T7r, T7e |
-| Hold cells at the top | what a stock block would add | 6,344 at the tree (T5: 10,844) | T7 |
-| Cells, whole engine | about 120,000 | 177,188 placed with taps (4 x 31,809 + 49,952), 6,344 of the top's being hold cells | P6, T7 |
+| Core clock at SS, partition | 889 ps | setup +22.1 ps, hold +9.0 ps at FF (sign-off, every mode) | P7 |
+| Core clock at SS, top | 889 ps | setup -2.1 ps on one input path, met elsewhere; hold +8.1 ps at FF (open) | T8 |
+| Flat timing | met at SS and FF in every mode | misses `func` at SS by 11.9 ps on the same input path as sign-off's miss, counted from a later reference register than sign-off's (open); every other mode and corner met, hold +8.1 ps at FF | T8 |
+| SLVT share | at most 25% of cells at each level | partition 2.98% of logic cells; top 4.0% of standard cells (flow report) | P7, T8 |
+| Partition utilization | 53% | 53.2% (cells, taps and macros over core, fillers aside) | P7 |
+| Die area | partition at most 20,200 um2, top at most 124,000 um2 | 20,107 um2; 123,629 um2 | P7, T8 |
+| Top registers against the partitions' (R9) | within 16 ps | 14.7 ps apart at SS at the tree (partition registers 495.4 ps, top registers 480.7 ps) | T8 |
+| Static IR drop, partition | 0.4% per rail at the virus power | 0.30% VDD, 0.27% VSS | P7 |
+| Static IR drop, top | 2.0% per rail at the virus power | 1.74% VDD, 1.78% VSS | T8 |
+| Static IR drop, both levels | 2.4% at the virus power, 3% at 1.25 times | 2.05% VDD, 2.05% VSS; 2.56% and 2.57% at 1.25 times (the two sign-off figures added, `own-ir`) | P7, T8 |
+| Routing, DRC, LVS, partition | clean | 0 router markers; DRC and LVS pass | P7 |
+| Routing, DRC, LVS, top | clean | 0 router markers; LVS passes; DRC 1,440 M4.W.3 markers on the partition SRAMs' pads, which the check reads without their pins (open, `tool:` row); the own check over all 52 SRAMs with their pins finds none | T8 |
+| Electrical, top | no slew, load or fanout miss | every item passes | T8 |
+| Hold cells at the top | what a stock block would add | 6,333 at the tree and 1,337 at global route (T5: 10,844) | T8 |
+| Cells, whole engine | about 120,000 | 178,463 placed with taps (4 x 31,809 + 51,227), 7,670 of the top's being hold cells | P7, T8 |
 | Coverage | 90% of lines and branches | lines 99.06%, branches 95.62% | `runs/verification.rst` |
 | Mutants | the sign-off bars | pass; survivor 98 only, proved equivalent; 26 and 107 caught | `runs/verification.rst` |
 | Throughput | 2250 compared pixels per 1000 cycles | 2250 (`test=virus`) | `runs/verification.rst` |
 | Testbench | every run passes | 11 of 11 | `runs/verification.rst` |
 
-The figures come from runs P6, T7, T7r and T7e, built from commits `9f57694`
-to `c93c3a1` as `runs/closure.rst` (section 15) records: every stage's
-inputs are those of `c93c3a1`. T6's figures come from commit `2dd1192`
-and its ECO stage. The own scripts on P6 pass (SLVT share, pins, macro
-orientation, utilization, clock-path slew in every mode and corner, scan
-shift); on T7 the own DRC check over the SRAMs passes, and flat timing,
-scan shift, the four-state run, clock-path slew and the summed drop were
-not run. `make signoff` ran from a clean checkout, resumed three times
-after flow fixes, and its last invocation stopped at the top's ECO stage
-(the log check above), so the top's sign-off and own scripts in it did
-not run. The
-picture above is T5's, since the flow's picture of T6 and T7 comes out
-without its cells.
+The figures come from runs P7 and T8 as `runs/closure.rst` (section 17)
+records, and `runs/signoff.csv` holds their sign-off figures. The own
+scripts on P7 and T8 pass but one: SLVT share, pins, macro orientation,
+utilization, channels, clock-path slew in every mode and corner at both
+levels, scan shift at both levels, the four-state run, the summed drop per
+rail, bump currents and the nested SRAM DRC check pass; flat timing fails
+as the table gives.
 
 ## Tools
 
@@ -112,8 +102,8 @@ runs `make -j2 ci`: the reference model tests, the partition test, the
 formal proof of `tests/formal`, the testbench, coverage and mutants under
 `signoff`, the partition flow through
 placement with its floorplan and scan check, and `signoff run --early` on both
-levels. On a clean checkout of commit `5492b81`, with an empty HOME, it
-took 10 minutes on this machine with the default threads.
+levels. On a clean checkout of commit `e7a017b`, with an empty HOME, it
+took 11 minutes (633 s) on this machine with the default threads.
 
 ## Build
 
@@ -130,10 +120,13 @@ took 10 minutes on this machine with the default threads.
 Every stage keeps its database under `build/<level>/` and runs again only when
 the content of its inputs changes. `THREADS` sets the threads of every
 stage, `THREADS_bsr_part` and `THREADS_bsr_top` those of one level, and
-`THREADS_<level>_<stage log>` those of one stage (P6 and T7 used 6 for the
+`THREADS_<level>_<stage log>` those of one stage (P7 and T8 used 6 for the
 partition, 8 for the top and 14 for its `5_route` and `5_eco`). A stage
-repeats exactly only at the same count; the partition's clock-tree stage
-did not even then, for the cause in `runs/closure.rst`, section 15.
+repeats exactly only at the same count. The partition's clock-tree stage
+did not even then before it ordered the macros by name (`runs/closure.rst`,
+section 15); P7 is its first run since, and no second run has shown yet
+that it now repeats. `SIGNOFF_ARGS` takes `--record` or `--release`, not
+both: the command refuses the pair.
 
 `make handoff` gathers the views for chip integration in `build/handoff/`:
 the top's GDS with the partitions merged, the partition's GDS, abstract and
