@@ -61,6 +61,36 @@ foreach instance $partitions {
 set parasitics [expr {$top_spef ne ""}]
 set ::clock_tree_built $parasitics
 
+# The port budgets count from the mean clock arrival at the top's own
+# registers, which sign-off measures with the partitions as timing models.
+# Flat, the partitions' registers would join the mean and move the
+# reference register (T8: 505.5 ps against the capture register's 456.4 ps
+# at SS, where sign-off's lies near 466 ps). Each time the constraints
+# source the sign-off command's helper, its register list is therefore
+# narrowed to the top's own registers.
+proc top_registers_only {args} {
+  if {[info procs ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  if {[string match "*u_part*" [info body ::clock_arrival::latencies]]} {
+    return
+  }
+  catch {rename ::clock_arrival::all_latencies ""}
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {![string match {u_part[0-3]/*} [sta::get_full_name $pin]]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave top_registers_only
+
 # The port budgets refer to the register nearest the mean clock arrival,
 # which the SDC measures as it is read: with the parasitics read first, as
 # the sign-off command does, it measures the extracted tree
@@ -152,6 +182,12 @@ if {$setup_text ne ""} {
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
+
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "FLAT $corner $mode reference register $key"
+  }
+}
 
 set label [expr {$parasitics ? "extracted" : "placed, no parasitics"}]
 set setup_wns [expr {[sta::worst_slack_cmd max]}]

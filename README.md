@@ -58,7 +58,7 @@ recorded in `runs/closure.rst` (section 17 for the runs below).
 |---|---|---|---|
 | Core clock at SS, partition | 889 ps | setup +22.1 ps, hold +9.0 ps at FF (sign-off, every mode) | P7 |
 | Core clock at SS, top | 889 ps | setup -2.1 ps on one input path, met elsewhere; hold +8.1 ps at FF (open) | T8 |
-| Flat timing | met at SS and FF in every mode | misses `func` at SS by 11.9 ps on the same input path as sign-off's miss, counted from a later reference register than sign-off's (open); every other mode and corner met, hold +8.1 ps at FF | T8 |
+| Flat timing | met at SS and FF in every mode | misses `func` at SS by 4.0 ps on the one endpoint of sign-off's miss (open; 11.9 ps before the flat script counted the budgets from the top's own registers, as sign-off does); every other mode and corner met, hold +8.1 ps at FF | T8 |
 | SLVT share | at most 25% of cells at each level | partition 2.98% of logic cells; top 4.0% of standard cells (flow report) | P7, T8 |
 | Partition utilization | 53% | 53.2% (cells, taps and macros over core, fillers aside) | P7 |
 | Die area | partition at most 20,200 um2, top at most 124,000 um2 | 20,107 um2; 123,629 um2 | P7, T8 |
