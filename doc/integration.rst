@@ -268,22 +268,24 @@ derated by 10% in the constraints. Figures that rest on them are estimates.
 =============
 
 The items below are open, each with its figure from the run named. The
-partition is signed off at its own level (P6, with ``--release``).
+partition is signed off at its own level (P7, with ``--release``).
 
 ===================== ========================================================
 Item                  State
 ===================== ========================================================
-setup at the top      -153.1 ps at SS in ``func`` and ``mbist`` on ``rst_n``
-                      into its synchronizer, behind delay cells that the
-                      flow added for hold in ``shift`` (T7e); the changed
-                      constraints that remove them have not been run
-ECO stage             routed clean at its second attempt (T7), but the
-                      stage's log check failed on a timer warning and make
-                      deleted its database
+setup at the top      2.1 ps short at SS in ``func`` on one input path,
+                      ``cap_data[16]`` into ``u_dispatch.cap_skid_data[16]``
+                      (T8); the ECO stage now repairs setup to 5 ps, and
+                      its run on T8 is T8e (``runs/closure.rst``, section 17)
+flat timing           4.0 ps short on the same endpoint (T8); every other
+                      mode and corner met
 DRC                   the check reads the partition's SRAM pads without the
-                      SRAMs' pins (1,557 M4.W.3 markers in T6, a ``tool:``
-                      row); the own check over all 52 SRAMs finds none
-IR drop, lvs          not run on T7; the figures of section 4 are T6's
-full rebuild          ``make signoff`` ran from a clean checkout and stopped
-                      at the top's ECO stage, before the top's sign-off
+                      SRAMs' pins (1,440 M4.W.3 markers in T8, a ``tool:``
+                      row); the own check over all 52 SRAMs with their pins
+                      finds none
+ECO route             the ECO's first route stops with DRT-1231 (no access
+                      point) at the scan input of
+                      ``u_defect_queue.g_queue[1].g_entry[9].entry[11]``,
+                      in T7 and again in T8e; the retry clears around it,
+                      and the cause is not known
 ===================== ========================================================
