@@ -48,9 +48,10 @@ puts "Routed: $slew_before slew and $load_before load violations"
 # Slack moves by a few picoseconds from global route to extraction (T6:
 # hold -1.3 ps at FF after a repair to +8.0 ps; T7: setup -13.0 ps at SS
 # after +5.0 ps, hold -2.9 ps at FF after +12.0 ps)
-# The flow's extraction reads setup a few picoseconds better than sign-off's
-# (T8: +0.1 ps here, -2.1 ps at sign-off on cap_data[16] into
-# u_dispatch.cap_skid_data[16]), so setup is repaired to a margin of 5 ps
+# The flow reads setup a few picoseconds better than sign-off on some paths
+# (T8: cap_data[16] into u_dispatch.cap_skid_data[16] +3.7 ps here, -2.1 ps
+# at sign-off), so setup is repaired to a margin of 5 ps; T8e showed that
+# this path needs more (runs/closure.rst, section 17)
 set eco_setup_margin 5
 set eco_hold_margin 3
 set setup_before [lindex [corner_slack slow max] 0]

@@ -45,14 +45,18 @@ recorded in `runs/closure.rst` (section 17 for the runs below).
   checks, `lvs`, `ir`, `clocks`, `electrical`, `crossings`, `gatesim` and
   `mutants` among them. It fails on three items: `slack`, setup in `func`
   at SS 2.1 ps short on one endpoint (`cap_data[16]` into
-  `u_dispatch.cap_skid_data[16]`), which sign-off's extraction reads 2.2 ps
-  worse than the flow's; `drc`, 1,440 M4.W.3 markers on the partition's
+  `u_dispatch.cap_skid_data[16]`), which the flow read at +3.7 ps; `drc`, 1,440 M4.W.3 markers on the partition's
   SRAM pads, which the check reads without the SRAMs' pins (a `tool:` row;
   the own check over all 52 SRAM copies with their pins finds none); and
   `record`, whose pending row T8's record made obsolete (removed since).
 - The ECO stage now repairs setup to 5 ps wherever the flow reads less
-  (commit `79d8cdf`); its run on T8's routed database is T8e, below.
-  `signoff/pending` lists each open item with its figure.
+  (commit `79d8cdf`). Its run on T8's routed database, T8e, repaired that
+  endpoint and one other to +5.1 ps in the flow's reading (5 cells swapped
+  to a faster Vt), but its route stopped twice with DRT-1231, at two pins
+  in `u_defect_queue` that the stage never changed, and was stopped before
+  a third attempt. 5 ps would not have been enough: the flow and sign-off
+  differ by 5.8 ps on this path. `signoff/pending` lists each open item
+  with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
