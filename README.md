@@ -35,8 +35,8 @@ recorded in `runs/closure.rst` (section 17 for the runs below).
   `f9268ad`. Its sign-off steps ended at once, since `SIGNOFF_ARGS`
   combined `--release` and `--record`, which the command refuses; sign-off
   was run again by hand on the databases that make built, in the same
-  clone brought to commit `e7a017b` (which changed no file that a stage
-  of the flow reads).
+  clone brought to commit `f21cd6a` for the partition and `e7a017b` for
+  the top (neither changed a file that a stage of the flow reads).
 - The partition (P7) ends SIGNOFF PASS: 29 checks with `--record`, 30
   with `--release` (`runs/signoff_bsr_part.txt`). Setup +22.1 ps, hold
   +9.0 ps at FF, drop 0.30% on VDD against its 0.4% share.
@@ -87,6 +87,14 @@ utilization, channels, clock-path slew in every mode and corner at both
 levels, scan shift at both levels, the four-state run, the summed drop per
 rail, bump currents and the nested SRAM DRC check pass; flat timing fails
 as the table gives.
+
+The power and drop figures are estimates: sign-off adds the
+specification's macro power to each macro's own power in the kit Liberty,
+and the SRAM macros have typical-corner views only (the drop results per
+rail and level, with their maps, are in `runs/closure.rst`, sections 13 and 17,
+and in `doc/integration.rst`, section 4). Where the sign-off command
+cannot judge an item (`drc` at the top, above), the item stays open as a
+`tool:` row and the own check named there stands in for it.
 
 ## Tools
 
