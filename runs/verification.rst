@@ -125,9 +125,12 @@ zero-delay form of its setup and hold windows: its inputs come from
 registers on its own rising clock edge, so they change only in the time
 step of that edge, and an input that changes strictly between two edges
 while the port is enabled is an error. On copies of the RTL with the clock
-inverted at the 256x64 macros, at the register files' read clock, at their
-write clock and at the captured-image macros, every one of the eleven runs
-fails on that error; on the RTL all eleven pass. ``signoff run
+inverted at the 256x64 macros, at the 64x64 register file's read clock, at
+its write clock and at the captured-image macros, every one of the eleven
+runs fails on that error; on the RTL all eleven pass. With the 128x64
+register file's read clock inverted, all eleven fail too (its check first
+fires at 5,339 ns in the column pass's reversal buffer); its write clock
+was not tried. ``signoff run
 signoff/bsr_top.toml --only design,bench,coverage,mutants`` on the changed
 models passed all four checks, with 26 caught by ``test=overflow`` and 98
 the only survivor (proved equivalent above). The check needs the models'
