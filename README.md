@@ -55,8 +55,9 @@ recorded in `runs/closure.rst` (section 17 for the runs below).
   to a faster Vt), but its route stopped twice with DRT-1231, at two pins
   in `u_defect_queue` that the stage never changed, and was stopped before
   a third attempt. 5 ps would not have been enough: the flow and sign-off
-  differ by 5.8 ps on this path. `signoff/pending` lists each open item
-  with its figure.
+  differ by 5.8 ps on this path. Since the ECO stage changed after T8, a
+  clean build of the present commit runs that ECO again and has not been
+  made. `signoff/pending` lists each open item with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
