@@ -241,7 +241,7 @@ ROUTED_part    := 5_route.odb
 ROUTED_top     := 5_eco.odb
 
 $(BUILD)/bsr_top/.stamp/eco: FORCE $(BUILD)/bsr_top/5_route.odb
-	@$(STAMP) $@ $(BUILD)/bsr_top/5_route.odb $(LAYOUT_TCL) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(TOP_SDC_ALL)
+	@$(STAMP) $@ $(BUILD)/bsr_top/5_route.odb $(LAYOUT_TCL) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/port_references.tcl $(TOP_SDC_ALL)
 
 $(BUILD)/bsr_top/5_eco.odb: $(BUILD)/bsr_top/.stamp/eco $(BUILD)/bsr_top/5_route.odb
 	$(call RUN_STAGE,bsr_top,$(TOP_SDC),flow/eco.tcl,5_eco)
@@ -271,7 +271,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/.stamp/route $(BUILD)/$(1)/5_groute.odb
 	$(call RUN_STAGE,$(1),$(2),flow/route.tcl,5_route)
 
 $(BUILD)/$(1)/.stamp/final: FORCE $(BUILD)/$(1)/$(ROUTED_$(4))
-	@$(STAMP) $$@ $(BUILD)/$(1)/$(ROUTED_$(4)) $(LAYOUT_TCL) flow/final.tcl flow/picture.tcl $(3)
+	@$(STAMP) $$@ $(BUILD)/$(1)/$(ROUTED_$(4)) $(LAYOUT_TCL) flow/final.tcl flow/port_references.tcl flow/picture.tcl $(3)
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.stamp/final $(BUILD)/$(1)/$(ROUTED_$(4))
 	$(call RUN_STAGE,$(1),$(2),flow/final.tcl,6_final)

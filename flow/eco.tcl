@@ -8,7 +8,9 @@ source flow/reports.tcl
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-load_stage_corners $build_dir/5_route.odb
+read_db $build_dir/5_route.odb
+source flow/$level/layers.tcl
+read_corners
 set block [ord::get_db_block]
 set reports $build_dir/reports
 
@@ -30,6 +32,15 @@ proc extract {odb_file} {
 
 extract $build_dir/5_route.odb
 
+# The SDC comes after the parasitics, so that the port budgets' reference
+# registers are those of sign-off at SS (flow/port_references.tcl)
+source flow/port_references.tcl
+read_sdc $sdc_file
+set_flow_rc
+set_flow_dont_use
+set references [report_fast_references]
+puts $references
+
 # Slew and load are judged in every mode at sign-off, the test_mode tree
 # too, so they are counted and repaired without the flow's case analysis
 proc electrical_report {file_name} {
@@ -48,10 +59,10 @@ puts "Routed: $slew_before slew and $load_before load violations"
 # Slack moves by a few picoseconds from global route to extraction (T6:
 # hold -1.3 ps at FF after a repair to +8.0 ps; T7: setup -13.0 ps at SS
 # after +5.0 ps, hold -2.9 ps at FF after +12.0 ps)
-# The flow reads setup a few picoseconds better than sign-off on some paths
-# (T8: cap_data[16] into u_dispatch.cap_skid_data[16] +3.7 ps here, -2.1 ps
-# at sign-off), so setup is repaired to a margin of 5 ps; T8e showed that
-# this path needs more (runs/closure.rst, section 17)
+# Setup is repaired to a margin of 5 ps. T8's flow read port paths against
+# another reference register than sign-off (5.8 ps on cap_data[16], which
+# T8e's 5 ps did not cover); this stage now reads them against sign-off's
+# (flow/port_references.tcl, runs/closure.rst, section 18)
 set eco_setup_margin 5
 set eco_hold_margin 3
 set setup_before [lindex [corner_slack slow max] 0]
@@ -77,9 +88,70 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# ----------------------------------------------------------------------------
+# Setup by threshold voltage alone
+# ----------------------------------------------------------------------------
+
+# The kit's R, L and SL cells of one function and size have the same
+# outline and pin shapes and differ only in their Vt layers, so a swap
+# between them leaves every wire as it is and needs no route. Where setup is
+# the only miss, the repair first swaps Vt alone; the routed layout then goes
+# on with new masters only. In T8e repair_timing mended both missing
+# endpoints with five Vt swaps, and the route that followed them stopped
+# twice with DRT-1231 at pins it had not touched.
+proc vt_family {master_name} {
+  regsub {_(R|L|SL)$} $master_name {} family
+  return $family
+}
+
+set vt_swaps 0
+set vt_done 0
+if {$setup_repair && $slew_before == 0 && $load_before == 0 && !$hold_repair} {
+  set vt_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set vt_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set vt_nets [$block getNets]
+  set vt_net_count [llength $vt_nets]
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
+    -skip_buffer_removal -skip_last_gasp
+  set vt_only [expr {[llength [$block getInsts]] == [dict size $vt_masters] \
+    && [llength [$block getNets]] == $vt_net_count}]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $vt_masters $name]} {
+      set vt_only 0
+      break
+    }
+    set before [dict get $vt_masters $name]
+    if {$master ne $before} {
+      if {[vt_family $master] ne [vt_family $before]} {
+        set vt_only 0
+        break
+      }
+      incr vt_swaps
+    }
+  }
+  set setup_vt [lindex [corner_slack slow max] 0]
+  set hold_vt [lindex [corner_slack fast min] 0]
+  puts [format "Vt repair: %d swaps, setup %.1f ps at SS, hold %.1f ps at FF, %s" \
+    $vt_swaps $setup_vt $hold_vt [expr {$vt_only ? "Vt changes only" : "other changes too"}]]
+  if {!$vt_only} {
+    error "ECO: the Vt repair changed more than Vt"
+  }
+  # Hold at FF is read against the slow corner's reference register, whose
+  # fast arrival lay up to 4.7 ps from sign-off's FF choice in T8; the swaps
+  # may not bring hold under 5 ps where it was above
+  if {$setup_vt >= 0 && $hold_vt >= min($hold_before, 5.0)} {
+    set vt_done 1
+  }
+}
+
 # Routed nets fail only where repair_design finds a long wire the global
 # route did not show; the rest of the layout stays as it is.
-if {$repairs > 0} {
+if {$repairs > 0 && !$vt_done} {
   set pins_before [dict create]
   set masters [dict create]
   foreach net [$block getNets] {
@@ -266,8 +338,20 @@ if {$repairs > 0} {
 set summary [open $reports/5_eco.txt w]
 puts $summary "Slew violations before:  $slew_before"
 puts $summary "Load violations before:  $load_before"
+puts $summary $references
 puts $summary $timing_before
-if {$repairs == 0} {
+if {$vt_done} {
+  puts $summary "Setup repaired by $vt_swaps Vt swaps alone; every wire stays as routed"
+  set timing_after [report_corner_slack "after ECO"]
+  puts $timing_after
+  puts $summary $timing_after
+  lassign [electrical_report $reports/5_eco_after.txt] slew_after load_after
+  puts $summary "Slew violations after:   $slew_after"
+  puts $summary "Load violations after:   $load_after"
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $reports/5_eco_after.txt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $reports/5_eco_after.txt
+  write_db $build_dir/5_eco.odb
+} elseif {$repairs == 0} {
   puts $summary "No repair needed; the routed database goes on unchanged"
   file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
 } elseif {$failure ne ""} {

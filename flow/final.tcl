@@ -9,10 +9,14 @@ source flow/corners.tcl
 
 set ::clock_tree_built 1
 if {$level eq "bsr_top"} {
-  load_stage_corners $build_dir/5_eco.odb
+  read_db $build_dir/5_eco.odb
 } else {
-  load_stage_corners $build_dir/5_route.odb
+  read_db $build_dir/5_route.odb
 }
+source flow/$level/layers.tcl
+read_corners
+set_flow_rc
+set_flow_dont_use
 set block [ord::get_db_block]
 set reports $build_dir/reports
 
@@ -30,7 +34,6 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
-write_sdc -no_timestamp $build_dir/6_final.sdc
 
 # ============================================================================
 # Extraction
@@ -43,11 +46,20 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
 
+# The SDC comes after the parasitics, so that the port budgets' reference
+# registers are those of sign-off at SS (flow/port_references.tcl)
+source flow/port_references.tcl
+read_sdc $sdc_file
+write_sdc -no_timestamp $build_dir/6_final.sdc
+set references [report_fast_references]
+puts $references
+
 # ============================================================================
 # Reports
 # ============================================================================
 
 set timing [report_corner_slack "final"]
+append timing \n$references
 puts $timing
 set timing_report $reports/6_final_timing.txt
 set summary [open $timing_report w]
@@ -89,9 +101,11 @@ close $summary
 # ----------------------------------------------------------------------------
 
 # Mean latency from clk to the registers, midway between early and late, as
-# the port budgets take it; the top's tree is balanced to it
+# the port budgets take it; the top's tree is balanced to it. The helper's
+# own latencies are narrowed to the slow corner here
+# (flow/port_references.tcl), so both corners are read past that
 set times [dict create]
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+dict for {pin corners} [dict get [::clock_arrival::all_corner_latencies] clk] {
   dict for {corner time} $corners {
     dict lappend times $corner $time
   }
