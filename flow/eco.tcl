@@ -106,6 +106,7 @@ proc vt_family {master_name} {
 
 set vt_swaps 0
 set vt_done 0
+set incremental_open 0
 if {$setup_repair && $slew_before == 0 && $load_before == 0 && !$hold_repair} {
   set vt_masters [dict create]
   foreach inst [$block getInsts] {
@@ -113,6 +114,11 @@ if {$setup_repair && $slew_before == 0 && $load_before == 0 && !$hold_repair} {
   }
   set vt_nets [$block getNets]
   set vt_net_count [llength $vt_nets]
+  # A master swap marks the cell's nets for the global router, which
+  # crashes (signal 11 in GlobalRouter::addDirtyNet) unless an incremental
+  # global route is open
+  global_route -start_incremental
+  set incremental_open 1
   repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
     -skip_buffer_removal -skip_last_gasp
@@ -146,6 +152,9 @@ if {$setup_repair && $slew_before == 0 && $load_before == 0 && !$hold_repair} {
   # may not bring hold under 5 ps where it was above
   if {$setup_vt >= 0 && $hold_vt >= min($hold_before, 5.0)} {
     set vt_done 1
+    # The swapped cells' nets get new guides; their wires stay
+    global_route -end_incremental
+    set incremental_open 0
   }
 }
 
@@ -164,7 +173,9 @@ if {$repairs > 0 && !$vt_done} {
   }
 
   remove_fillers
-  global_route -start_incremental
+  if {!$incremental_open} {
+    global_route -start_incremental
+  }
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]
