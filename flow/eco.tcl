@@ -122,23 +122,34 @@ if {$setup_repair && $slew_before == 0 && $load_before == 0 && !$hold_repair} {
   repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
     -skip_buffer_removal -skip_last_gasp
-  set vt_only [expr {[llength [$block getInsts]] == [dict size $vt_masters] \
-    && [llength [$block getNets]] == $vt_net_count}]
+  set vt_only 1
+  set vt_other {}
+  if {[llength [$block getInsts]] != [dict size $vt_masters]} {
+    lappend vt_other "[expr {[llength [$block getInsts]] - [dict size $vt_masters]}] cells more"
+  }
+  if {[llength [$block getNets]] != $vt_net_count} {
+    lappend vt_other "[expr {[llength [$block getNets]] - $vt_net_count}] nets more"
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {![dict exists $vt_masters $name]} {
-      set vt_only 0
-      break
+      lappend vt_other "new cell $name ($master)"
+      continue
     }
     set before [dict get $vt_masters $name]
     if {$master ne $before} {
       if {[vt_family $master] ne [vt_family $before]} {
-        set vt_only 0
-        break
+        lappend vt_other "$name from $before to $master"
+      } else {
+        incr vt_swaps
+        puts "Vt swap: $name from $before to $master"
       }
-      incr vt_swaps
     }
+  }
+  if {[llength $vt_other] > 0} {
+    set vt_only 0
+    puts "Vt repair, other changes: [join $vt_other {; }]"
   }
   set setup_vt [lindex [corner_slack slow max] 0]
   set hold_vt [lindex [corner_slack fast min] 0]
