@@ -119,9 +119,31 @@ if {$setup_repair && $slew_before == 0 && $load_before == 0 && !$hold_repair} {
   # global route is open
   global_route -start_incremental
   set incremental_open 1
+  # The resizer's Vt swap takes any cell of the same function: on T8 it
+  # turned three HB4xp67 hold cells, whose own SL twin the flow does not
+  # use, into BUFx4 cells of other pins. Cells whose masters the flow does
+  # not use (the tree stage's hold cells) are therefore left alone
+  set vt_fixed {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
+      continue
+    }
+    if {[regexp {x1p|xp|^DFF[HL]Qx4} $master_name]} {
+      set sta_inst [sta::find_instance [$inst getName]]
+      if {$sta_inst eq "NULL" || $sta_inst eq ""} {
+        error "ECO: instance [$inst getName] not found by the timer"
+      }
+      lappend vt_fixed $sta_inst
+    }
+  }
+  puts "Vt repair: [llength $vt_fixed] cells of masters outside the flow's set left alone"
+  set_dont_touch $vt_fixed
   repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
     -skip_buffer_removal -skip_last_gasp
+  unset_dont_touch $vt_fixed
   set vt_only 1
   set vt_other {}
   if {[llength [$block getInsts]] != [dict size $vt_masters]} {
