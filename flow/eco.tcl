@@ -104,6 +104,17 @@ proc vt_family {master_name} {
   return $family
 }
 
+# Names of the signal nets that have wires
+proc wired_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return [lsort $names]
+}
+
 set vt_swaps 0
 set vt_done 0
 set incremental_open 0
@@ -114,6 +125,7 @@ if {$setup_repair && $slew_before == 0 && $load_before == 0 && !$hold_repair} {
   }
   set vt_nets [$block getNets]
   set vt_net_count [llength $vt_nets]
+  set vt_wired [wired_nets]
   # A master swap marks the cell's nets for the global router, which
   # crashes (signal 11 in GlobalRouter::addDirtyNet) unless an incremental
   # global route is open
@@ -184,10 +196,10 @@ if {$setup_repair && $slew_before == 0 && $load_before == 0 && !$hold_repair} {
   # fast arrival lay up to 4.7 ps from sign-off's FF choice in T8; the swaps
   # may not bring hold under 5 ps where it was above
   if {$setup_vt >= 0 && $hold_vt >= min($hold_before, 5.0)} {
+    # The incremental global route stays open: closing it routes the
+    # swapped cells' nets again and takes their wires away (20 nets on T8,
+    # first try of this stage), which no detailed route then puts back
     set vt_done 1
-    # The swapped cells' nets get new guides; their wires stay
-    global_route -end_incremental
-    set incremental_open 0
   }
 }
 
@@ -394,6 +406,11 @@ if {$vt_done} {
   puts $summary "Load violations after:   $load_after"
   report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $reports/5_eco_after.txt
   report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $reports/5_eco_after.txt
+  set wired_after [wired_nets]
+  if {$wired_after ne $vt_wired} {
+    error "ECO: [expr {[llength $vt_wired] - [llength $wired_after]}] nets lost their wires in the Vt repair"
+  }
+  puts $summary "Nets with wires: [llength $wired_after], as routed"
   write_db $build_dir/5_eco.odb
 } elseif {$repairs == 0} {
   puts $summary "No repair needed; the routed database goes on unchanged"
