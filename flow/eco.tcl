@@ -104,17 +104,6 @@ proc vt_family {master_name} {
   return $family
 }
 
-# Names of the signal nets that have wires
-proc wired_nets {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      lappend names [$net getName]
-    }
-  }
-  return [lsort $names]
-}
-
 set vt_swaps 0
 set vt_done 0
 set incremental_open 0
@@ -125,7 +114,6 @@ if {$setup_repair && $slew_before == 0 && $load_before == 0 && !$hold_repair} {
   }
   set vt_nets [$block getNets]
   set vt_net_count [llength $vt_nets]
-  set vt_wired [wired_nets]
   # A master swap marks the cell's nets for the global router, which
   # crashes (signal 11 in GlobalRouter::addDirtyNet) unless an incremental
   # global route is open
@@ -196,9 +184,6 @@ if {$setup_repair && $slew_before == 0 && $load_before == 0 && !$hold_repair} {
   # fast arrival lay up to 4.7 ps from sign-off's FF choice in T8; the swaps
   # may not bring hold under 5 ps where it was above
   if {$setup_vt >= 0 && $hold_vt >= min($hold_before, 5.0)} {
-    # The incremental global route stays open: closing it routes the
-    # swapped cells' nets again and takes their wires away (20 nets on T8,
-    # first try of this stage), which no detailed route then puts back
     set vt_done 1
   }
 }
@@ -406,12 +391,23 @@ if {$vt_done} {
   puts $summary "Load violations after:   $load_after"
   report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $reports/5_eco_after.txt
   report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $reports/5_eco_after.txt
-  set wired_after [wired_nets]
-  if {$wired_after ne $vt_wired} {
-    error "ECO: [expr {[llength $vt_wired] - [llength $wired_after]}] nets lost their wires in the Vt repair"
+  # The swaps go onto the routed database in a session of their own
+  # (flow/eco_swap.tcl), since this session's timer updates took the
+  # swapped cells' wires away
+  set swap_file $scratch_dir/5_eco_swaps.txt
+  set stream [open $swap_file w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $vt_masters $name]} {
+      puts $stream [list $name $master]
+    }
   }
-  puts $summary "Nets with wires: [llength $wired_after], as routed"
-  write_db $build_dir/5_eco.odb
+  close $stream
+  exec env ECO_IN=$build_dir/5_route.odb ECO_OUT=$build_dir/5_eco.odb ECO_SWAPS=$swap_file \
+    openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/eco_swap.tcl \
+    >@ stdout 2>@ stderr
+  puts $summary "Swaps applied to the routed database, every wire kept (flow/eco_swap.tcl)"
 } elseif {$repairs == 0} {
   puts $summary "No repair needed; the routed database goes on unchanged"
   file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
