@@ -21,8 +21,8 @@ bsr_top,exceptions,12
 bsr_top,hold_slack_ns,0.008076
 bsr_top,max_delays_ns,0.889
 bsr_top,period_ns,0.889
-bsr_top,power_mw,391.572
-bsr_top,setup_slack_ns,-0.002132
+bsr_top,power_mw,391.573
+bsr_top,setup_slack_ns,0.005127
 bsr_top,synth_cells,35413
 bsr_top,timed_endpoints,63734
 bsr_top,wire_length_um,553977

@@ -60,4 +60,9 @@ bsr_part   f9268ad  final (P7)   +26.5     0         +9.0   0        0     53.2%
 bsr_part   f21cd6a  sign-off P7  +22.1     0         +9.0   0        0     53.2%         ``runs/closure.rst``
 bsr_top    f9268ad  clock tree   +15.4     0         +10.5  n/a      n/a   n/a           ``runs/closure.rst``
 bsr_top    f9268ad  global route +2.5      0         +15.9  0        n/a   n/a           ``runs/closure.rst``
+bsr_top    f9268ad  final (T8)   +0.1      0         +8.1   0        0     80.9%         ``runs/closure.rst``
+bsr_top    e7a017b  sign-off T8  -2.1      -2.1      +8.1   0        fail  80.9%         ``runs/closure.rst``
+bsr_top    4144322  ECO (T9)     +5.1      0         +8.1   0        0     80.9%         ``runs/closure.rst``
+bsr_top    4144322  final (T9)   +5.1      0         +8.1   0        0     80.9%         ``runs/closure.rst``
+bsr_top    4144322  sign-off T9  +5.1      0         +8.1   0        tool: 80.9%         ``runs/closure.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ============= =========================
