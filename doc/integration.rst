@@ -17,11 +17,15 @@ specified in the interface document (Wismar-BSR Interface Specification),
 and the clocking and floorplan in the Wismar-BSR Engine Specification. This
 document gives what the chip needs beyond them.
 
-The design is not signed off at the top. Every figure below names the run
-that gave it. P7 and T8 are the partition and the top as a clean checkout
-builds them (``runs/closure.rst``, section 17), and T8e is T8 after the ECO
-stage that repairs setup to 5 ps. T6 is an earlier top run, named where a
-figure was not measured again. Section 9 lists what is still open.
+The partition is signed off; the top passes every sign-off check but
+``drc``, which stays open as a ``tool:`` row (section 9). Every figure
+below names the run that gave it. P7 and T8 are the partition and the top
+as a clean checkout of ``f9268ad`` built them (``runs/closure.rst``,
+section 17), and T9 is T8's routed database after the ECO stage of
+``4144322``, which swapped seven cells to a faster Vt and left every wire
+as it was (section 18); T8's figures of the tree, the outline, the pins
+and the grid hold for T9. T6 is an earlier top run, named where a figure
+was not measured again. Section 9 lists what is still open.
 
 2. Hand-off views
 =================
@@ -273,19 +277,20 @@ partition is signed off at its own level (P7, with ``--release``).
 ===================== ========================================================
 Item                  State
 ===================== ========================================================
-setup at the top      2.1 ps short at SS in ``func`` on one input path,
-                      ``cap_data[16]`` into ``u_dispatch.cap_skid_data[16]``
-                      (T8); the ECO stage now repairs setup to 5 ps, and
-                      its run on T8 is T8e (``runs/closure.rst``, section 17)
-flat timing           4.0 ps short on the same endpoint (T8); every other
-                      mode and corner met
 DRC                   the check reads the partition's SRAM pads without the
-                      SRAMs' pins (1,440 M4.W.3 markers in T8, a ``tool:``
+                      SRAMs' pins (1,440 M4.W.3 markers in T9, a ``tool:``
                       row); the own check over all 52 SRAMs with their pins
                       finds none
-ECO route             the ECO's first route stops with DRT-1231 (no access
+ECO route             the ECO's route stopped with DRT-1231 (no access
                       point) at the scan input of
                       ``u_defect_queue.g_queue[1].g_entry[9].entry[11]``,
-                      in T7 and again in T8e; the retry clears around it,
-                      and the cause is not known
+                      in T7 and again in T8e, and the cause is not known.
+                      Where setup is the only miss, the ECO now swaps Vt
+                      alone and routes nothing (T9); any other repair still
+                      takes that route
+hold on input ports   the flow reads hold against the reference register
+                      that sign-off takes at SS; at FF sign-off takes one
+                      whose clock arrives 4.7 ps earlier (T9), so the flow
+                      reads hold on input ports up to 4.7 ps better than
+                      sign-off (``runs/closure.rst``, section 18)
 ===================== ========================================================

@@ -25,55 +25,55 @@ Both are the flow's final pictures, shrunk by `scripts/shrink_png.py`.*
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is **not declared**: the
-partition passes sign-off, the top does not. RTL freeze is declared at
-commit `a657782`; the one RTL change since, the TAP's registered BIST
-request, has its reason from T5's `crossings` report. The runs are
-recorded in `runs/closure.rst` (section 17 for the runs below).
+The partition is **signed off** (SIGNOFF PASS). The top passes every
+sign-off check but `drc`, which stays open as a `tool:` row: the
+command's `drc` reads the partition's SRAM pads without the SRAMs' pins,
+and the own check that draws them (`make own-drc-nested-top`) stands in
+and finds no marker. So the top is **not signed off** by the command, and
+release 1.0 is **not declared**. RTL freeze is declared at commit `a657782`;
+the one RTL change since, the TAP's registered BIST request, has its
+reason from T5's `crossings` report. The runs are recorded in
+`runs/closure.rst` (sections 17 to 19 for the runs below).
 
-- Runs P7 and T8 are one `make -j2 signoff` in a clean clone of commit
-  `f9268ad`. Its sign-off steps ended at once, since `SIGNOFF_ARGS`
-  combined `--release` and `--record`, which the command refuses; sign-off
-  was run again by hand on the databases that make built, in the same
-  clone brought to commit `f21cd6a` for the partition and `e7a017b` for
-  the top (neither changed a file that a stage of the flow reads).
-- The partition (P7) ends SIGNOFF PASS: 29 checks with `--record`, 30
-  with `--release` (`runs/signoff_bsr_part.txt`). Setup +22.1 ps, hold
-  +9.0 ps at FF, drop 0.30% on VDD against its 0.4% share.
-- The top (T8) routed with 0 markers and needed no ECO by the flow's own
-  extraction (setup +0.1 ps, hold +8.1 ps at FF). Its sign-off passes 27
-  checks, `lvs`, `ir`, `clocks`, `electrical`, `crossings`, `gatesim` and
-  `mutants` among them. It fails on three items: `slack`, setup in `func`
-  at SS 2.1 ps short on one endpoint (`cap_data[16]` into
-  `u_dispatch.cap_skid_data[16]`), which the flow read at +3.7 ps; `drc`, 1,440 M4.W.3 markers on the partition's
-  SRAM pads, which the check reads without the SRAMs' pins (a `tool:` row;
-  the own check over all 52 SRAM copies with their pins finds none); and
-  `record`, whose pending row T8's record made obsolete (removed since).
-- The ECO stage now repairs setup to 5 ps wherever the flow reads less
-  (commit `79d8cdf`). Its run on T8's routed database, T8e, repaired that
-  endpoint and one other to +5.1 ps in the flow's reading (5 cells swapped
-  to a faster Vt), but its route stopped twice with DRT-1231, at two pins
-  in `u_defect_queue` that the stage never changed, and was stopped before
-  a third attempt. 5 ps would not have been enough: the flow and sign-off
-  differ by 5.8 ps on this path. Since the ECO stage changed after T8, a
-  clean build of the present commit runs that ECO again and has not been
-  made. `signoff/pending` lists each open item with its figure.
+- T8 (a clean `make -j2 signoff` of `f9268ad`) missed setup by 2.1 ps on
+  one input path, `cap_data[16]` into `u_dispatch.cap_skid_data[16]`,
+  which the flow read at +3.7 ps. The cause was the flow's reading, not
+  its extraction: its stages read the SDC before the parasitics and at
+  two corners, so the port budgets counted from another reference
+  register than sign-off's, whose clock arrives 5.8 ps earlier. The ECO
+  and final stages now read the parasitics first and rank the reference
+  registers at SS, as sign-off does (`flow/port_references.tcl`), and read
+  -2.13 ps on that path, as sign-off does.
+- Where setup is the only miss, the ECO stage now repairs by Vt swaps
+  alone, which keep every wire, and needs no detailed route (T8e's route
+  had stopped twice with DRT-1231). T9 is T8's routed database taken
+  through the ECO, final and GDS stages of commit `4144322` by make: 7
+  cells swapped to SL, setup +5.1 ps at SS and hold +8.1 ps at FF at
+  sign-off. Its sign-off with `--record` passed 27 checks and `slack` in
+  every mode and corner, failing it only on the pending row that T9 made
+  obsolete (removed since); `drc` stays open as the `tool:` row.
+- P8 and T10 are a clean `make -j2 signoff` of the present flow (a clone
+  of `944c38e`, brought to `e89b2ce` before its top reached the ECO stage;
+  the commits between change only the ECO stage and the pending list). It
+  had not finished when this README was written (`runs/closure.rst`,
+  section 19).
+- `signoff/pending` lists each open item with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition | 889 ps | setup +22.1 ps, hold +9.0 ps at FF (sign-off, every mode) | P7 |
-| Core clock at SS, top | 889 ps | setup -2.1 ps on one input path, met elsewhere; hold +8.1 ps at FF (open) | T8 |
-| Flat timing | met at SS and FF in every mode | misses `func` at SS by 4.0 ps on the one endpoint of sign-off's miss (open; 11.9 ps before the flat script counted the budgets from the top's own registers, as sign-off does); every other mode and corner met, hold +8.1 ps at FF | T8 |
-| SLVT share | at most 25% of cells at each level | partition 2.98% of logic cells; top 4.0% of standard cells (flow report) | P7, T8 |
+| Core clock at SS, top | 889 ps | setup +5.1 ps, hold +8.1 ps at FF (sign-off, every mode) | T9 |
+| Flat timing | met at SS and FF in every mode | met: setup +3.7 ps in `func` at SS, hold +8.1 ps at FF (`own-flat`) | T9 |
+| SLVT share | at most 25% of cells at each level | partition 2.98% of logic cells; top 4.00% (own check) | P7, T9 |
 | Partition utilization | 53% | 53.2% (cells, taps and macros over core, fillers aside) | P7 |
 | Die area | partition at most 20,200 um2, top at most 124,000 um2 | 20,107 um2; 123,629 um2 | P7, T8 |
 | Top registers against the partitions' (R9) | within 16 ps | 14.7 ps apart at SS at the tree (partition registers 495.4 ps, top registers 480.7 ps) | T8 |
 | Static IR drop, partition | 0.4% per rail at the virus power | 0.30% VDD, 0.27% VSS | P7 |
-| Static IR drop, top | 2.0% per rail at the virus power | 1.74% VDD, 1.78% VSS | T8 |
-| Static IR drop, both levels | 2.4% at the virus power, 3% at 1.25 times | 2.05% VDD, 2.05% VSS; 2.56% and 2.57% at 1.25 times (the two sign-off figures added, `own-ir`) | P7, T8 |
+| Static IR drop, top | 2.0% per rail at the virus power | 1.74% VDD, 1.78% VSS | T9 |
+| Static IR drop, both levels | 2.4% at the virus power, 3% at 1.25 times | 2.05% VDD, 2.05% VSS; 2.56% and 2.57% at 1.25 times (the two sign-off figures added, `own-ir`) | P7, T9 |
 | Routing, DRC, LVS, partition | clean | 0 router markers; DRC and LVS pass | P7 |
-| Routing, DRC, LVS, top | clean | 0 router markers; LVS passes; DRC 1,440 M4.W.3 markers on the partition SRAMs' pads, which the check reads without their pins (open, `tool:` row); the own check over all 52 SRAMs with their pins finds none | T8 |
-| Electrical, top | no slew, load or fanout miss | every item passes | T8 |
+| Routing, DRC, LVS, top | clean | 0 router markers; LVS passes; DRC 1,440 M4.W.3 markers on the partition SRAMs' pads, which the check reads without their pins (open, `tool:` row); the own check over all 52 SRAMs with their pins finds none | T9 |
+| Electrical, top | no slew, load or fanout miss | every item passes | T9 |
 | Hold cells at the top | what a stock block would add | 6,333 at the tree and 1,337 at global route (T5: 10,844) | T8 |
 | Cells, whole engine | about 120,000 | 178,463 placed with taps (4 x 31,809 + 51,227), 7,670 of the top's being hold cells | P7, T8 |
 | Coverage | 90% of lines and branches | lines 99.06%, branches 95.62% | `runs/verification.rst` |
@@ -81,13 +81,15 @@ recorded in `runs/closure.rst` (section 17 for the runs below).
 | Throughput | 2250 compared pixels per 1000 cycles | 2250 (`test=virus`) | `runs/verification.rst` |
 | Testbench | every run passes | 11 of 11 | `runs/verification.rst` |
 
-The figures come from runs P7 and T8 as `runs/closure.rst` (section 17)
-records, and `runs/signoff.csv` holds their sign-off figures. The own
-scripts on P7 and T8 pass but one: SLVT share, pins, macro orientation,
+The figures come from runs P7, T8 and T9 as `runs/closure.rst` (sections
+17 and 18) records; T9 is T8 with seven cells swapped to another Vt, so
+T8's counts, area and tree figures hold for it. `runs/signoff.csv` holds
+the sign-off figures of P7 and T9. Every own script passes on P7 and T9
+(`make own-checks` in T9's clone): SLVT share, pins, macro orientation,
 utilization, channels, clock-path slew in every mode and corner at both
-levels, scan shift at both levels, the four-state run, the summed drop per
-rail, bump currents and the nested SRAM DRC check pass; flat timing fails
-as the table gives.
+levels, scan shift at both levels, the four-state run, flat timing in
+every mode at SS and FF, the summed drop per rail, bump currents and the
+nested SRAM DRC check.
 
 The power and drop figures are estimates: sign-off adds the
 specification's macro power to each macro's own power in the kit Liberty,
@@ -136,10 +138,16 @@ the content of its inputs changes. `THREADS` sets the threads of every
 stage, `THREADS_bsr_part` and `THREADS_bsr_top` those of one level, and
 `THREADS_<level>_<stage log>` those of one stage (P7 and T8 used 6 for the
 partition, 8 for the top and 14 for its `5_route` and `5_eco`). A stage
-repeats exactly only at the same count. The partition's clock-tree stage
-did not even then before it ordered the macros by name (`runs/closure.rst`,
-section 15); P7 is its first run since, and no second run has shown yet
-that it now repeats. `SIGNOFF_ARGS` takes `--record` or `--release`, not
+repeats exactly only at the same count, and not every stage then. In the
+clean build P8 and T10 (`runs/closure.rst`, section 19) the partition's
+databases from placement to the final one, its clock report, abstract and
+timing views came out byte for byte as P7's (its GDS differs in 978 bytes
+at the same size, the first in the library's date record), and the top's
+placed database as T8's; the top's clock-tree stage did not
+repeat: its last detailed placement mirrored 21,112 cells where T8's
+mirrored 21,111 (the wire length estimate 0.1 um apart), so the top's
+stages from the tree on can differ a little from run to run.
+`SIGNOFF_ARGS` takes `--record` or `--release`, not
 both: the command refuses the pair.
 
 `make handoff` gathers the views for chip integration in `build/handoff/`:
