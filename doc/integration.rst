@@ -24,7 +24,8 @@ as a clean checkout of ``f9268ad`` built them (``runs/closure.rst``,
 section 17), and T9 is T8's routed database after the ECO stage of
 ``4144322``, which swapped seven cells to a faster Vt and left every wire
 as it was (section 18); T8's figures of the tree, the outline, the pins
-and the grid hold for T9. T6 is an earlier top run, named where a figure
+and the grid hold for T9. P8 and T10, a clean build of the release's
+flow (section 19), gave the same sign-off figures. T6 is an earlier top run, named where a figure
 was not measured again. Section 9 lists what is still open.
 
 2. Hand-off views

@@ -65,4 +65,9 @@ bsr_top    e7a017b  sign-off T8  -2.1      -2.1      +8.1   0        fail  80.9%
 bsr_top    4144322  ECO (T9)     +5.1      0         +8.1   0        0     80.9%         ``runs/closure.rst``
 bsr_top    4144322  final (T9)   +5.1      0         +8.1   0        0     80.9%         ``runs/closure.rst``
 bsr_top    4144322  sign-off T9  +5.1      0         +8.1   0        tool: 80.9%         ``runs/closure.rst``
+bsr_part   8857d8d  sign-off P8  +22.1     0         +9.0   0        0     53.2%         ``runs/closure.rst``
+bsr_top    944c38e  clock tree   +15.4     0         +10.5  n/a      n/a   n/a           ``runs/closure.rst``
+bsr_top    944c38e  global route +2.5      0         +15.9  0        n/a   n/a           ``runs/closure.rst``
+bsr_top    8857d8d  final (T10)  +5.1      0         +8.1   0        0     80.9%         ``runs/closure.rst``
+bsr_top    8857d8d  sign-off T10 +5.1      0         +8.1   0        tool: 80.9%         ``runs/closure.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ============= =========================

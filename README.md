@@ -25,51 +25,68 @@ Both are the flow's final pictures, shrunk by `scripts/shrink_png.py`.*
 
 ## Status
 
-The partition is **signed off** (SIGNOFF PASS). The top passes every
-sign-off check but `drc`, which stays open as a `tool:` row: the
-command's `drc` reads the partition's SRAM pads without the SRAMs' pins,
-and the own check that draws them (`make own-drc-nested-top`) stands in
-and finds no marker. So the top is **not signed off** by the command, and
-release 1.0 is **not declared**. RTL freeze is declared at commit `a657782`;
-the one RTL change since, the TAP's registered BIST request, has its
-reason from T5's `crossings` report. The runs are recorded in
+**Release 1.0** is declared with the flow, constraints and sign-off
+configuration of commit `8857d8d` (later commits change only the
+records), on the databases of
+runs P7 (partition) and T9 (top), and a clean `make -j2 signoff` (runs P8
+and T10) matched its figures. The partition is **signed off** (SIGNOFF
+PASS, also with `--release`). The top passes every sign-off check but
+`drc`, which stays open as a `tool:` row: the command's `drc` reads the
+partition's SRAM pads without the SRAMs' pins, and the own check that
+draws them (`make own-drc-nested-top`) stands in and finds no marker. So
+the top is **not signed off** by the command; it is released with that
+row open, as `signoff/pending` gives it. RTL freeze is declared at commit
+`a657782`; the one RTL change since, the TAP's registered BIST request,
+has its reason from T5's `crossings` report. The runs are recorded in
 `runs/closure.rst` (sections 17 to 19 for the runs below).
 
 - T8 (a clean `make -j2 signoff` of `f9268ad`) missed setup by 2.1 ps on
   one input path, `cap_data[16]` into `u_dispatch.cap_skid_data[16]`,
   which the flow read at +3.7 ps. The cause was the flow's reading, not
   its extraction: its stages read the SDC before the parasitics and at
-  two corners, so the port budgets counted from another reference
-  register than sign-off's, whose clock arrives 5.8 ps earlier. The ECO
-  and final stages now read the parasitics first and rank the reference
-  registers at SS, as sign-off does (`flow/port_references.tcl`), and read
-  -2.13 ps on that path, as sign-off does.
+  two corners, so the port budget counted from another reference
+  register than sign-off's, one whose clock arrives 5.8 ps earlier. The
+  ECO and final stages now read the parasitics first and rank the
+  reference registers at SS, as sign-off does
+  (`flow/port_references.tcl`), and read -2.13 ps on that path, as
+  sign-off does.
 - Where setup is the only miss, the ECO stage now repairs by Vt swaps
   alone, which keep every wire, and needs no detailed route (T8e's route
   had stopped twice with DRT-1231). T9 is T8's routed database taken
   through the ECO, final and GDS stages of commit `4144322` by make: 7
   cells swapped to SL, setup +5.1 ps at SS and hold +8.1 ps at FF at
-  sign-off. Its sign-off with `--record` passed 27 checks and `slack` in
-  every mode and corner, failing it only on the pending row that T9 made
-  obsolete (removed since); `drc` stays open as the `tool:` row.
-- P8 and T10 are a clean `make -j2 signoff` of the present flow (a clone
-  of `944c38e`, brought to `e89b2ce` before its top reached the ECO stage;
-  the commits between change only the ECO stage and the pending list). It
-  had not finished when this README was written (`runs/closure.rst`,
-  section 19).
+  sign-off. With `--record` it passed 27 checks and `slack` in every mode
+  and corner, failing `slack` only on the pending row that T9 made
+  obsolete (removed since); with `--release` 29 checks pass and `drc`
+  fails on its `tool:` row alone (`runs/signoff_bsr_top.txt`). P7's
+  `--release` run ends SIGNOFF PASS with 30 checks
+  (`runs/signoff_bsr_part.txt`). Every own script passes on P7 and T9.
+- P8 and T10 are a clean `make -j2 signoff SIGNOFF_ARGS=--record` (a
+  clone of `944c38e`, brought to `8857d8d` before the top's routed
+  database existed; the commits between change only the ECO stage, the
+  pending list and the records). P8 repeated P7 byte for byte and ends
+  SIGNOFF PASS (29 checks); its databases and views came out byte for
+  byte as P7's. T10's tree stage mirrored one cell more than T8's, and
+  from there its databases differ, but every flow figure matched T8's
+  and T9's and the ECO made the same seven swaps. Its sign-off ends
+  SIGNOFF OPEN: 28 checks pass and `drc` stays open on its `tool:` row
+  alone (1,440 M4.W.3 markers, as T9); setup +5.1 ps at SS, hold +8.1 ps
+  at FF, drop 1.74% and 1.78%, and its record left `runs/signoff.csv`
+  as T9's left it. Its own scripts were still running when the release
+  was declared; T9's all pass.
 - `signoff/pending` lists each open item with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition | 889 ps | setup +22.1 ps, hold +9.0 ps at FF (sign-off, every mode) | P7 |
-| Core clock at SS, top | 889 ps | setup +5.1 ps, hold +8.1 ps at FF (sign-off, every mode) | T9 |
+| Core clock at SS, top | 889 ps | setup +5.1 ps, hold +8.1 ps at FF (sign-off, every mode) | T9, T10 |
 | Flat timing | met at SS and FF in every mode | met: setup +3.7 ps in `func` at SS, hold +8.1 ps at FF (`own-flat`) | T9 |
 | SLVT share | at most 25% of cells at each level | partition 2.98% of logic cells; top 4.00% (own check) | P7, T9 |
 | Partition utilization | 53% | 53.2% (cells, taps and macros over core, fillers aside) | P7 |
 | Die area | partition at most 20,200 um2, top at most 124,000 um2 | 20,107 um2; 123,629 um2 | P7, T8 |
 | Top registers against the partitions' (R9) | within 16 ps | 14.7 ps apart at SS at the tree (partition registers 495.4 ps, top registers 480.7 ps) | T8 |
 | Static IR drop, partition | 0.4% per rail at the virus power | 0.30% VDD, 0.27% VSS | P7 |
-| Static IR drop, top | 2.0% per rail at the virus power | 1.74% VDD, 1.78% VSS | T9 |
+| Static IR drop, top | 2.0% per rail at the virus power | 1.74% VDD, 1.78% VSS | T9, T10 |
 | Static IR drop, both levels | 2.4% at the virus power, 3% at 1.25 times | 2.05% VDD, 2.05% VSS; 2.56% and 2.57% at 1.25 times (the two sign-off figures added, `own-ir`) | P7, T9 |
 | Routing, DRC, LVS, partition | clean | 0 router markers; DRC and LVS pass | P7 |
 | Routing, DRC, LVS, top | clean | 0 router markers; LVS passes; DRC 1,440 M4.W.3 markers on the partition SRAMs' pads, which the check reads without their pins (open, `tool:` row); the own check over all 52 SRAMs with their pins finds none | T9 |
