@@ -134,9 +134,9 @@ runs `make -j2 ci`: the reference model tests, the partition test, the
 formal proof of `tests/formal`, the testbench, coverage and mutants under
 `signoff`, the partition flow through
 placement with its floorplan and scan check, and `signoff run --early` on both
-levels. On a clean checkout of commit `d48ad7d`, with an empty HOME, it
-took 9 minutes (558 s) on this machine with the default threads (633 s on
-`e7a017b`).
+levels. On a clean checkout of commit `eb55a1e`, with an empty HOME, it
+took 15 minutes (903 s) on this machine with the default threads, beside
+three other runs (558 s on `d48ad7d`).
 
 ## Build
 
