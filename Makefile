@@ -44,12 +44,17 @@ ORFS_LOGS       = $(SCRATCH)/orfs/logs/asap7/$(1)/base
 # Own stages
 # ----------------------------------------------------------------------------
 
-# Threads for each level, and for one stage by its log name (for example
-# THREADS_bsr_top_5_route=14). A stage repeats exactly at a fixed count.
-THREADS_bsr_part ?= $(THREADS)
-THREADS_bsr_top  ?= $(THREADS)
+# Threads for each level, and for one stage by its log name. A stage
+# repeats exactly only at a fixed count, and these are the counts of every
+# run on record.
+THREADS_bsr_part         ?= 6
+THREADS_bsr_top          ?= 8
+THREADS_bsr_top_5_route  ?= 14
+THREADS_bsr_top_5_eco    ?= 14
 STAGE_THREADS   = $(or $(THREADS_$(1)_$(4)),$(THREADS_$(1)),$(THREADS))
 OPENROAD        = openroad -no_init -no_splash -exit -threads $(STAGE_THREADS)
+# Pictures are drawn by the viewer without an X server
+GUI             = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
 STAGE_ENV       = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_SDC=$(2) FLOW_THREADS=$(STAGE_THREADS)
 COMMON_TCL     := flow/common.tcl flow/checks.tcl flow/bsr_part/layers.tcl flow/bsr_top/layers.tcl
 RUN_STAGE       = $(STAGE_ENV) $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(4).log; \
@@ -171,7 +176,7 @@ $(BUILD)/$(1)/.stamp/repair: FORCE $(BUILD)/$(1)/3_place.odb
 
 $(BUILD)/$(1)/3_place_final.odb: $(BUILD)/$(1)/.stamp/repair $(BUILD)/$(1)/3_place.odb
 	$(call RUN_STAGE,$(1),$(2),flow/repair.tcl,3_2_repair)
-	xvfb-run -a env $(STAGE_ENV) openroad -no_init -no_splash -gui flow/picture.tcl 2>&1 \
+	$(STAGE_ENV) $(GUI) flow/picture.tcl 2>&1 \
 	  | tee $(BUILD)/$(1)/logs/3_3_picture.log
 
 endef
@@ -261,7 +266,7 @@ $(BUILD)/$(1)/.stamp/groute: FORCE $(BUILD)/$(1)/4_cts.odb
 
 $(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/.stamp/groute $(BUILD)/$(1)/4_cts.odb
 	$(call RUN_STAGE,$(1),$(2),flow/groute.tcl,5_groute)
-	xvfb-run -a env $(call STAGE_ENV,$(1),$(2)) openroad -no_init -no_splash -gui flow/congestion.tcl 2>&1 \
+	$(call STAGE_ENV,$(1),$(2)) $(GUI) flow/congestion.tcl 2>&1 \
 	  | tee $(BUILD)/$(1)/logs/5_congestion.log
 
 $(BUILD)/$(1)/.stamp/route: FORCE $(BUILD)/$(1)/5_groute.odb
@@ -275,7 +280,7 @@ $(BUILD)/$(1)/.stamp/final: FORCE $(BUILD)/$(1)/$(ROUTED_$(4))
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.stamp/final $(BUILD)/$(1)/$(ROUTED_$(4))
 	$(call RUN_STAGE,$(1),$(2),flow/final.tcl,6_final)
-	FLOW_STAGE=6_final xvfb-run -a env $(call STAGE_ENV,$(1),$(2)) openroad -no_init -no_splash -gui flow/picture.tcl 2>&1 \
+	FLOW_STAGE=6_final $(call STAGE_ENV,$(1),$(2)) $(GUI) flow/picture.tcl 2>&1 \
 	  | tee $(BUILD)/$(1)/logs/6_picture.log
 
 # The DEF is streamed from the ORFS results folder, since the layer map's
@@ -303,7 +308,7 @@ BSR_MACROS_part := fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
 BSR_MACROS_top  := fakeram_256x128
 
 $(eval $(call LAYOUT_RULES,bsr_part,$(PART_SDC),$(PART_SDC_ALL),part,))
-$(eval $(call LAYOUT_RULES,bsr_top,$(TOP_SDC),$(TOP_SDC_ALL),top,flow/cts_top.tcl $(BUILD)/bsr_part/reports/6_final_clock.txt $(PART_VIEWS)))
+$(eval $(call LAYOUT_RULES,bsr_top,$(TOP_SDC),$(TOP_SDC_ALL),top,flow/cts_top.tcl flow/mirror.tcl flow/port_references.tcl $(BUILD)/bsr_part/reports/6_final_clock.txt $(PART_VIEWS)))
 
 # ----------------------------------------------------------------------------
 # Sign-off

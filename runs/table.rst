@@ -12,8 +12,13 @@ Timing is setup at SS (0.63 V, 100 C) with the flow constraints, 5% OCV, 10%
 on the macros and 27 ps of setup uncertainty. Before the clock tree the clocks
 are ideal and the parasitics are placement estimates. Hold, overflow and DRC
 count are filled in once a run reaches the clock tree, global routing and
-detailed routing. Area is the standard-cell area with taps, and utilization
-counts the macros too.
+detailed routing. Area is that of the standard cells with their taps, in
+um2, fillers and decaps aside. It counts the cells that the flow's area
+reports count (``reports/*_area.txt``) and was summed over the run's own
+database of that stage wherever the database survives. T5's databases are
+gone, so its figure is the cell area of its sign-off record plus its 3,710
+taps. n/r (not recorded) marks a run whose area no surviving database or
+record holds. Utilization counts the macros and partitions too.
 
 The runs are listed below, oldest first. ``a657782+`` is that commit's RTL
 with the flow of the working tree that commit ``b788f38`` records; the
@@ -21,53 +26,53 @@ final rows are the flow's own extraction (one set of rules for both
 corners), the sign-off row the command's figures. DRC counts the router's
 markers; the KLayout deck's result is in the record.
 
-========== ======== ============ ========= ========= ====== ======== ===== ============= =========================
-Level      Commit   Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Utilization   Record
-========== ======== ============ ========= ========= ====== ======== ===== ============= =========================
-bsr_part   (none)   placement    -0.03     -0.03     n/a    n/a      n/a   53.1%         ``runs/placement.rst``
-bsr_part   76c4822  placement    +1.1      0         n/a    n/a      n/a   52.2%         ``runs/placement.rst``
-bsr_top    76c4822  placement    +1.4      0         n/a    n/a      n/a   79.9%         ``runs/placement.rst``
-bsr_part   aeee95a  clock tree   +0.6      0         +9.2   n/a      n/a   53.3%         ``runs/cts_trial.rst``
-bsr_part   aeee95a  global route -37.6     -1225     +1.1   0        n/a   53.3%         ``runs/cts_trial.rst``
-bsr_part   a657782+ final (P2)   +28.1     0         +1.1   0        0     52.4%         ``runs/route.rst``
-bsr_part   a657782+ final (P3)   +27.0     0         -5.3   0        0     53.2%         ``runs/route.rst``
-bsr_part   b788f38  final (P4)   +28.1     0         +9.7   0        0     53.2%         ``runs/route.rst``
-bsr_part   b788f38  sign-off P4  +22.5     0         +9.8   0        0     53.2%         ``runs/route.rst``
-bsr_top    6327191  placement    +0.4      0         n/a    n/a      n/a   80.0%         ``runs/route.rst``
-bsr_top    6327191  clock tree   -45.7     -176.0    +6.7   n/a      n/a   n/a           ``runs/route.rst``
-bsr_top    6327191  global route -54.4     -927.2    -3.5   0        n/a   n/a           ``runs/route.rst``
-bsr_top    dfc21be  placement    +2.4      0         n/a    n/a      n/a   80.0%         ``runs/route.rst``
-bsr_top    9552ae1  clock tree   +3.3      0         +11.6  n/a      n/a   n/a           ``runs/route.rst``
-bsr_top    9552ae1  global route +5.1      0         +8.2   0        n/a   n/a           ``runs/route.rst``
-bsr_top    9552ae1+ final (T5)   +1.5      0         +5.5   0        0     80.9%         ``runs/route.rst``
-bsr_top    9552ae1+ sign-off T5  +1.5      0         +5.5   0        fail  80.9%         ``runs/route.rst``
-bsr_part   1643d30  final (P5)   +25.4     0         +8.7   0        0     53.2%         ``runs/closure.rst``
-bsr_part   5e90e76  sign-off P5  +21.3     0         +8.7   0        0     53.2%         ``runs/closure.rst``
-bsr_top    2dd1192  placement    +0.9      0         n/a    n/a      n/a   80.0%         ``runs/closure.rst``
-bsr_top    2dd1192  clock tree   +14.0     0         +13.2  n/a      n/a   n/a           ``runs/closure.rst``
-bsr_top    2dd1192  global route +5.0      0         +8.0   0        n/a   n/a           ``runs/closure.rst``
-bsr_top    2dd1192+ final (T6)   +7.1      0         -1.3   0        0     80.7%         ``runs/closure.rst``
-bsr_top    2dd1192+ sign-off T6r +7.1      0         -27.5  0        fail  80.7%         ``runs/closure.rst``
-bsr_part   9f57694  final (P6)   +27.5     0         +8.8   0        0     53.2%         ``runs/closure.rst``
-bsr_part   e322bdb  sign-off P6  +22.9     0         +8.8   0        0     53.2%         ``runs/closure.rst``
-bsr_top    9f57694  placement    +0.9      0         n/a    n/a      n/a   n/a           ``runs/closure.rst``
-bsr_top    9f57694  clock tree   +15.4     0         +10.5  n/a      n/a   n/a           ``runs/closure.rst``
-bsr_top    9f57694  global route +5.0      0         +12.0  0        n/a   n/a           ``runs/closure.rst``
-bsr_top    e322bdb  routed (T7)  -13.0     -15.2     -2.9   0        0     80.8%         ``runs/closure.rst``
-bsr_top    c93c3a1  sign-off T7r -156.0    -171.2    -2.9   0        n/a   80.8%         ``runs/closure.rst``
-bsr_top    c93c3a1  sign-off T7e -153.1    -153.1    +2.8   0        n/a   80.8%         ``runs/closure.rst``
-bsr_part   f9268ad  final (P7)   +26.5     0         +9.0   0        0     53.2%         ``runs/closure.rst``
-bsr_part   f21cd6a  sign-off P7  +22.1     0         +9.0   0        0     53.2%         ``runs/closure.rst``
-bsr_top    f9268ad  clock tree   +15.4     0         +10.5  n/a      n/a   n/a           ``runs/closure.rst``
-bsr_top    f9268ad  global route +2.5      0         +15.9  0        n/a   n/a           ``runs/closure.rst``
-bsr_top    f9268ad  final (T8)   +0.1      0         +8.1   0        0     80.9%         ``runs/closure.rst``
-bsr_top    e7a017b  sign-off T8  -2.1      -2.1      +8.1   0        fail  80.9%         ``runs/closure.rst``
-bsr_top    4144322  ECO (T9)     +5.1      0         +8.1   0        0     80.9%         ``runs/closure.rst``
-bsr_top    4144322  final (T9)   +5.1      0         +8.1   0        0     80.9%         ``runs/closure.rst``
-bsr_top    4144322  sign-off T9  +5.1      0         +8.1   0        tool: 80.9%         ``runs/closure.rst``
-bsr_part   8857d8d  sign-off P8  +22.1     0         +9.0   0        0     53.2%         ``runs/closure.rst``
-bsr_top    944c38e  clock tree   +15.4     0         +10.5  n/a      n/a   n/a           ``runs/closure.rst``
-bsr_top    944c38e  global route +2.5      0         +15.9  0        n/a   n/a           ``runs/closure.rst``
-bsr_top    8857d8d  final (T10)  +5.1      0         +8.1   0        0     80.9%         ``runs/closure.rst``
-bsr_top    8857d8d  sign-off T10 +5.1      0         +8.1   0        tool: 80.9%         ``runs/closure.rst``
-========== ======== ============ ========= ========= ====== ======== ===== ============= =========================
+========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
+Level      Commit   Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Area (um2) Utilization   Record
+========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
+bsr_part   (none)   placement    -0.03     -0.03     n/a    n/a      n/a   n/r        53.1%         ``runs/placement.rst``
+bsr_part   76c4822  placement    +1.1      0         n/a    n/a      n/a   n/r        52.2%         ``runs/placement.rst``
+bsr_top    76c4822  placement    +1.4      0         n/a    n/a      n/a   n/r        79.9%         ``runs/placement.rst``
+bsr_part   aeee95a  clock tree   +0.6      0         +9.2   n/a      n/a   n/r        53.3%         ``runs/cts_trial.rst``
+bsr_part   aeee95a  global route -37.6     -1225     +1.1   0        n/a   n/r        53.3%         ``runs/cts_trial.rst``
+bsr_part   a657782+ final (P2)   +28.1     0         +1.1   0        0     n/r        52.4%         ``runs/route.rst``
+bsr_part   a657782+ final (P3)   +27.0     0         -5.3   0        0     n/r        53.2%         ``runs/route.rst``
+bsr_part   b788f38  final (P4)   +28.1     0         +9.7   0        0     4,006.9    53.2%         ``runs/route.rst``
+bsr_part   b788f38  sign-off P4  +22.5     0         +9.8   0        0     4,006.9    53.2%         ``runs/route.rst``
+bsr_top    6327191  placement    +0.4      0         n/a    n/a      n/a   n/r        80.0%         ``runs/route.rst``
+bsr_top    6327191  clock tree   -45.7     -176.0    +6.7   n/a      n/a   n/r        n/a           ``runs/route.rst``
+bsr_top    6327191  global route -54.4     -927.2    -3.5   0        n/a   n/r        n/a           ``runs/route.rst``
+bsr_top    dfc21be  placement    +2.4      0         n/a    n/a      n/a   n/r        80.0%         ``runs/route.rst``
+bsr_top    9552ae1  clock tree   +3.3      0         +11.6  n/a      n/a   n/r        n/a           ``runs/route.rst``
+bsr_top    9552ae1  global route +5.1      0         +8.2   0        n/a   n/r        n/a           ``runs/route.rst``
+bsr_top    9552ae1+ final (T5)   +1.5      0         +5.5   0        0     7,028.0    80.9%         ``runs/route.rst``
+bsr_top    9552ae1+ sign-off T5  +1.5      0         +5.5   0        fail  7,028.0    80.9%         ``runs/route.rst``
+bsr_part   1643d30  final (P5)   +25.4     0         +8.7   0        0     n/r        53.2%         ``runs/closure.rst``
+bsr_part   5e90e76  sign-off P5  +21.3     0         +8.7   0        0     n/r        53.2%         ``runs/closure.rst``
+bsr_top    2dd1192  placement    +0.9      0         n/a    n/a      n/a   n/r        80.0%         ``runs/closure.rst``
+bsr_top    2dd1192  clock tree   +14.0     0         +13.2  n/a      n/a   n/r        n/a           ``runs/closure.rst``
+bsr_top    2dd1192  global route +5.0      0         +8.0   0        n/a   n/r        n/a           ``runs/closure.rst``
+bsr_top    2dd1192+ final (T6)   +7.1      0         -1.3   0        0     n/r        80.7%         ``runs/closure.rst``
+bsr_top    2dd1192+ sign-off T6r +7.1      0         -27.5  0        fail  n/r        80.7%         ``runs/closure.rst``
+bsr_part   9f57694  final (P6)   +27.5     0         +8.8   0        0     4,006.7    53.2%         ``runs/closure.rst``
+bsr_part   e322bdb  sign-off P6  +22.9     0         +8.8   0        0     4,006.7    53.2%         ``runs/closure.rst``
+bsr_top    9f57694  placement    +0.9      0         n/a    n/a      n/a   6,032.5    n/a           ``runs/closure.rst``
+bsr_top    9f57694  clock tree   +15.4     0         +10.5  n/a      n/a   6,961.0    n/a           ``runs/closure.rst``
+bsr_top    9f57694  global route +5.0      0         +12.0  0        n/a   6,970.0    n/a           ``runs/closure.rst``
+bsr_top    e322bdb  routed (T7)  -13.0     -15.2     -2.9   0        0     6,970.0    80.8%         ``runs/closure.rst``
+bsr_top    c93c3a1  sign-off T7r -156.0    -171.2    -2.9   0        n/a   6,970.0    80.8%         ``runs/closure.rst``
+bsr_top    c93c3a1  sign-off T7e -153.1    -153.1    +2.8   0        n/a   6,971.5    80.8%         ``runs/closure.rst``
+bsr_part   f9268ad  final (P7)   +26.5     0         +9.0   0        0     4,006.7    53.2%         ``runs/closure.rst``
+bsr_part   f21cd6a  sign-off P7  +22.1     0         +9.0   0        0     4,006.7    53.2%         ``runs/closure.rst``
+bsr_top    f9268ad  clock tree   +15.4     0         +10.5  n/a      n/a   6,959.9    n/a           ``runs/closure.rst``
+bsr_top    f9268ad  global route +2.5      0         +15.9  0        n/a   7,064.3    n/a           ``runs/closure.rst``
+bsr_top    f9268ad  final (T8)   +0.1      0         +8.1   0        0     7,064.3    80.9%         ``runs/closure.rst``
+bsr_top    e7a017b  sign-off T8  -2.1      -2.1      +8.1   0        fail  7,064.3    80.9%         ``runs/closure.rst``
+bsr_top    4144322  ECO (T9)     +5.1      0         +8.1   0        0     7,064.3    80.9%         ``runs/closure.rst``
+bsr_top    4144322  final (T9)   +5.1      0         +8.1   0        0     7,064.3    80.9%         ``runs/closure.rst``
+bsr_top    4144322  sign-off T9  +5.1      0         +8.1   0        tool: 7,064.3    80.9%         ``runs/closure.rst``
+bsr_part   8857d8d  sign-off P8  +22.1     0         +9.0   0        0     4,006.7    53.2%         ``runs/closure.rst``
+bsr_top    944c38e  clock tree   +15.4     0         +10.5  n/a      n/a   6,959.9    n/a           ``runs/closure.rst``
+bsr_top    944c38e  global route +2.5      0         +15.9  0        n/a   7,064.3    n/a           ``runs/closure.rst``
+bsr_top    8857d8d  final (T10)  +5.1      0         +8.1   0        0     7,064.3    80.9%         ``runs/closure.rst``
+bsr_top    8857d8d  sign-off T10 +5.1      0         +8.1   0        tool: 7,064.3    80.9%         ``runs/closure.rst``
+========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
