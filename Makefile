@@ -262,7 +262,7 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/.stamp/cts $(BUILD)/$(1)/3_place_final.od
 	$(call RUN_STAGE,$(1),$(2),flow/cts.tcl,4_cts)
 
 $(BUILD)/$(1)/.stamp/groute: FORCE $(BUILD)/$(1)/4_cts.odb
-	@$(STAMP) $$@ $(BUILD)/$(1)/4_cts.odb $(LAYOUT_TCL) flow/groute.tcl flow/congestion.tcl $(3)
+	@$(STAMP) $$@ $(BUILD)/$(1)/4_cts.odb $(LAYOUT_TCL) flow/groute.tcl flow/congestion.tcl flow/port_references.tcl flow/hold_margins.tcl $(3)
 
 $(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/.stamp/groute $(BUILD)/$(1)/4_cts.odb
 	$(call RUN_STAGE,$(1),$(2),flow/groute.tcl,5_groute)

@@ -15,7 +15,9 @@ requirements before design work began, by working concrete cases through the
 plan: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. A second review of the plan added findings R17 to R19, and a review
-of the redesigned power plan findings R20 to R28. Every finding
+of the redesigned power plan findings R20 to R28. A reading of the top's
+clock and scan plan for release 1.1 (specification, section 10), from the
+requirements and that section alone, added R29 to R38. Every finding
 below was corrected in the specification where a fix is given. The last
 column names the test or run that covers it, and section 3 gives its current
 result.
@@ -245,6 +247,93 @@ covering test or run.
      - The claim rests on the routed run: global route without overflow
        and a detailed route without markers.
      - run T6's global and detailed route
+   * - R29
+     - The partition branch is balanced against the top's registers at SS
+       only, and the plan named its 10 ps target as a limit of the
+       requirements. At FF the two branches scale differently.
+     - medium
+     - The balance target is the specification's own. The skew between
+       each partition's registers and the top's is reported at SS and FF,
+       and sign-off's port skew check holds every register on a port path
+       within 5% of the period of the mean at every corner.
+     - run T11: tree report and sign-off ``clocks``
+   * - R30
+     - A lead set at SS is about two thirds of that at FF, where the
+       ``pt_in`` hold is signed off, and the split branches keep their
+       derate, so a lead sized only at SS may leave every ``pt_in`` bit
+       short.
+     - medium
+     - The lead is bounded by the port skew limit (44.5 ps) and set to
+       30 ps at SS. The hold repair mends what the lead leaves at FF, and
+       the run reports the ``pt_in`` hold before repair.
+     - run T11: tree stage before repair and hold cell count
+   * - R31
+     - A scan hop from a pass-through flip-flop into a register-tree leaf
+       launches early and loses the lead and the derate of both branches
+       (a trial on T9's tree read -92.8 ps at FF on such a hop).
+     - medium
+     - Such hops are few, because the pass-through leaves lie at the south
+       end and lead the chains that hold them. The hold repair covers them
+       with the ungated class's margin.
+     - run T11: hold repair and sign-off ``shift`` hold
+   * - R32
+     - The plan said that a hop within one leaf keeps its clock-to-output
+       delay as hold slack. The leaf net's wires still carry the 5% derate,
+       and the hold time and the 8 ps of uncertainty come off.
+     - low
+     - The text gives the slack as clock-to-output plus wire delay, less
+       hold time, uncertainty and the derate on the leaf's wires (21.6 ps on
+       average in T9), and such hops keep the ungated class's margin.
+     - T9 diagnosis (``runs/closure.rst``, section 20)
+   * - R33
+     - The SRAMs' 90 ps lead is set at SS for a hold need at FF, and in T9
+       only two of the eight SRAM clock buffers reached it, so 373 SRAM
+       inputs were below 0 ps before repair.
+     - medium
+     - No change in release 1.1. The SRAM class keeps its own margin at
+       both repair stages, and its inputs' hold at FF is signed off.
+     - run T11: sign-off ``slack`` at FF
+   * - R34
+     - Section 10.1 described two branches from the pin buffer, while 10.4
+       added a third for the pass-through stages.
+     - low
+     - Section 10.1 names the three branches and their targets.
+     - specification
+   * - R35
+     - The flow repairs port hold against the reference register chosen at
+       SS, while sign-off at FF takes the register nearest the FF mean; a
+       port path could pass in the flow and fail at sign-off.
+     - medium
+     - The stages report both choices. T9's flow read input ports up to
+       4.7 ps better than sign-off, which the 6 ps base margin covers; the
+       routed top's last repair and sign-off judge the rest.
+     - run T11: sign-off ``slack`` at FF
+   * - R36
+     - The margins were measured on T9, whose tree, chains and branches
+       the plan changes, and the plan names no margin for the
+       pass-through branch, ``clk_reg``, ``tck`` or reset paths.
+     - medium
+     - The classes' losses are measured again on the first 1.1 run with
+       the same script, and the margins are revised if a class lost more.
+       ``clk_reg``, ``tck`` and the pass-through branch fall in the
+       ungated class, whose worst loss in T9 was 5.9 ps.
+     - run T11: ``scripts/sta/hold_classes.tcl``
+   * - R37
+     - The plan did not say in which modes and corners hold is repaired,
+       and scan hops exist only with scan enable on.
+     - low
+     - The flow's constraints leave ``scan_en`` free, so shift hops are
+       timed at the core period, and hold is repaired at SS and FF.
+       ``shift`` and ``mbist`` are judged at sign-off.
+     - run T11: sign-off ``slack``
+   * - R38
+     - The rule that falling-edge flip-flops lead their chain conflicts
+       with ordering leaves from south to north.
+     - low
+     - Falling-edge flip-flops lead their chain wherever they stand, which
+       leaves one hop from the last of them to the first rising-edge
+       flip-flop.
+     - run T11: scan shift simulation
 
 3. Results
 ==========
@@ -307,4 +396,15 @@ R26     closed: P5 drops 0.30% and 0.27% against 0.4%
 R27     recorded in ``runs/closure.rst``, section 13
 R28     closed: T6's global route has no overflow and its detailed route
         no marker
+R29     open: to be shown by run T11
+R30     open: to be shown by run T11
+R31     open: to be shown by run T11
+R32     recorded: T9's hops within a leaf had 21.6 ps of hold on average
+R33     open: no change in release 1.1
+R34     closed in the specification
+R35     open: to be shown by run T11
+R36     open: to be shown by run T11
+R37     open: to be shown by run T11
+R38     closed in the specification; the scan shift simulation of run T11
+        to follow
 ======= ===================================================================

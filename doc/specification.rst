@@ -506,3 +506,110 @@ asynchronous reset), so every other reset is synchronous. Chains stay within
 one clock domain and hold at most 1,000 flip-flops. A partition has eight
 chains, and the top passes them through and adds twelve of its own for ``clk``,
 one for ``clk_reg`` and one for ``tck``.
+
+10. Top clock tree, scan order and hold repair
+==============================================
+
+10.1 Clock tree
+---------------
+
+A buffer at the ``clk`` pin drives three branches. The register branch is
+built by the tree builder from SLVT buffers, with the clock wires estimated
+on M5, and holds the top's flip-flops and clock gates. Each SRAM's clock pin
+has a buffer of its own on that tree, moved up the tree until the SRAM is
+clocked about 90 ps at SS before the mean register, because the SRAM inputs
+need 50 ps of hold and have several hundred picoseconds of setup slack
+(figures from the SRAMs' typical-only views, so estimates). The clock
+gates' register groups and the ungated registers are balanced after the
+tree to within 10 ps of the latest group. The pass-through branch is
+described in section 10.4. The partition branch is a trunk from the pin
+buffer to the four partitions' ``clk`` pins, with a repeater halfway and
+one buffer for each pair of partitions. Delay buffers are added ahead of
+whichever of the register and partition branches is early until the
+partitions' registers, clocked their own insertion after their pins, lie
+within 10 ps of the top's registers at SS. Every clock pin is held to 50 ps
+of slew at SS on placement estimates, against sign-off's 60 ps at TT. The
+mean register is the mean clock arrival over the top's ``clk`` registers,
+as the port budgets take it.
+
+The insertion delay at SS and FF is reported for the three branches at
+every stage from the tree on, with each stage's share of the path from the
+pin to the partitions' pins and to the reference register of the port
+budgets.
+
+10.2 Scan order
+---------------
+
+Chains are stitched by location after global placement and stitched again
+after the tree, when each flip-flop's clock leaf is known. The chain count
+and each chain's length stay as first stitched (twelve ``clk`` chains of
+680 or 681 flip-flops, one ``clk_reg`` chain of 59 and one ``tck`` chain of
+63), and each chain keeps its scan ports and the two buffers ahead of its
+first flip-flop. The flip-flops of each clock are
+sorted into the chains by the centre of their leaf from west to east, so
+that a leaf is split between two chains at most. Within a chain the leaves
+follow each other from south to north, and the flip-flops of a leaf are
+walked in bands of 5.4 um, alternating east and west. A hop between
+flip-flops of one leaf has as hold slack its clock-to-output and wire
+delay, less the hold time, the 8 ps of uncertainty and the derate on the
+leaf's wires. Falling-edge flip-flops lead their chain wherever they stand,
+which leaves one hop from the last of them to the first rising-edge
+flip-flop, and no chain ends on the first stage of a synchronizer.
+
+10.3 Port budgets
+-----------------
+
+Every top stage from the tree on reads its parasitics before the
+constraints, and chooses each port budget's reference register at SS, as
+sign-off does. Hold on the port paths at FF is then read against that
+register, while sign-off at FF takes the register nearest the FF mean. The
+stages report both choices.
+
+10.4 Pass-through registers
+---------------------------
+
+The port budgets give every input a minimum delay of 0 ps from the
+reference register. A register that captures an input must therefore be
+clocked early enough at FF that the reference register's early arrival,
+plus the input's own path, still lies past its late arrival, its hold time
+and the 8 ps of uncertainty. On the register tree the ``pt_in`` registers
+(``u_passthru.south_stage``) captured about 64 ps after that point in T9,
+of which about 30 ps is the 5% derate on the two split branches, and every
+one of the 256 needed delay cells. Both pass-through stages (512
+flip-flops, which stand together at the south end next to the ``pt_in``
+pins) are hung on a branch of their own from the pin buffer, with delay
+buffers that place their mean arrival at SS 30 ps before the mean
+register. Sign-off holds every register on a port path within 5% of the
+period (44.5 ps) of the mean at every corner, which bounds that lead. The hop between the two stages then lies within one branch. The
+outputs keep their hold, because the ``pt_out`` paths run the length of the
+spine (at least 145 ps of hold at FF in T9), and the earlier launch adds
+to their setup slack (77 ps at SS in T9). The ``pt_in`` paths keep more
+than 80 ps of setup slack (157 ps in T9). The other stream registers
+(``ref_*``, ``cap_*``, ``dfct_ready``) stay on the register tree, because
+their next stage sits beside them on that tree and an earlier clock would
+move their hold misses there.
+
+10.5 Hold repair
+----------------
+
+Hold is repaired at the tree stage and again at global route, each time
+with a margin for the loss that a class of paths suffers from that stage to
+extraction. The loss follows the capture register's clock branch, so the
+classes are told apart by the capture clock pin. The margins are the worst
+losses measured on the released top (T9), rounded up, and are given in the
+following table.
+
+============================================ ============ ===========
+Capture class                                Tree (ps)    Global
+                                                          route (ps)
+============================================ ============ ===========
+ungated register (scan hops and functional)  6            6
+register behind a clock gate                 13           12
+SRAM clock pin                               13           11
+partition clock pin                          15           9
+============================================ ============ ===========
+
+The margins add to the constraints' 8 ps of hold uncertainty. The hold
+repair must leave at least 10 ps of setup slack at SS on every path that it
+changes. The routed top gets a last repair of setup to 5 ps and hold to
+3 ps before sign-off.

@@ -8,6 +8,12 @@ source flow/checks.tcl
 source flow/reports.tcl
 source flow/corners.tcl
 
+# The top ranks its port budgets' reference registers at SS, as sign-off
+# does. The partition keeps the reading of its release.
+if {$level eq "bsr_top"} {
+  source flow/port_references.tcl
+}
+
 load_stage_corners $build_dir/3_place_final.odb
 set block [ord::get_db_block]
 set reports $build_dir/reports
@@ -185,6 +191,10 @@ read_sdc $sdc_file
 # The top's registers are balanced against the partitions' insertion
 if {[llength $partition_clock_pins] > 0} {
   balance_partition_clocks $reports/4_cts_balance.txt
+  set chains [reorder_scan_chains $reports/4_cts_scan.txt]
+  write_chain_report $reports/scan_chains.txt $chains
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # ----------------------------------------------------------------------------
@@ -201,11 +211,20 @@ proc spread_line {label corner times} {
     [expr {($high - $low) * 1e12}]
 }
 
-# Latency midway between early and late, as the port budgets take it
+# Latency midway between early and late, as the port budgets take it. The
+# top's timer is narrowed to SS for its port budgets (flow/port_references.tcl),
+# so its report reads both corners past that.
 proc report_insertion {macro_pins} {
   set text [format "%-8s %-5s %6s %8s %8s %8s %8s" sinks corner count mean min max spread]
+  if {[info procs ::clock_arrival::at_vertex_all_corners] ne ""} {
+    set latencies [::clock_arrival::all_corner_latencies]
+    set at_vertex ::clock_arrival::at_vertex_all_corners
+  } else {
+    set latencies [::clock_arrival::latencies]
+    set at_vertex ::clock_arrival::at_vertex
+  }
   set flop_times [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  dict for {pin corners} [dict get $latencies clk] {
     dict for {corner time} $corners {
       dict lappend flop_times $corner $time
     }
@@ -214,7 +233,7 @@ proc report_insertion {macro_pins} {
   foreach iterm $macro_pins {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set vertex [lindex [$pin vertices] 0]
-    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise] clk] {
+    dict for {corner time} [dict get [$at_vertex $vertex rise] clk] {
       dict lappend macro_times $corner $time
     }
   }
@@ -232,6 +251,9 @@ puts $clock_report "Insertion delay before repair (ps)\n$insertion"
 puts $clock_report "Buffers added by the tree builder: $tree_cells"
 close $clock_report
 
+if {$level eq "bsr_top"} {
+  write_db $scratch_dir/4_cts_unrepaired.odb
+}
 set timing_before [report_corner_slack "before repair"]
 puts $timing_before
 
@@ -245,22 +267,46 @@ set setup_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells
 
 # Ten picoseconds of hold margin at both corners in the partition, because
 # the block's hold reads a few picoseconds worse in the top's flat timing
-# than alone. The top takes 15 here and 8 at global route: run T1, at 10
-# here, read its fast hold 13 ps worse at global route, and its repair
-# there with a 20 ps margin found 6,151 endpoints (mostly scan inputs) and
-# had not ended after 35 minutes, since every pass there legalizes and
-# routes again. At 25 here, T2 stopped short of the margin (RSZ-0064) and
-# T4 reached the resizer's default buffer limit, 20% of the instances
-# (RSZ-0060, 8,637 buffers).
+# than alone. The top's margins follow each capture class's worst loss from
+# this stage to extraction in T9 (flow/hold_margins.tcl): 6 ps where the
+# capture register is ungated (2.8 ps for scan hops within a leaf, 5.9 for
+# register paths), 13 behind a clock gate (12.8), 13 at the SRAMs (12.3)
+# and 15 at the partitions' pins (14.5). The hold repair keeps 10 ps of
+# setup, since in T8 it took setup from +19.9 to +2.5 ps at global route.
 if {$level eq "bsr_top"} {
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+  source flow/hold_margins.tcl
+  puts [set_class_hold_margins {gated 7 sram 7 partition 9}]
+  repair_timing -hold -hold_margin 6 -setup_margin 10 -max_buffer_percent 40
+  clear_class_hold_margins
 } else {
   repair_timing -hold -hold_margin 10
 }
 set hold_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells - $setup_cells}]
 
 detailed_placement
-optimize_mirroring
+if {$level eq "bsr_top"} {
+  # In this session the top's mirroring flipped 21,111 cells in one run and
+  # 21,112 in another at the same thread count (T8 and T10), since the
+  # placer's cells are ordered by address. From a database read afresh it
+  # repeats, so it runs in a session of its own on one thread and its
+  # flips are applied here.
+  write_db $scratch_dir/4_cts_unmirrored.odb
+  exec env MIRROR_ODB=$scratch_dir/4_cts_unmirrored.odb MIRROR_OUT=$scratch_dir/4_cts_mirrored.txt \
+    openroad -no_init -no_splash -exit -threads 1 flow/mirror.tcl >@ stdout 2>@ stderr
+  set stream [open $scratch_dir/4_cts_mirrored.txt]
+  set mirrored 0
+  while {[gets $stream line] >= 0} {
+    lassign $line name orient x y
+    set inst [$block findInst $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr mirrored
+  }
+  close $stream
+  puts "Mirrored in a session of its own: $mirrored"
+} else {
+  optimize_mirroring
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -524,6 +524,7 @@ proc balance_partition_clocks {report_file} {
   advance_macro_clocks $report
   repair_clock_slew $report 50
   balance_gate_groups $report
+  build_passthru_branch $report
   set insertion [partition_insertion]
   set port_net [output_net [inserted_inst clkbuf_port]]
   set partition_buffer [inserted_inst clkbuf_partitions_trunk]
@@ -624,4 +625,416 @@ proc balance_partition_clocks {report_file} {
   # mends a scan input that otherwise takes two or three buffers (trial on
   # T5's tree: 10,192 hold buffers became 5,915).
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+}
+
+# ----------------------------------------------------------------------------
+# Registers of a branch
+# ----------------------------------------------------------------------------
+
+proc pins_latency {pins corner} {
+  set values {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    lappend values [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
+  }
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+
+# Follows a scan net through buffers to the next scan input, or to the
+# scan_out port. Returns the pin or port reached, the load on the first net
+# that leads there, and the buffers passed on the way.
+proc scan_next {net} {
+  set found {}
+  set pending {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pending [list $iterm $iterm {}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port $bterm $net [list port $bterm] {}]
+    }
+  }
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] iterm first passed
+    set pending [lrange $pending 1 end]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list pin $iterm [$iterm getNet] [list pin $first] $passed]
+      continue
+    }
+    if {![regexp {^(BUF|HB)} $master] || [string match clk* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set passed [concat $passed [list $inst]]
+    foreach bterm [$output getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm $output [list pin $first] $passed]
+      }
+    }
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        lappend pending [list $load $first $passed]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan path from [$net getName] reaches [llength $found] scan inputs or ports"
+  }
+  lindex $found 0
+}
+
+# The chains that start at the top's scan_in ports, flop by flop: the net
+# ahead of the first flop, the flops, the load that leads to scan_out, and
+# the buffers between flops that carry nothing but the chain
+proc read_chain {bit} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  lassign [scan_next $net] kind iterm head_net
+  set flops {}
+  set hop_buffers {}
+  while {$kind eq "pin"} {
+    set flop [$iterm getInst]
+    lappend flops $flop
+    lassign [scan_next [[$flop findITerm QN] getNet]] kind iterm - tail passed
+    # Downstream buffers first, so that each goes before the one feeding it
+    lappend hop_buffers {*}[lreverse $passed]
+  }
+  dict create head $head_net flops $flops tail $tail buffers $hop_buffers
+}
+
+# Flops of one clock leaf are kept together, leaves from south to north by
+# their centre, and each leaf's flops walked in bands as at placement. Run
+# T5 found about 3,000 scan hops with only 6 to 8 ps of hold at zero skew,
+# and a hop between leaves also carries the derate of the split branches.
+# Leaves taken in order of arrival instead left hops of up to a strip's
+# length, and 1,169 shift paths short by up to 349 ps at the tree.
+proc leaf_order {flops} {
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set y 0
+    foreach flop $members {
+      incr y [lindex [$flop getLocation] 1]
+    }
+    lappend keyed [list [expr {$y / [llength $members]}] $leaf $members]
+  }
+  set result {}
+  foreach item [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+    lappend result {*}[order_strip [lindex $item 2]]
+  }
+  return $result
+}
+
+# Vertical strips walked in bands of 5.4 um, alternating direction, as
+# flow/scan_stitch.tcl does
+proc order_strip {flops} {
+  set band 5400
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key [$inst getName] $inst]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $item 3}
+}
+
+proc arrange_chain {flops} {
+  set falling {}
+  set rising {}
+  foreach inst $flops {
+    if {[string match SDFL* [[$inst getMaster] getName]]} {
+      lappend falling $inst
+    } else {
+      lappend rising $inst
+    }
+  }
+  set chain [concat $falling $rising]
+  set last [lindex $chain end]
+  if {[llength $chain] > 1 && [string match *stage1* [$last getName]]} {
+    set chain [concat [list $last] [lrange $chain 0 end-1]]
+  }
+  return $chain
+}
+
+proc connect_load {load net} {
+  lassign $load kind object
+  $object disconnect
+  $object connect $net
+}
+
+# The chains of each clock are stitched again by clock leaf after the tree.
+# Chain count and lengths stay as stitched at placement, and each chain
+# keeps its ports.
+proc reorder_scan_chains {report_file} {
+  set block [ord::get_db_block]
+  set plan {clk {32 33 34 35 36 37 38 39 40 41 42 43} clk_reg {44} tck {45}}
+  set report [open $report_file w]
+  puts $report [format "%-8s %-10s %8s %8s %8s" chain clock flops leaves hops_out]
+  set summary {}
+  dict for {clock bits} $plan {
+    set chains {}
+    set pool {}
+    foreach bit $bits {
+      set chain [read_chain $bit]
+      lappend chains $chain
+      lappend pool {*}[dict get $chain flops]
+    }
+    # Leaves by their centre from west to east, cut into the chains'
+    # lengths
+    set leaves [dict create]
+    foreach flop $pool {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set keyed {}
+    dict for {leaf members} $leaves {
+      set x 0
+      foreach flop $members {
+        incr x [lindex [$flop getLocation] 0]
+      }
+      lappend keyed [list [expr {$x / [llength $members]}] $leaf $members]
+    }
+    set sorted {}
+    foreach item [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+      lappend sorted {*}[order_strip [lindex $item 2]]
+    }
+    set start 0
+    set index 0
+    foreach bit $bits chain $chains {
+      set length [llength [dict get $chain flops]]
+      set members [lrange $sorted $start [expr {$start + $length - 1}]]
+      incr start $length
+      set order [arrange_chain [leaf_order $members]]
+
+      # Every scan input and the way out are taken off, then joined again
+      foreach flop [dict get $chain flops] {
+        [$flop findITerm SI] disconnect
+      }
+      set previous [dict get $chain head]
+      foreach flop $order {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+      }
+      connect_load [dict get $chain tail] $previous
+
+      set hops 0
+      for {set i 1} {$i < [llength $order]} {incr i} {
+        if {[[[lindex $order $i] findITerm CLK] getNet] ne [[[lindex $order [expr {$i - 1}]] findITerm CLK] getNet]} {
+          incr hops
+        }
+      }
+      set leaf_count [llength [lsort -unique [lmap flop $order {[[$flop findITerm CLK] getNet] getName}]]]
+      puts $report [format "%-8s %-10s %8d %8d %8d" $bit $clock [llength $order] $leaf_count $hops]
+      lappend summary [list $bit $clock [llength $order] [lindex $order 0] [lindex $order end]]
+
+      # Buffers that carried only the old order go
+      foreach buffer [dict get $chain buffers] {
+        set output [[$buffer findITerm Y] getNet]
+        set loads 0
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads == 0 && [llength [$output getBTerms]] == 0} {
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+        }
+      }
+      incr index
+    }
+  }
+  close $report
+  return $summary
+}
+
+# The chain report that the scan shift check reads, with the partitions'
+# one-flop ends as stitched at placement
+proc write_chain_report {file_name summary} {
+  set stream [open $file_name]
+  set kept {}
+  while {[gets $stream line] >= 0} {
+    if {[llength $line] >= 3 && [string is integer [lindex $line 0]] && [lindex $line 0] < 32} {
+      lappend kept $line
+    }
+  }
+  close $stream
+  set stream [open $file_name w]
+  puts $stream [format "%-8s %-10s %8s  %s" chain clock flops "first / last"]
+  foreach line $kept {
+    puts $stream $line
+  }
+  foreach entry $summary {
+    lassign $entry bit clock count first last
+    puts $stream [format "%-8s %-10s %8d  %s / %s" $bit $clock $count [$first getName] [$last getName]]
+  }
+  close $stream
+}
+
+# ----------------------------------------------------------------------------
+# Pass-through branch
+# ----------------------------------------------------------------------------
+
+# Takes out clock buffers left without loads, up the tree
+proc remove_idle_clock_buffers {nets} {
+  set pending $nets
+  set removed 0
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_port* [$inst getName]]} {
+      continue
+    }
+    set upper [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    lappend pending $upper
+  }
+  return $removed
+}
+
+# Both pass-through stages hang on a branch of their own from the pin
+# buffer: one buffer for each group of sixteen, a root buffer over them and
+# delay buffers ahead of it, until the branch's mean arrival at SS lies the
+# lead before the mean register. Sign-off holds registers on port paths
+# within 5% of the period (44.5 ps) of the mean at every corner, so the
+# lead is 30 ps, and the last delay buffer's cell is chosen to land within
+# a few picoseconds of it.
+proc build_passthru_branch {report} {
+  set block [ord::get_db_block]
+  set lead 30e-12
+  set group_size 16
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match u_passthru.* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  set old_nets {}
+  foreach flop $flops {
+    set iterm [$flop findITerm CLK]
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+  }
+  set removed [remove_idle_clock_buffers [lsort -unique $old_nets]]
+
+  set port_net [output_net [inserted_inst clkbuf_port]]
+  set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+  set root [odb::dbInst_create $block $root_master clkbuf_passthru_root]
+  set root_net [odb::dbNet_create $block clknet_passthru_root]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+
+  set sorted [lsort -integer -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }}} [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]]
+  set groups [expr {([llength $sorted] + $group_size - 1) / $group_size}]
+  set sum_x 0
+  set sum_y 0
+  for {set g 0} {$g < $groups} {incr g} {
+    set members [lrange $sorted [expr {$g * $group_size}] [expr {($g + 1) * $group_size - 1}]]
+    set x 0
+    set y 0
+    foreach flop $members {
+      lassign [pin_center [$flop findITerm CLK]] pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $members]}]
+      set y [expr {$y + $pin_y / [llength $members]}]
+    }
+    set leaf [odb::dbInst_create $block $leaf_master clkbuf_passthru_$g]
+    $leaf setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
+    $leaf setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_passthru_$g]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm Y] connect $net
+    foreach flop $members {
+      [$flop findITerm CLK] connect $net
+    }
+    set sum_x [expr {$sum_x + $x / $groups}]
+    set sum_y [expr {$sum_y + $y / $groups}]
+  }
+  $root setLocation [expr {int($sum_x * 1000)}] [expr {int($sum_y * 1000)}]
+  $root setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+  puts $report [format "pass-through branch: %d registers, %d leaf buffers, %d tree buffers taken out" \
+    [llength $flops] $groups $removed]
+
+  set pins [lmap flop $flops {pin_of [$flop findITerm CLK]}]
+  set buffers {}
+  for {set round 0} {$round < 24} {incr round} {
+    sta::worst_slack_cmd max
+    set goal [expr {[mean_flop_latency slow] - $lead}]
+    set arrival [pins_latency $pins slow]
+    puts $report [format "delay buffers %2d  pass-through registers %6.1f ps, goal %6.1f ps" \
+      [llength $buffers] [expr {$arrival * 1e12}] [expr {$goal * 1e12}]]
+    flush $report
+    # A BUFx4 moves the branch by about 32 ps at SS
+    if {$arrival < $goal - 16e-12} {
+      set name clkbuf_passthru_delay_[llength $buffers]_
+      insert_buffer -load_pins [get_pins [$root getName]/A] -buffer_cell BUFx4_ASAP7_75t_R \
+        -location [pin_center [$root findITerm A]] -buffer_name $name \
+        -net_name clknet_passthru_delay_[llength $buffers]_
+      lappend buffers [[inserted_inst $name] getName]
+    } elseif {$arrival > $goal + 16e-12 && [llength $buffers] > 0} {
+      unbuffer [lindex $buffers end]
+      set buffers [lrange $buffers 0 end-1]
+    } else {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  # The cell of the last delay buffer that lands nearest the goal
+  if {[llength $buffers] > 0} {
+    set inst [$block findInst [lindex $buffers end]]
+    set best_cell [[$inst getMaster] getName]
+    set best [expr {abs($arrival - $goal)}]
+    foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L} {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set trial [expr {[pins_latency $pins slow] - ([mean_flop_latency slow] - $lead)}]
+      puts $report [format "last delay buffer as %-20s %+6.1f ps from the goal" $cell [expr {$trial * 1e12}]]
+      if {abs($trial) < $best} {
+        set best [expr {abs($trial)}]
+        set best_cell $cell
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best_cell]
+    detailed_placement
+    estimate_parasitics -placement
+    puts $report "last delay buffer kept as $best_cell"
+  }
+  puts "Pass-through branch: [llength $flops] registers, [llength $buffers] delay buffers"
 }

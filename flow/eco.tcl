@@ -252,9 +252,8 @@ if {$repairs > 0 && !$vt_done} {
   global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
   # The router keeps a net's old wires unless they are removed. Nets of the
-  # cells around a new or resized cell lose theirs too: in a first trial on
-  # T5 the router stopped 31 minutes in (DRT-1231) at a neighbour's pin
-  # that the old wires left without an access point.
+  # cells around a new or resized cell lose theirs too, so that the new
+  # cells' pins can be reached.
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -262,9 +261,7 @@ if {$repairs > 0 && !$vt_done} {
       lappend changed [$inst getBBox]
     }
   }
-  # Every cell on a net whose pins changed counts too. In T6 and T7 the
-  # router stopped (DRT-1231) at scan inputs near changed cells, driven by
-  # hold cells of the tree stage; this rule did not prevent T7's stop
+  # Every cell on a net whose pins changed counts too
   foreach net [$block getNets] {
     set name [$net getName]
     if {![$net isSpecial] && [dict exists $pins_before $name] \
@@ -311,12 +308,76 @@ if {$repairs > 0 && !$vt_done} {
   puts "Changed cells: [llength $changed]"
   puts "Nets routed again: $rerouted"
 
-  # The router runs in sessions of its own. In two trials on T5 it stopped
-  # 30 minutes in (DRT-1231) at a scan enable pin far from every change,
-  # which the old wires around it left without an access point. The wires
-  # of the nets around such a pin are then removed and the route run again,
-  # up to three times; after that the routed database goes on unchanged,
-  # and the misses stay for sign-off to judge.
+  # Wire ends on gcell lines inside pins of their own net
+  # The router's workers are cut on gcell lines, and the full route leaves
+  # a wire end wherever a worker edge crossed a wire (45 of them inside the
+  # M2 pins of SDFH flops on T8). When a later worker whose edge lies on
+  # such a line routes the net again, the end takes the pin into that
+  # worker, and where every access point of the pin lies beyond the line
+  # the router stops with DRT-1231. Such nets are therefore routed again
+  # from the start. Macro pins are left out, since their access points lie
+  # on the wire ends.
+  set grid [$block getGCellGrid]
+  set lines_x [dict create]
+  foreach x [$grid getGridX] {
+    dict set lines_x $x 1
+  }
+  set lines_y [dict create]
+  foreach y [$grid getGridY] {
+    dict set lines_y $y 1
+  }
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set cut_at_pins 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set ends {}
+    $path_iterator begin [$net getWire]
+    while {[$path_iterator getNextPath $path]} {
+      set point [$path cget -point]
+      lappend ends [list [$point x] [$point y] [[$path cget -layer] getName]]
+      while {[$path_iterator getNextShape $path_shape]} {
+        set point [$path_shape cget -point]
+        lappend ends [list [$point x] [$point y] [[$path_shape cget -layer] getName]]
+      }
+    }
+    set on_lines {}
+    foreach end $ends {
+      lassign $end x y
+      if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+        lappend on_lines $end
+      }
+    }
+    set inside 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        foreach end $on_lines {
+          lassign $end x y layer_name
+          if {$layer_name eq [$layer getName] && $x >= [$rect xMin] && $x <= [$rect xMax] \
+              && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+            set inside 1
+          }
+        }
+      }
+    }
+    if {$inside} {
+      odb::dbWire_destroy [$net getWire]
+      incr cut_at_pins
+    }
+  }
+  puts "Nets with a wire end on a gcell line inside their own pin, routed again: $cut_at_pins"
+
+  # The router runs in sessions of its own. Should it still stop with
+  # DRT-1231, the wires of the nets around the named pins are removed and
+  # the route run again, up to three times; after that the routed database
+  # goes on unchanged, and the misses stay for sign-off to judge.
   set failure ""
   set routed_file $scratch_dir/5_eco_routed.odb
   for {set attempt 1} {$attempt <= 3} {incr attempt} {

@@ -8,8 +8,12 @@ source flow/checks.tcl
 source flow/reports.tcl
 source flow/corners.tcl
 
-# The tree is built, so clocks are propagated from the first read
+# The tree is built, so clocks are propagated from the first read. The top
+# ranks its port budgets' reference registers at SS, as sign-off does.
 set ::clock_tree_built 1
+if {$level eq "bsr_top"} {
+  source flow/port_references.tcl
+}
 load_stage_corners $build_dir/4_cts.odb
 set block [ord::get_db_block]
 set reports $build_dir/reports
@@ -63,6 +67,11 @@ if {$markers > 0} {
 }
 
 estimate_parasitics -global_routing
+# The references are ranked again on the routed estimate
+if {$level eq "bsr_top"} {
+  read_sdc $sdc_file
+  puts [report_fast_references]
+}
 set timing_before [report_corner_slack "global route"]
 puts $timing_before
 
@@ -83,17 +92,20 @@ route_changes repair_design
 
 # Setup and hold margins cover the difference from extracted parasitics.
 # From global route to extraction the partition lost 7.6 ps of hold at FF,
-# and flat timing reads a block's hold 4 to 6 ps worse than alone. The top
-# repairs hold with its margin at the clock tree, where it is fast, and
-# here only what the routed estimate took below 12 ps (flow/cts.tcl): run
-# T2, at 5 ps here, kept +0.3 ps at FF after extraction, and T6, at 8 ps,
-# lost 9.3 ps to -1.3 ps at FF (5 endpoints into u_capbuf's write words).
-# T7, at 12 ps, lost 14.9 ps to -2.9 ps at FF, and its setup, repaired to
-# +5.0 ps, lost 18.0 ps to -13.0 ps at SS (u_compare3.emit_mask[0]); each
-# left an ECO route of about an hour. The top's margins cover those losses.
+# and flat timing reads a block's hold 4 to 6 ps worse than alone. T7's
+# setup, repaired to +5.0 ps, lost 18.0 ps to -13.0 ps at SS, so the top
+# keeps 20. Its hold margins follow each capture class's worst loss from
+# here to extraction in T9 (flow/hold_margins.tcl): 6 ps where the capture
+# register is ungated (5.9), 12 behind a clock gate (11.7), 11 at the SRAMs
+# (10.1) and 9 at the partitions' pins (8.4). A blanket 18 ps spent 580 of
+# T9's 1,337 cells here on scan hops within a leaf, which lost at most
+# 2.5 ps.
 if {$level eq "bsr_top"} {
+  source flow/hold_margins.tcl
   repair_timing -setup -setup_margin 20 -repair_tns 100
-  repair_timing -hold -hold_margin 18
+  puts [set_class_hold_margins {gated 6 sram 5 partition 3}]
+  repair_timing -hold -hold_margin 6 -setup_margin 10
+  clear_class_hold_margins
 } else {
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 20
