@@ -580,7 +580,10 @@ flip-flops, which stand together at the south end next to the ``pt_in``
 pins) are hung on a branch of their own from the pin buffer, with delay
 buffers that place their mean arrival at SS 30 ps before the mean
 register. Sign-off holds every register on a port path within 5% of the
-period (44.5 ps) of the mean at every corner, which bounds that lead. The hop between the two stages then lies within one branch. The
+period (44.5 ps) of the mean at every corner, which bounds that lead, and
+the branch is kept within 36 ps of the mean at both SS and FF. Its delay
+buffers are SLVT, as the register tree's are, so that the lead scales
+between the corners as the tree does. The hop between the two stages then lies within one branch. The
 outputs keep their hold, because the ``pt_out`` paths run the length of the
 spine (at least 145 ps of hold at FF in T9), and the earlier launch adds
 to their setup slack (77 ps at SS in T9). The ``pt_in`` paths keep more

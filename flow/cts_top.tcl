@@ -628,19 +628,6 @@ proc balance_partition_clocks {report_file} {
 }
 
 # ----------------------------------------------------------------------------
-# Registers of a branch
-# ----------------------------------------------------------------------------
-
-proc pins_latency {pins corner} {
-  set values {}
-  foreach pin $pins {
-    set vertex [lindex [$pin vertices] 0]
-    lappend values [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
-  }
-  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
-
-# ----------------------------------------------------------------------------
 # Scan order
 # ----------------------------------------------------------------------------
 
@@ -919,16 +906,37 @@ proc remove_idle_clock_buffers {nets} {
   return $removed
 }
 
+# The branch's mean arrival less the mean register's, at SS and at FF
+proc branch_offsets {pins} {
+  set all [dict get [::clock_arrival::all_corner_latencies] clk]
+  set offsets {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    dict for {pin corners} $all {
+      set sum [expr {$sum + [dict get $corners $corner]}]
+    }
+    set mean [expr {$sum / [dict size $all]}]
+    set branch 0.0
+    foreach pin $pins {
+      set branch [expr {$branch + [dict get $all $pin $corner]}]
+    }
+    lappend offsets [expr {$branch / [llength $pins] - $mean}]
+  }
+  return $offsets
+}
+
 # Both pass-through stages hang on a branch of their own from the pin
 # buffer: one buffer for each group of sixteen, a root buffer over them and
 # delay buffers ahead of it, until the branch's mean arrival at SS lies the
 # lead before the mean register. Sign-off holds registers on port paths
-# within 5% of the period (44.5 ps) of the mean at every corner, so the
-# lead is 30 ps, and the last delay buffer's cell is chosen to land within
-# a few picoseconds of it.
+# within 5% of the period (44.5 ps) of the mean at every corner. The delay
+# buffers are SLVT like the register tree's, since RVT ones left the branch
+# 55 ps early at FF for 36 ps at SS, and the last one's cell is chosen to
+# land nearest the lead with both corners within 36 ps.
 proc build_passthru_branch {report} {
   set block [ord::get_db_block]
   set lead 30e-12
+  set bound 36e-12
   set group_size 16
 
   set flops {}
@@ -991,43 +999,41 @@ proc build_passthru_branch {report} {
 
   set pins [lmap flop $flops {pin_of [$flop findITerm CLK]}]
   set buffers {}
-  for {set round 0} {$round < 24} {incr round} {
-    sta::worst_slack_cmd max
-    set goal [expr {[mean_flop_latency slow] - $lead}]
-    set arrival [pins_latency $pins slow]
-    puts $report [format "delay buffers %2d  pass-through registers %6.1f ps, goal %6.1f ps" \
-      [llength $buffers] [expr {$arrival * 1e12}] [expr {$goal * 1e12}]]
+  for {set round 0} {$round < 40} {incr round} {
+    lassign [branch_offsets $pins] slow fast
+    puts $report [format "delay buffers %2d  pass-through registers %+6.1f ps at SS, %+6.1f ps at FF from the mean" \
+      [llength $buffers] [expr {$slow * 1e12}] [expr {$fast * 1e12}]]
     flush $report
-    # A BUFx4 moves the branch by about 32 ps at SS
-    if {$arrival < $goal - 16e-12} {
-      set name clkbuf_passthru_delay_[llength $buffers]_
-      insert_buffer -load_pins [get_pins [$root getName]/A] -buffer_cell BUFx4_ASAP7_75t_R \
-        -location [pin_center [$root findITerm A]] -buffer_name $name \
-        -net_name clknet_passthru_delay_[llength $buffers]_
-      lappend buffers [[inserted_inst $name] getName]
-    } elseif {$arrival > $goal + 16e-12 && [llength $buffers] > 0} {
-      unbuffer [lindex $buffers end]
-      set buffers [lrange $buffers 0 end-1]
-    } else {
+    if {$slow >= -$lead - 12e-12} {
       break
     }
+    set name clkbuf_passthru_delay_[llength $buffers]_
+    insert_buffer -load_pins [get_pins [$root getName]/A] -buffer_cell BUFx4_ASAP7_75t_SL \
+      -location [pin_center [$root findITerm A]] -buffer_name $name \
+      -net_name clknet_passthru_delay_[llength $buffers]_
+    lappend buffers [[inserted_inst $name] getName]
     detailed_placement
     estimate_parasitics -placement
   }
 
-  # The cell of the last delay buffer that lands nearest the goal
+  # The cell of the last delay buffer
   if {[llength $buffers] > 0} {
     set inst [$block findInst [lindex $buffers end]]
-    set best_cell [[$inst getMaster] getName]
-    set best [expr {abs($arrival - $goal)}]
-    foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L} {
+    set best_cell ""
+    set best 1.0
+    foreach cell {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} {
       $inst swapMaster [[ord::get_db] findMaster $cell]
       estimate_parasitics -placement
-      sta::worst_slack_cmd max
-      set trial [expr {[pins_latency $pins slow] - ([mean_flop_latency slow] - $lead)}]
-      puts $report [format "last delay buffer as %-20s %+6.1f ps from the goal" $cell [expr {$trial * 1e12}]]
-      if {abs($trial) < $best} {
-        set best [expr {abs($trial)}]
+      lassign [branch_offsets $pins] slow fast
+      puts $report [format "last delay buffer as %-20s %+6.1f ps at SS, %+6.1f ps at FF" $cell \
+        [expr {$slow * 1e12}] [expr {$fast * 1e12}]]
+      # Within the bound at both corners first, then nearest the lead
+      set score [expr {abs($slow + $lead)}]
+      if {abs($slow) > $bound || abs($fast) > $bound} {
+        set score [expr {0.5 + max(abs($slow), abs($fast))}]
+      }
+      if {$score < $best} {
+        set best $score
         set best_cell $cell
       }
     }
