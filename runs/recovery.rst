@@ -31,7 +31,7 @@ swaps, and T7's netlist is the same in ``5_groute.odb`` and
 ``5_route.odb``.
 
 1.1 Method
------------
+----------
 
 ``scripts/sta/hold_classes.tcl`` times one database in an OpenROAD
 session of the flow's own settings: both corners, the flow's SDC, the
@@ -86,7 +86,7 @@ T7's ``5_route.odb``, and T7r's SPEF. The clone's current ``6_final`` files
 are T7e's, after its ECO.
 
 1.2 Classes before repair at FF (T9)
--------------------------------------
+------------------------------------
 
 The table gives each class's endpoints, its hold slack before repair, the
 hold cells spent on it by stage, the skew seen by the hold check (late
@@ -104,7 +104,7 @@ scan Q to SI, gated to gated              4,354     1,362   3,860    -35.0 +3.6 
 input port to register                    467       408     456      -62.2 -24.8  548        65          +45.5     +25.9 to +64.1 -
 register to SRAM inputs                   1,104     373     532      -52.9 +11.2  493        29          +5.3      -48.9 to +56.5 -19.9
 register to register, ungated             2,026     0       3        +0.5  +40.9  13         9           +1.4      -16.5 to +30.3 -0.1
-register to register, gated               5,452     36      494      -19.1 +58.2  377        75          +1.6     -17.1 to +51.7 +0.7
+register to register, gated               5,452     36      494      -19.1 +58.2  377        75          +20.6     -17.1 to +51.7 +0.7
 partition pins                            443       15      126      -9.5  +73.2  138        49          -         -              -
 ``clk_reg`` and ``tck``                   303       12      40       -7.7  +101.7 39         53          +1.8      -81.6 to +41.4 +0.2
 other (gate enables, outputs, scan ports) 8,753     0       0        +69.5 -      0          0           -         -              -
@@ -151,7 +151,7 @@ at FF), and 130 and 126 of their 138 inputs were below zero, macro 1 had
 61, macro 7 33 and macro 3 23.
 
 1.3 T7's loss of 14.9 ps from global route to extraction
----------------------------------------------------------
+--------------------------------------------------------
 
 T7's hold WNS at FF went from +12.0 ps at global route to -2.9 ps
 extracted. The two figures belong to different endpoints. The worst at
@@ -210,7 +210,7 @@ of it the wire from ``place7125`` to the D pin (9.70 ps estimated,
 6.23 ps extracted).
 
 1.4 Loss by class
-------------------
+-----------------
 
 The tables give, for each class, the slack lost from one reading to the
 other over the endpoints under 30 ps at the first reading, in ps. A
@@ -309,7 +309,7 @@ Input ports and SRAM inputs gain on average (a clock part of -4.4 to
 but single SRAM inputs still lose 10.0 to 12.3 ps in T9 (5.2 ps in T7).
 
 1.5 Scan hops on T9's tree
----------------------------
+--------------------------
 
 Each chain's Q to SI hops were followed from its scan input on
 ``4_cts.odb``. Chains 0 to 31 each end in one top register behind their
@@ -355,7 +355,7 @@ The chains are ordered by location in 5.4 um bands, so three hops in four
 cross leaves. Ordering each chain by leaf within its band was not tried.
 
 1.6 Not measured
------------------
+----------------
 
 - Hold before global route's own repair, by class. Taking its 1,337
   cells out leaves merged nets without a global route, so the estimate
@@ -448,3 +448,39 @@ Macro pins are left out, since their access points lie on the ends. This
 was not yet shown by a full ECO route. The routing stage's own reroute
 after antenna repair works on a routed database too and could meet the same
 stop, which no run has done so far.
+
+3. Insertion delay of the top and its trunk
+===========================================
+
+``scripts/sta/clock_path.tcl`` walked T9's clock paths from the ``clk``
+pin to the partitions' pins and to the port budgets' reference register
+(``u_dispatch.capture_word[4]``) on the final database with its SPEF. The
+partitions' registers lie at 495 ps at SS, their pins at 272 ps plus the
+partition's own insertion, and the top's registers at 478 to 481 ps. The
+stages of the two paths are summed below, in ps at SS.
+
+========================================================= =========== ============
+Stage                                                     To the      To the
+                                                          partitions' reference
+                                                          pins        register
+========================================================= =========== ============
+pin buffer ``clkbuf_port``                                4.5         4.5
+delay buffers of the partition balance (3 BUFx4, RVT)     107.4       -
+partition trunk, repeaters and north or south buffer      160.5       -
+buffers from the placement's repair on the root net       -           87.6
+(``wire11084`` to ``wire11086``)
+gate balance buffers ahead of the register tree (3)       -           70.1
+the tree builder's delay buffer (``delaybuf_13_clk``)     -           32.7
+register tree, 7 levels and the leaf                      -           270.8
+total                                                     272.4       465.7
+========================================================= =========== ============
+
+The partition branch's delay buffers balance the partitions against the
+top's registers, and the gate balance buffers balance the register tree
+against the latest clock gate group, so both balance something. The
+latest group was ``u_compare3.u_stage_gate`` (136 registers three levels
+below the gate, where most groups have two), and 86 of the other 88
+groups and the ungated registers took one to four buffers to meet it.
+Two ways of cutting that delay were tried on T10's placement (trials B
+and C of section 4), and both made the tree later. The delay therefore
+stays, and the insertion is reported with this split.

@@ -328,35 +328,35 @@ database, with the partition's P4 views and GDS; the partition's own run
 was repeated before it on the identical rebuilt database (27 checks
 passed, ``ir`` open at 0.451%).
 
-=================== =====================================================
-Check               Result
-=================== =====================================================
-slack               pass: setup +20.8 ps at SS, hold +5.5 ps at FF, the
-                    same in ``func``, ``shift`` and ``mbist``
-structure, equiv,   pass
-gatesim, rtl, bench,
+===================== =====================================================
+Check                 Result
+===================== =====================================================
+slack                 pass: setup +20.8 ps at SS, hold +5.5 ps at FF, the
+                      same in ``func``, ``shift`` and ``mbist``
+structure, equiv,     pass
+gatesim, rtl, bench,  
 coverage, mutants
-power, grid,        pass
+power, grid,          pass
 routing, placement
-sdc, constrained,   pass
-exceptions, corners,
+sdc, constrained,     pass
+exceptions, corners,  
 parasitics
-electrical          fail: 4 pins over 320 ps of slew at SS in every mode
-                    (worst ``wire11267/A`` 421.4 ps)
-clocks              fail: 21 of 8,349 clock pins over 60 ps at TT (worst
-                    80.2 ps at ``u_compare1.emit_set[0]``)
-crossings           fail: the TAP's BIST request is decoded from the
-                    instruction register ahead of its synchronizer
-macros              fail: the partition's abstract differs from its layout
-                    in the obstructions of 12 layers
-lvs                 fail: 4 shorts, one into ``u_part3``
-ir                  fail: 6.98% on VDD (48.9 mV at ``u_part3``), 6.43% on
-                    VSS, against 2%
-drc                 fail: 1,368 markers of M4.W.3 (M4 width an even
-                    multiple of its minimum), at (40.15, 242.64) and
-                    along that row, on 252 of 1,258 windows
-levels              open: the partition's run is OPEN (its drop)
-=================== =====================================================
+electrical            fail: 4 pins over 320 ps of slew at SS in every mode
+                      (worst ``wire11267/A`` 421.4 ps)
+clocks                fail: 21 of 8,349 clock pins over 60 ps at TT (worst
+                      80.2 ps at ``u_compare1.emit_set[0]``)
+crossings             fail: the TAP's BIST request is decoded from the
+                      instruction register ahead of its synchronizer
+macros                fail: the partition's abstract differs from its layout
+                      in the obstructions of 12 layers
+lvs                   fail: 4 shorts, one into ``u_part3``
+ir                    fail: 6.98% on VDD (48.9 mV at ``u_part3``), 6.43% on
+                      VSS, against 2%
+drc                   fail: 1,368 markers of M4.W.3 (M4 width an even
+                      multiple of its minimum), at (40.15, 242.64) and
+                      along that row, on 252 of 1,258 windows
+levels                open: the partition's run is OPEN (its drop)
+===================== =====================================================
 
 The shorts and the abstract's differences may share a cause, routes of
 the top over a partition on metal that the abstract does not block; this
