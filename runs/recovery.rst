@@ -484,3 +484,75 @@ groups and the ungated registers took one to four buffers to meet it.
 Two ways of cutting that delay were tried on T10's placement (trials B
 and C of section 4), and both made the tree later. The delay therefore
 stays, and the insertion is reported with this split.
+
+4. Tree and global-route trials on T10's placement
+==================================================
+
+Each trial ran the top's tree stage, and where it was worth it global
+route, of the flow as it then stood on T10's placed database (the same
+``3_place_final.odb`` as T8's), at 8 threads, in a checkout of its own.
+The partition's views are P7's throughout. The table gives the hold cells
+that each stage inserted and its hold at FF, with T10 as the baseline.
+
+======= ============================================ ========== ========= ========== =========
+Trial   Change                                       Tree hold  Hold at   Global     Setup at
+                                                     cells      FF before route      SS after
+                                                                repair    hold cells global
+                                                                (ps)                 route (ps)
+======= ============================================ ========== ========= ========== =========
+T10     release 1.0                                  6,333      -60.6     1,337      +2.5
+A       chains stitched again by leaf, leaves in     stopped    n/r       n/r        n/r
+        order of falling arrival
+B       leaves south to north, late gates moved up   2,064      -57.1     n/r        n/r
+C       the tree builder without its delay buffers   stopped    n/r       n/r        n/r
+D       leaves south to north                        2,023      -54.9     n/r        n/r
+E       D, with margins by capture class and hold    1,777      -54.9     88         +12.2
+        repair held to 10 ps of setup
+F       E, with the pass-through branch on RVT       1,618      -75.5     n/r        n/r
+        delay buffers
+F2      E, with the pass-through branch on SLVT      1,747      -54.1     see T11    see T11
+        delay buffers (commit ``79d68c6``)
+======= ============================================ ========== ========= ========== =========
+
+Trial A's setup repair found 1,169 shift paths short by up to 349 ps,
+because leaves taken in order of arrival sit anywhere in a chain's strip
+and the hops between them ran up to a strip's length. It was stopped, and
+the leaves are now taken from south to north. Trial B also moved the clock
+input of every gate group more than 15 ps later than the median group one
+level up the tree; most gates had no driver within 60 um, the target rose
+from 484.2 to 492.9 ps, and the change was dropped. B's stage then stopped
+at its reports, because its script file had been edited while it ran
+(OpenROAD reads a script as it executes it), so its hold figures come from
+its log. Trial C built the tree without the builder's delay buffers
+(``-no_insertion_delay``), and the gate balance then diverged (groups from
+332 to 555 ps in three rounds), so it was stopped.
+
+Trial D's global route was stopped after its repair at the blanket 18 ps
+margin found 2,073 hold endpoints, most of them scan hops within a leaf,
+which lose at most 2.5 ps to extraction. Trial E gave each capture class
+its own margin (``flow/hold_margins.tcl``) and kept 10 ps of setup in the
+hold repair. Its global route needed 88 hold cells, and its setup after
+global route was +12.2 ps against T10's +2.5 ps. Hold at FF after the
+tree stage stayed at +1.9 ps on ``cap_set[1]`` into
+``u_dispatch.cap_skid_data[33]``, where the setup guard stopped the
+repair.
+
+Trial F hung both pass-through stages on their own branch. With RVT delay
+buffers the branch lay 35.9 ps before the mean at SS but 49.5 to 62.0 ps
+at FF, past the 44.5 ps that sign-off allows registers on port paths, so
+it was stopped; its ``pt_in`` hold at FF before repair was +5.2 ps at
+worst (T9: -62.2 ps). With SLVT delay buffers (F2), which scale like the
+register tree, the branch lies 30.1 ps early at SS and 16.6 ps at FF,
+within the bound, and saves fewer hold cells. A mix of about five RVT and
+eight SLVT delay buffers would place it near 32 ps at SS and 34 ps at FF
+by the per-buffer steps of F and F2 (30.5 and 19.6 ps at SS, 16.0 and
+12.6 ps at FF); that was not tried.
+
+The tree stage of F2 was run twice from the same placed database at 8
+threads, side by side (``tf`` and ``tg``), and the two ``4_cts.odb`` files
+are identical byte for byte (MD5 ``964a2e44c425342cc1f75f6457e45fa3``),
+with 17,320 cells mirrored in each. T8 and T10 had differed by one
+mirrored cell, because the placer orders its cells by address inside a
+session; the mirroring now runs on one thread in a session of its own on
+the written database, and three such runs on one database at 1 and at 8
+threads flipped the same 17,601 cells.
