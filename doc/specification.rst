@@ -582,8 +582,10 @@ buffers that place their mean arrival at SS 30 ps before the mean
 register. Sign-off holds every register on a port path within 5% of the
 period (44.5 ps) of the mean at every corner, which bounds that lead, and
 the branch is kept within 36 ps of the mean at both SS and FF. Its delay
-buffers are SLVT, as the register tree's are, so that the lead scales
-between the corners as the tree does. The hop between the two stages then lies within one branch. The
+buffers are SLVT. RVT delay buffers gain more than the tree from SS
+to FF, so a branch of them that is 36 ps early at SS is more than 44.5 ps
+early at FF; with SLVT ones the branch is about 30 ps early at SS and
+17 ps at FF. The hop between the two stages then lies within one branch. The
 outputs keep their hold, because the ``pt_out`` paths run the length of the
 spine (at least 145 ps of hold at FF in T9), and the earlier launch adds
 to their setup slack (77 ps at SS in T9). The ``pt_in`` paths keep more

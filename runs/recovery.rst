@@ -444,10 +444,29 @@ ends lie and where the stops happened, not read from the router.
 The ECO stage (``flow/eco.tcl``) now removes, before its route, the wires
 of every kept net with a wire end on a gcell line inside one of its own
 standard-cell pins (45 nets on T8, 43 on T8e's second input, about 20 s).
-Macro pins are left out, since their access points lie on the ends. This
-was not yet shown by a full ECO route. The routing stage's own reroute
-after antenna repair works on a routed database too and could meet the same
-stop, which no run has done so far.
+Macro pins are left out, since their access points lie on the ends.
+
+Run T8e2 repeated T8e's case with the fix: the ECO stage of ``79d8cdf``
+with ``flow/eco.tcl`` patched, on T8's routed database, at 6 threads beside
+other runs. It changed the same 139 cells and removed the wires of the
+same 2,225 nets, and of 44 more with such ends. The first route attempt
+ended with no marker, and no DRT-1231, in 1 hour 38 minutes.
+
+The router's markers after each iteration were as follows.
+
+=============== ================= ================= =================
+After iteration T8e, attempt 1    T8e, attempt 2    T8e2
+=============== ================= ================= =================
+0               2,534             3,035             2,644
+1               750               755               759
+2               stopped, SI pin   stopped, D pin    720
+3               -                 -                 6
+4               -                 -                 0
+=============== ================= ================= =================
+
+Its extraction then read setup +9.4 ps at SS and hold +7.0 ps at FF. The
+routing stage's own reroute after antenna repair works on a routed
+database too and could meet the same stop, which no run has done so far.
 
 3. Insertion delay of the top and its trunk
 ===========================================
