@@ -799,6 +799,13 @@ proc reorder_scan_chains {report_file} {
     foreach item [lsort -integer -index 0 [lsort -index 1 $keyed]] {
       lappend sorted {*}[order_strip [lindex $item 2]]
     }
+    # Every scan input of the clock's chains is taken off before any chain
+    # is joined again, since flops move between chains. Run T11 took them
+    # off chain by chain and left 1,615 scan inputs undriven.
+    foreach flop $pool {
+      [$flop findITerm SI] disconnect
+    }
+
     set start 0
     set index 0
     foreach bit $bits chain $chains {
@@ -806,11 +813,6 @@ proc reorder_scan_chains {report_file} {
       set members [lrange $sorted $start [expr {$start + $length - 1}]]
       incr start $length
       set order [arrange_chain [leaf_order $members]]
-
-      # Every scan input and the way out are taken off, then joined again
-      foreach flop [dict get $chain flops] {
-        [$flop findITerm SI] disconnect
-      }
       set previous [dict get $chain head]
       foreach flop $order {
         [$flop findITerm SI] connect $previous
@@ -846,7 +848,24 @@ proc reorder_scan_chains {report_file} {
     }
   }
   close $report
+  check_scan_inputs
   return $summary
+}
+
+# Every scan flop's input must be driven once the chains are joined
+proc check_scan_inputs {} {
+  set undriven 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm SI] getNet]
+      if {$net eq "NULL" || ([$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]] == 0)} {
+        incr undriven
+      }
+    }
+  }
+  if {$undriven > 0} {
+    error "scan order: $undriven scan inputs left undriven"
+  }
 }
 
 # The chain report that the scan shift check reads, with the partitions'
