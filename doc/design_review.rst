@@ -256,7 +256,7 @@ covering test or run.
        each partition's registers and the top's is reported at SS and FF,
        and sign-off's port skew check holds every register on a port path
        within 5% of the period of the mean at every corner.
-     - run T11: tree report and sign-off ``clocks``
+     - runs T11 and T12: tree report and sign-off ``clocks``
    * - R30
      - A lead set at SS is about two thirds of that at FF, where the
        ``pt_in`` hold is signed off, and the split branches keep their
@@ -266,7 +266,7 @@ covering test or run.
      - The lead is bounded by the port skew limit (44.5 ps) and set to
        30 ps at SS. The hold repair mends what the lead leaves at FF, and
        the run reports the ``pt_in`` hold before repair.
-     - run T11: tree stage before repair and hold cell count
+     - run T12: tree stage before repair and hold cell count
    * - R31
      - A scan hop from a pass-through flip-flop into a register-tree leaf
        launches early and loses the lead and the derate of both branches
@@ -275,7 +275,7 @@ covering test or run.
      - Such hops are few, because the pass-through leaves lie at the south
        end and lead the chains that hold them. The hold repair covers them
        with the ungated class's margin.
-     - run T11: hold repair and sign-off ``shift`` hold
+     - run T12: hold repair and sign-off ``shift`` hold
    * - R32
      - The plan said that a hop within one leaf keeps its clock-to-output
        delay as hold slack. The leaf net's wires still carry the 5% derate,
@@ -292,7 +292,7 @@ covering test or run.
      - medium
      - No change in release 1.1. The SRAM class keeps its own margin at
        both repair stages, and its inputs' hold at FF is signed off.
-     - run T11: sign-off ``slack`` at FF
+     - run T12: sign-off ``slack`` at FF
    * - R34
      - Section 10.1 described two branches from the pin buffer, while 10.4
        added a third for the pass-through stages.
@@ -307,17 +307,17 @@ covering test or run.
      - The stages report both choices. T9's flow read input ports up to
        4.7 ps better than sign-off, which the 6 ps base margin covers; the
        routed top's last repair and sign-off judge the rest.
-     - run T11: sign-off ``slack`` at FF
+     - run T12: sign-off ``slack`` at FF
    * - R36
      - The margins were measured on T9, whose tree, chains and branches
        the plan changes, and the plan names no margin for the
        pass-through branch, ``clk_reg``, ``tck`` or reset paths.
      - medium
-     - The classes' losses are measured again on the first 1.1 run with
+     - The classes' losses are measured again on the first complete 1.1 run with
        the same script, and the margins are revised if a class lost more.
        ``clk_reg``, ``tck`` and the pass-through branch fall in the
        ungated class, whose worst loss in T9 was 5.9 ps.
-     - run T11: ``scripts/sta/hold_classes.tcl``
+     - run T12: ``scripts/sta/hold_classes.tcl``
    * - R37
      - The plan did not say in which modes and corners hold is repaired,
        and scan hops exist only with scan enable on.
@@ -325,7 +325,7 @@ covering test or run.
      - The flow's constraints leave ``scan_en`` free, so shift hops are
        timed at the core period, and hold is repaired at SS and FF.
        ``shift`` and ``mbist`` are judged at sign-off.
-     - run T11: sign-off ``slack``
+     - run T12: sign-off ``slack``
    * - R38
      - The rule that falling-edge flip-flops lead their chain conflicts
        with ordering leaves from south to north.
@@ -333,7 +333,7 @@ covering test or run.
      - Falling-edge flip-flops lead their chain wherever they stand, which
        leaves one hop from the last of them to the first rising-edge
        flip-flop.
-     - run T11: scan shift simulation
+     - run T12: scan shift simulation
 
 3. Results
 ==========
@@ -396,15 +396,18 @@ R26     closed: P5 drops 0.30% and 0.27% against 0.4%
 R27     recorded in ``runs/closure.rst``, section 13
 R28     closed: T6's global route has no overflow and its detailed route
         no marker
-R29     open: to be shown by run T11
-R30     open: to be shown by run T11
-R31     open: to be shown by run T11
+R29     recorded: T11's sign-off ``clocks`` passed port skew at every
+        corner (33.0 ps worst against 44.5 ps); the partition balance at FF
+        is not yet reported
+R30     open: T11's sign-off passed hold at FF (+1.4 ps), but its scan
+        chains were broken (``runs/recovery.rst``, section 5); T12 to show
+R31     open: as R30
 R32     recorded: T9's hops within a leaf had 21.6 ps of hold on average
 R33     open: no change in release 1.1
 R34     closed in the specification
-R35     open: to be shown by run T11
-R36     open: to be shown by run T11
-R37     open: to be shown by run T11
-R38     closed in the specification; the scan shift simulation of run T11
-        to follow
+R35     open: as R30
+R36     open: the classes' losses are to be measured again on T12
+R37     open: as R30
+R38     closed in the specification; the scan shift simulation waits for
+        T12
 ======= ===================================================================

@@ -575,3 +575,90 @@ mirrored cell, because the placer orders its cells by address inside a
 session; the mirroring now runs on one thread in a session of its own on
 the written database, and three such runs on one database at 1 and at 8
 threads flipped the same 17,601 cells.
+
+5. Run T11
+==========
+
+Run T11 took trial F2's global-route database (commit ``79d68c6``) through
+detailed route, the ECO stage, the final stage and the GDS with make's
+default thread counts, and then ``signoff run --record`` at the top, with
+the partition's views and sign-off record of P8 (byte for byte those of
+P7).
+
+=============================== ==========================================
+Stage                           Result
+=============================== ==========================================
+global route, after repair      setup +19.6 ps at SS, hold +6.3 ps at FF,
+                                104 hold cells, no overflow
+detailed route                  0 markers (14 threads)
+routed, extracted               setup +1.6 ps at SS, hold +1.6 ps at FF
+                                (``u_passthru.south_stage[72]``/SI),
+                                19 slew misses
+ECO                             3 slew buffers and 15 Vt swaps; the wires
+                                of 7,053 nets removed, and of 34 more with
+                                a wire end in their own pin; 0 markers
+                                after 3 iterations, no DRT-1231
+after the ECO, extracted        setup -1.2 ps at SS (3 endpoints), hold
+                                +2.6 ps at FF
+=============================== ==========================================
+
+This was the first ECO of a 1.1 build that inserted cells, and its route
+ended clean on its first attempt, as T8e2's did (section 2).
+
+Sign-off failed two checks. ``structure`` found 1,615 scan inputs
+undriven: the scan order of the tree stage took the scan inputs off one
+chain at a time, so a flip-flop that moved from a chain joined later to a
+chain joined earlier lost its input again. Trials B to F2 carried the
+same fault, so their hold cell counts leave out the hops into those
+flip-flops. The tree stage now takes every scan input of a clock's chains
+off before it joins any, and stops if any scan input is left undriven
+(commit ``ce626f0``). On T10's tree the fixed order left no scan input
+undriven, the five chains walked again afterwards (32, 33, 43, 44 and 45)
+had their stitched lengths, and the check failed as it must once one scan
+input was taken off. ``slack``
+found setup at SS short by 1.2 ps in ``func`` and ``mbist``
+(``u_dispatch.ref_head_data[44]`` into ``u_dispatch.class_data[64]``, 3
+endpoints), as the ECO's own extraction read it; the ECO's repair of the
+routed top had stopped there. Hold passed in every mode at SS and FF.
+
+The other checks passed but ``drc``, which stays open on its ``tool:`` row
+(1,557 M4.W.3 markers in the 252 windows that this run drew), so the
+verdict was SIGNOFF FAIL with 25 checks passed (``runs/signoff_bsr_top_T11.txt``).
+The figures that release 1.1 names are given below against T9's record.
+
+====================================================== ============== ==============
+Figure                                                 T9             T11
+====================================================== ============== ==============
+hold cells at the top (tree stage, global route)       7,670 (6,333,  1,851 (1,747,
+                                                       1,337)         104), with the
+                                                                      fault above
+standard cells at the top, taps and fillers aside      47,517         41,722
+standard-cell area with taps (um2)                     7,064.3        6,510.6
+sign-off power at the virus workload, whole block      391.57 mW      391.59 mW
+top's own power (less four times P7's 79.36 mW)        74.13 mW       74.15 mW
+mean clock latency at SS (sign-off)                    465.7 ps       463.3 ps
+setup at SS, worst mode (sign-off)                     +5.1 ps        -1.2 ps
+hold, worst mode and corner (sign-off)                 +8.1 ps (FF)   +1.4 ps (FF)
+port skew of ``clk`` registers, worst corner           24.4 ps (SS)   33.0 ps (SS)
+drop on VDD and VSS at the virus power (sign-off)      1.74%, 1.78%   1.74%, 1.78%
+====================================================== ============== ==============
+
+The top's own power did not fall. The combinational power fell by 0.40 mW
+with the hold cells, and the clock power rose by 0.32 mW (6.48 to
+6.80 mW), with the pass-through branch's 49 buffers added to the tree;
+how the rise splits between them and the rest of the tree was not
+measured.
+``scripts/power/bump_currents.py``, the own scripts and the summed drop at
+1.25 times the power were not run on T11, whose scan chains are broken.
+
+6. Run T12 to global route
+==========================
+
+Run T12 is the tree stage and global route of ``ce626f0`` (the fixed scan
+order) on T10's placement, at 8 threads. With every scan hop now timed,
+the tree stage inserted 1,813 hold cells (F2, with 1,615 hops untimed:
+1,747) and global route 93. Hold at FF before the tree's repair was
+-53.3 ps (TNS -14,593 ps); after global route's repair setup was
++20.0 ps at SS and hold +6.4 ps at FF, with no overflow, 1,906 hold cells
+in all, 41,780 standard cells and 6,516.3 um2 of cell area with taps.
+T12 was not routed in this session.

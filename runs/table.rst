@@ -24,7 +24,11 @@ The runs are listed below, oldest first. ``a657782+`` is that commit's RTL
 with the flow of the working tree that commit ``b788f38`` records; the
 final rows are the flow's own extraction (one set of rules for both
 corners), the sign-off row the command's figures. DRC counts the router's
-markers; the KLayout deck's result is in the record.
+markers; the KLayout deck's result is in the record. ``c173a18-`` is that
+commit's flow without the pass-through branch (trial E of
+``runs/recovery.rst``, section 4), and the 1.1 rows at the clock tree and
+global route are the tree stage's and global route's own figures of trials
+E, F2 (which T11 continued) and T12.
 
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
 Level      Commit   Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Area (um2) Utilization   Record
@@ -75,4 +79,13 @@ bsr_top    944c38e  clock tree   +15.4     0         +10.5  n/a      n/a   6,959
 bsr_top    944c38e  global route +2.5      0         +15.9  0        n/a   7,064.3    n/a           ``runs/closure.rst``
 bsr_top    8857d8d  final (T10)  +5.1      0         +8.1   0        0     7,064.3    80.9%         ``runs/closure.rst``
 bsr_top    8857d8d  sign-off T10 +5.1      0         +8.1   0        tool: 7,064.3    80.9%         ``runs/closure.rst``
+bsr_top    c173a18- clock tree   +15.6     0         +1.9   n/a      n/a   6,494.3    n/a           ``runs/recovery.rst``
+bsr_top    c173a18- global route +12.2     0         +6.3   0        n/a   6,506.6    n/a           ``runs/recovery.rst``
+bsr_top    79d68c6  clock tree   +15.6     0         +2.7   n/a      n/a   6,496.6    n/a           ``runs/recovery.rst``
+bsr_top    79d68c6  global route +19.6     0         +6.3   0        n/a   6,509.9    n/a           ``runs/recovery.rst``
+bsr_top    79d68c6  routed (T11) +1.6      0         +1.6   0        0     6,509.9    n/a           ``runs/recovery.rst``
+bsr_top    79d68c6  ECO (T11)    -1.2      -2.7      +2.6   0        0     6,510.6    80.4%         ``runs/recovery.rst``
+bsr_top    79d68c6  sign-off T11 -1.2      -2.7      +1.4   0        tool: 6,510.6    80.4%         ``runs/recovery.rst``
+bsr_top    ce626f0  clock tree   +15.7     0         +2.7   n/a      n/a   6,503.5    n/a           ``runs/recovery.rst``
+bsr_top    ce626f0  global route +20.0     0         +6.4   0        n/a   6,516.3    n/a           ``runs/recovery.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================

@@ -15,9 +15,10 @@ captured-image buffer, the comparators and defect queues, the register port,
 memory BIST with its TAP, and the 256-bit pass-through bus. The core clock
 is 1.125 GHz (889 ps) at SS.
 
-<img src="runs/bsr_top_final.png" width="320" alt="Routed top"> <img src="runs/bsr_part_final.png" width="200" alt="Routed partition">
+<img src="runs/bsr_top_final.png" width="320" alt="Routed top"> <img src="runs/bsr_part_final.png" width="200" alt="Routed partition"> <img src="runs/bsr_top_T11_final.png" width="320" alt="Routed top, run T11">
 
-*The routed top (run T8) and the routed partition (run P7).*
+*The routed top (run T8) and the routed partition (run P7) of release 1.0,
+and the routed top of run T11 toward release 1.1.*
 
 ## Status
 
@@ -26,16 +27,37 @@ of commit `8857d8d`, with the databases of runs P7 (partition) and T9 (top).
 Its figures are in `runs/signoff.csv`, `runs/signoff_bsr_part.txt` and
 `runs/signoff_bsr_top.txt`. The partition is signed off (SIGNOFF PASS with
 `--release`, 30 checks). The top passes every sign-off check but `drc` and is
-released with that item open. Later commits carry the work toward release 1.1.
+released with that item open. Release 1.0 rebuilds from its commit
+(`git checkout 8857d8d`, then `make -j2 signoff` with the thread counts
+below).
+
+Release 1.1 is not declared. Its changes to the top's clock tree, scan
+order and hold repair are in the specification, section 10, and its runs
+in `runs/recovery.rst`. Run T11 (commit `79d68c6`) cut the top's hold
+cells from 7,670 to 1,851 and its standard cells from 47,517 to 41,722,
+and its ECO route, which inserted cells, ended clean. Its sign-off failed
+`structure` and `constrained` (1,615 scan inputs left undriven by the new
+scan order, fixed in `ce626f0`) and `slack` (setup -1.2 ps at SS on three
+endpoints). Run T12 on `ce626f0` has reached global route, and 1.1 needs
+a complete run of that flow and then a clean `make signoff` of its commit
+on record. The 1.1 targets stand as follows.
+
+| Figure | Release 1.0 (T9) | Release 1.1 target | Best so far |
+|---|---|---|---|
+| Hold cells at the top | 7,670 | at most 2,500 | 1,906 (T12, global route) |
+| Top standard cells | 47,517 | lower | 41,780 (T12, global route) |
+| Top's own power, virus workload | 74.1 mW | lower | 74.2 mW (T11, not lower) |
+| Insertion at SS, partitions / top | 495 / 481 ps | reported | 483 / 478 ps (T12 tree) |
+| Setup at SS, sign-off | +5.1 ps | at least +5.1 ps | -1.2 ps (T11, missed) |
+| Hold, sign-off | +8.1 ps at FF | met | +1.4 ps at FF (T11) |
+| Summed drop at 1.25 times power | 2.56% / 2.57% | at most 3%, not above 1.0's | not yet summed (T11 top: 1.74% / 1.78%) |
+| Verdict | PASS / OPEN (`drc`, tool) | the same or better | T11: FAIL |
 
 The open items are these (`signoff/pending` holds the sign-off row):
 
 - `bsr_top:drc` is a `tool:` row. The check reads the partition's SRAM pads
   without the SRAMs' pins (1,440 M4.W.3 markers), and the own check
   `make own-drc-nested-top` finds none with the pins drawn.
-- The ECO stage's detailed route has stopped with DRT-1231 at scan inputs
-  in `u_defect_queue` (cause not found). An ECO of setup alone swaps Vt and
-  routes nothing.
 - The flow reads hold on input ports up to 4.7 ps better than sign-off,
   whose reference register at FF differs.
 - Power and IR drop are estimates resting on the specification's macro
