@@ -662,3 +662,12 @@ the tree stage inserted 1,813 hold cells (F2, with 1,615 hops untimed:
 +20.0 ps at SS and hold +6.4 ps at FF, with no overflow, 1,906 hold cells
 in all, 41,780 standard cells and 6,516.3 um2 of cell area with taps.
 T12 was not routed in this session.
+
+A second round of the ECO stage was tried on T11's ECO output, with that
+database given to the stage as its routed input (trial T11b, in a copy of
+the run). Setup was then the only miss, so the stage took its Vt path:
+one buffer on the failing paths (``place7685``, BUFx5 LVT to SLVT) was
+swapped, every wire was kept, and the flow's extraction read setup
++14.9 ps at SS and hold +2.6 ps at FF. T11b was not signed off, since T11's
+scan chains are broken. The ECO stage's general path can therefore leave
+setup that its own Vt path closes in a second round on the routed result.
