@@ -283,12 +283,12 @@ DRC                   the check reads the partition's SRAM pads without the
                       row); the own check over all 52 SRAMs with their pins
                       finds none
 ECO route             the ECO's route stopped with DRT-1231 (no access
-                      point) at the scan input of
-                      ``u_defect_queue.g_queue[1].g_entry[9].entry[11]``,
-                      in T7 and again in T8e, and the cause is not known.
-                      Where setup is the only miss, the ECO now swaps Vt
-                      alone and routes nothing (T9); any other repair still
-                      takes that route
+                      point) in T7 and T8e; the cause is a routed wire end
+                      on a router window line inside the pin, and the ECO
+                      stage now removes such nets' wires first
+                      (``runs/recovery.rst``, section 2); T8e's case and
+                      T11's ECO then routed clean. This release's views
+                      come from T9, which needed no such route
 hold on input ports   the flow reads hold against the reference register
                       that sign-off takes at SS; at FF sign-off takes one
                       whose clock arrives 4.7 ps earlier (T9), so the flow
