@@ -559,9 +559,9 @@ flip-flop, and no chain ends on the first stage of a synchronizer.
 10.3 Port budgets
 -----------------
 
-Every top stage from the tree on reads its parasitics before the
-constraints, and chooses each port budget's reference register at SS, as
-sign-off does. Hold on the port paths at FF is then read against that
+Every top stage from the tree on reads the constraints again once its
+parasitics are estimated or extracted, and chooses each port budget's
+reference register at SS, as sign-off does. Hold on the port paths at FF is then read against that
 register, while sign-off at FF takes the register nearest the FF mean. The
 stages report both choices.
 
