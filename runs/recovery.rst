@@ -661,7 +661,8 @@ the tree stage inserted 1,813 hold cells (F2, with 1,615 hops untimed:
 -53.3 ps (TNS -14,593 ps); after global route's repair setup was
 +20.0 ps at SS and hold +6.4 ps at FF, with no overflow, 1,906 hold cells
 in all, 41,780 standard cells and 6,516.3 um2 of cell area with taps.
-T12 was not routed in this session.
+Its detailed route (14 threads) ended with no marker; its ECO, final
+stage and sign-off were not run in this session.
 
 A second round of the ECO stage was tried on T11's ECO output, with that
 database given to the stage as its routed input (trial T11b, in a copy of

@@ -88,4 +88,5 @@ bsr_top    79d68c6  ECO (T11)    -1.2      -2.7      +2.6   0        0     6,510
 bsr_top    79d68c6  sign-off T11 -1.2      -2.7      +1.4   0        tool: 6,510.6    80.4%         ``runs/recovery.rst``
 bsr_top    ce626f0  clock tree   +15.7     0         +2.7   n/a      n/a   6,503.5    n/a           ``runs/recovery.rst``
 bsr_top    ce626f0  global route +20.0     0         +6.4   0        n/a   6,516.3    n/a           ``runs/recovery.rst``
+bsr_top    ce626f0  routed (T12) n/r       n/r       n/r    0        0     6,516.3    n/a           ``runs/recovery.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================

@@ -38,7 +38,7 @@ cells from 7,670 to 1,851 and its standard cells from 47,517 to 41,722,
 and its ECO route, which inserted cells, ended clean. Its sign-off failed
 `structure` and `constrained` (1,615 scan inputs left undriven by the new
 scan order, fixed in `ce626f0`) and `slack` (setup -1.2 ps at SS on three
-endpoints). Run T12 on `ce626f0` has reached global route, and 1.1 needs
+endpoints). Run T12 on `ce626f0` is routed with no marker, and 1.1 needs
 a complete run of that flow and then a clean `make signoff` of its commit
 on record. The 1.1 targets stand as follows.
 
