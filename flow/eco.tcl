@@ -7,8 +7,24 @@ source flow/common.tcl
 source flow/reports.tcl
 source flow/corners.tcl
 
+# A round reads the routed database and writes its result for the next
+# stage. Where the first round took the general path (cells inserted or
+# resized, nets routed again) and its own extraction still reads setup
+# under the margin or hold under zero, a second round runs on that result in
+# a session of its own (ECO_ROUND=2). In T11 the general path left setup at
+# -1.2 ps, which a second round's Vt swap closed (+14.9 ps, one swap, no
+# route; trial T11b). There is no third round: what the second leaves goes
+# to sign-off.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+  set eco_input $build_dir/5_route.odb
+  set eco_suffix ""
+} else {
+  set eco_input $scratch_dir/5_eco_round1.odb
+  set eco_suffix "_round$eco_round"
+}
 set ::clock_tree_built 1
-read_db $build_dir/5_route.odb
+read_db $eco_input
 source flow/$level/layers.tcl
 read_corners
 set block [ord::get_db_block]
@@ -30,7 +46,7 @@ proc extract {odb_file} {
   }
 }
 
-extract $build_dir/5_route.odb
+extract $eco_input
 
 # The SDC comes after the parasitics, so that the port budgets' reference
 # registers are those of sign-off at SS (flow/port_references.tcl)
@@ -51,7 +67,7 @@ proc electrical_report {file_name} {
   return $counts
 }
 
-lassign [electrical_report $reports/5_eco_before.txt] slew_before load_before
+lassign [electrical_report $reports/5_eco${eco_suffix}_before.txt] slew_before load_before
 set timing_before [report_corner_slack "routed"]
 puts $timing_before
 puts "Routed: $slew_before slew and $load_before load violations"
@@ -70,9 +86,9 @@ set hold_before [lindex [corner_slack fast min] 0]
 set setup_repair [expr {$setup_before < $eco_setup_margin}]
 set hold_repair [expr {$hold_before < 0}]
 set repairs [expr {$slew_before + $load_before + $setup_repair + $hold_repair}]
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $reports/5_eco_before.txt
-report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 >> $reports/5_eco_before.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $reports/5_eco_before.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $reports/5_eco${eco_suffix}_before.txt
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 >> $reports/5_eco${eco_suffix}_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $reports/5_eco${eco_suffix}_before.txt
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -249,7 +265,7 @@ if {$repairs > 0 && !$vt_done} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/5_eco${eco_suffix}_congestion.rpt
 
   # The router keeps a net's old wires unless they are removed. Nets of the
   # cells around a new or resized cell lose theirs too, so that the new
@@ -382,7 +398,7 @@ if {$repairs > 0 && !$vt_done} {
   set routed_file $scratch_dir/5_eco_routed.odb
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     write_db $scratch_dir/5_eco_placed.odb
-    set route_log $build_dir/logs/5_eco_route_$attempt.log
+    set route_log $build_dir/logs/5_eco${eco_suffix}_route_$attempt.log
     set failure ""
     if {![catch {exec env ECO_IN=$scratch_dir/5_eco_placed.odb ECO_OUT=$routed_file \
         openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/eco_route.tcl \
@@ -437,7 +453,8 @@ if {$repairs > 0 && !$vt_done} {
   }
 }
 
-set summary [open $reports/5_eco.txt w]
+set summary [open $reports/5_eco${eco_suffix}.txt w]
+puts $summary "ECO round $eco_round, on [file tail $eco_input]"
 puts $summary "Slew violations before:  $slew_before"
 puts $summary "Load violations before:  $load_before"
 puts $summary $references
@@ -447,11 +464,11 @@ if {$vt_done} {
   set timing_after [report_corner_slack "after ECO"]
   puts $timing_after
   puts $summary $timing_after
-  lassign [electrical_report $reports/5_eco_after.txt] slew_after load_after
+  lassign [electrical_report $reports/5_eco${eco_suffix}_after.txt] slew_after load_after
   puts $summary "Slew violations after:   $slew_after"
   puts $summary "Load violations after:   $load_after"
-  report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $reports/5_eco_after.txt
-  report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $reports/5_eco_after.txt
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $reports/5_eco${eco_suffix}_after.txt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $reports/5_eco${eco_suffix}_after.txt
   # The swaps go onto the routed database in a session of their own
   # (flow/eco_swap.tcl), since this session's timer updates took the
   # swapped cells' wires away
@@ -465,25 +482,36 @@ if {$vt_done} {
     }
   }
   close $stream
-  exec env ECO_IN=$build_dir/5_route.odb ECO_OUT=$build_dir/5_eco.odb ECO_SWAPS=$swap_file \
+  exec env ECO_IN=$eco_input ECO_OUT=$build_dir/5_eco.odb ECO_SWAPS=$swap_file \
     openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/eco_swap.tcl \
     >@ stdout 2>@ stderr
   puts $summary "Swaps applied to the routed database, every wire kept (flow/eco_swap.tcl)"
 } elseif {$repairs == 0} {
   puts $summary "No repair needed; the routed database goes on unchanged"
-  file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+  file copy -force $eco_input $build_dir/5_eco.odb
 } elseif {$failure ne ""} {
   puts $summary "ECO round failed, $failure; the routed database goes on unchanged"
   puts "ECO round failed, $failure; the routed database goes on unchanged"
-  file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+  file copy -force $eco_input $build_dir/5_eco.odb
 } else {
-  lassign [electrical_report $reports/5_eco_after.txt] slew_after load_after
+  lassign [electrical_report $reports/5_eco${eco_suffix}_after.txt] slew_after load_after
   set timing_after [report_corner_slack "after ECO"]
   puts $timing_after
   puts $summary "Slew violations after:   $slew_after"
   puts $summary "Load violations after:   $load_after"
   puts $summary $timing_after
   puts "After ECO: $slew_after slew and $load_after load violations"
+  set setup_after [lindex [corner_slack slow max] 0]
+  set hold_after [lindex [corner_slack fast min] 0]
+  if {$eco_round == 1 && ($setup_after < $eco_setup_margin || $hold_after < 0)} {
+    puts $summary [format "Setup %.1f ps at SS, hold %.1f ps at FF after the route: second round (5_eco_round2.txt)" \
+      $setup_after $hold_after]
+    close $summary
+    file copy -force $routed_file $scratch_dir/5_eco_round1.odb
+    exec env ECO_ROUND=2 openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+      flow/eco.tcl >@ stdout 2>@ stderr
+    exit
+  }
   file copy -force $routed_file $build_dir/5_eco.odb
 }
 close $summary
