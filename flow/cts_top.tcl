@@ -970,7 +970,11 @@ proc build_passthru_branch {report} {
     lappend old_nets [$iterm getNet]
     $iterm disconnect
   }
-  set removed [remove_idle_clock_buffers [lsort -unique $old_nets]]
+  # Nets are sorted by name. Handles sort by memory address, so the buffers
+  # were taken out, and their database slots reused, in an order that
+  # differed between two runs of this stage on the same placement
+  set old_names [lsort -unique [lmap net $old_nets {$net getName}]]
+  set removed [remove_idle_clock_buffers [lmap name $old_names {$block findNet $name}]]
 
   set port_net [output_net [inserted_inst clkbuf_port]]
   set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]

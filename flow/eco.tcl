@@ -222,6 +222,25 @@ if {$repairs > 0 && !$vt_done} {
   if {!$incremental_open} {
     global_route -start_incremental
   }
+
+  # Nets that the repair makes or changes need an estimate. Without one the
+  # timer gave them wire load models, with no wire at all: T12's first round
+  # found no setup miss after its slew buffers on the -14.8 ps path, and its
+  # route then read -20.5 ps. The placement estimate is set up first and the
+  # extraction read again over it, so unchanged nets keep their extracted
+  # values and changed ones are estimated.
+  set slack_extracted [list [corner_slack slow max] [corner_slack fast min]]
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $scratch_dir/5_eco.spef
+  }
+  puts [report_corner_slack "routed, estimates set"]
+  foreach before [concat {*}$slack_extracted] after [concat [corner_slack slow max] [corner_slack fast min]] {
+    if {abs($before - $after) > 0.01} {
+      error "ECO: the extraction read over the estimates gives other slack than the extraction alone"
+    }
+  }
+
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]

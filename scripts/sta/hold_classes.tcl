@@ -25,11 +25,14 @@ set hold_uncertainty 8e-12
 # Constraints and references
 # ----------------------------------------------------------------------------
 
-# Each stage reads the SDC at its own point: flow/groute.tcl before its
-# parasitics (HOLD_SDC before), flow/final.tcl after them (after) and
-# flow/cts.tcl at load and again on the tree's estimates (both). The port
-# budgets' reference registers are chosen as the SDC is read, so each
-# reading is recorded.
+# Each stage reads the SDC at its own point: flow/final.tcl after the
+# parasitics (HOLD_SDC after), and flow/cts.tcl and flow/groute.tcl at load
+# and again on their estimates (both; T9's global route read it at load
+# only, before). The port budgets' reference registers are chosen as the
+# SDC is read, so each reading is recorded. Release 1.1's top stages rank
+# the references at SS with flow/port_references.tcl before the first
+# reading (HOLD_REFERENCES_FIRST=1); T9's stages did so only after the
+# parasitics.
 proc read_constraints {label} {
   global sdc_file summary
   array unset ::clock_arrival::chosen
@@ -43,6 +46,10 @@ set ::clock_tree_built 1
 read_db $database
 source flow/$level/layers.tcl
 read_corners
+set references_first [expr {[info exists ::env(HOLD_REFERENCES_FIRST)] && $::env(HOLD_REFERENCES_FIRST)}]
+if {$references_first} {
+  source flow/port_references.tcl
+}
 if {$sdc_order in {before both}} {
   read_constraints load
 }
@@ -108,7 +115,7 @@ switch -- $parasitics {
   }
 }
 if {$sdc_order eq "after"} {
-  if {[file exists flow/port_references.tcl]} {
+  if {!$references_first && [file exists flow/port_references.tcl]} {
     source flow/port_references.tcl
   }
   read_constraints parasitics
