@@ -989,6 +989,7 @@ proc build_passthru_branch {report} {
     expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
   }}} [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]]
   set groups [expr {([llength $sorted] + $group_size - 1) / $group_size}]
+  set leaves {}
   set sum_x 0
   set sum_y 0
   for {set g 0} {$g < $groups} {incr g} {
@@ -1001,6 +1002,7 @@ proc build_passthru_branch {report} {
       set y [expr {$y + $pin_y / [llength $members]}]
     }
     set leaf [odb::dbInst_create $block $leaf_master clkbuf_passthru_$g]
+    lappend leaves $leaf
     $leaf setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
     $leaf setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_passthru_$g]
@@ -1020,7 +1022,30 @@ proc build_passthru_branch {report} {
   puts $report [format "pass-through branch: %d registers, %d leaf buffers, %d tree buffers taken out" \
     [llength $flops] $groups $removed]
 
+  # Leaf cell
+  # BUFx12 leaves of 16 registers took 0.58 mW of the branch's 0.68 mW at
+  # the virus workload in T12, where the register tree's BUFx8 leaves drive
+  # about 27 registers each. The smallest cell that keeps the registers'
+  # clock slew within the tree's 50 ps target at SS is taken.
   set pins [lmap flop $flops {pin_of [$flop findITerm CLK]}]
+  foreach cell {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} {
+    foreach leaf $leaves {
+      $leaf swapMaster [[ord::get_db] findMaster $cell]
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set worst_slew 0
+    foreach pin $pins {
+      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    }
+    puts $report [format "leaf buffers as %-20s worst register clock slew %5.1f ps at SS" $cell $worst_slew]
+    if {$worst_slew <= 50} {
+      break
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
   set buffers {}
   for {set round 0} {$round < 40} {incr round} {
     lassign [branch_offsets $pins] slow fast

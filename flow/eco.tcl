@@ -75,11 +75,12 @@ puts "Routed: $slew_before slew and $load_before load violations"
 # Slack moves by a few picoseconds from global route to extraction (T6:
 # hold -1.3 ps at FF after a repair to +8.0 ps; T7: setup -13.0 ps at SS
 # after +5.0 ps, hold -2.9 ps at FF after +12.0 ps)
-# Setup is repaired to a margin of 5 ps. T8's flow read port paths against
-# another reference register than sign-off (5.8 ps on cap_data[16], which
-# T8e's 5 ps did not cover); this stage now reads them against sign-off's
-# (flow/port_references.tcl, runs/closure.rst, section 18)
-set eco_setup_margin 5
+# Setup is repaired to a margin of 8 ps, above release 1.1's sign-off
+# target of +5.1 ps. The flow's extraction and sign-off read the same setup
+# on T12 (-20.5 ps on scan_out[33]). The hold repair keeps the same margin:
+# without it T12's 21 port hold buffers took setup from +12.0 to +4.2 ps in
+# a trial session, and with it setup stayed at +12.0 ps.
+set eco_setup_margin 8
 set eco_hold_margin 3
 set setup_before [lindex [corner_slack slow max] 0]
 set hold_before [lindex [corner_slack fast min] 0]
@@ -248,7 +249,7 @@ if {$repairs > 0 && !$vt_done} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   }
   if {$hold_repair} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   }
 
   # Only new and resized cells move in legalization, two sites clear of
