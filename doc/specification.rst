@@ -579,7 +579,8 @@ one of the 256 needed delay cells. Both pass-through stages (512
 flip-flops, which stand together at the south end next to the ``pt_in``
 pins) are hung on a branch of their own from the pin buffer, with delay
 buffers that place their mean arrival at SS 30 ps before the mean
-register. Sign-off holds every register on a port path within 5% of the
+register. Its leaves drive 16 registers each and take the smallest SLVT
+buffer that keeps the registers' clock slew within 50 ps at SS. Sign-off holds every register on a port path within 5% of the
 period (44.5 ps) of the mean at every corner, which bounds that lead, and
 the branch is kept within 36 ps of the mean at both SS and FF. Its delay
 buffers are SLVT. RVT delay buffers gain more than the tree from SS
@@ -616,5 +617,9 @@ partition clock pin                          15           9
 
 The margins add to the constraints' 8 ps of hold uncertainty. The hold
 repair must leave at least 10 ps of setup slack at SS on every path that it
-changes. The routed top gets a last repair of setup to 5 ps and hold to
-3 ps before sign-off.
+changes. The routed top gets a last repair of setup to 8 ps and hold to
+3 ps before sign-off, whose hold repair leaves 8 ps of setup. That repair
+times its new nets with placement estimates and every other net with the
+extraction. The losses measured on release 1.1's first complete run
+(T12) exceeded the ungated margin on input ports and on the pass-through
+branch, which the last repair covers in release 1.1.

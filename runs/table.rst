@@ -88,5 +88,10 @@ bsr_top    79d68c6  ECO (T11)    -1.2      -2.7      +2.6   0        0     6,510
 bsr_top    79d68c6  sign-off T11 -1.2      -2.7      +1.4   0        tool: 6,510.6    80.4%         ``runs/recovery.rst``
 bsr_top    ce626f0  clock tree   +15.7     0         +2.7   n/a      n/a   6,503.5    n/a           ``runs/recovery.rst``
 bsr_top    ce626f0  global route +20.0     0         +6.4   0        n/a   6,516.3    n/a           ``runs/recovery.rst``
-bsr_top    ce626f0  routed (T12) n/r       n/r       n/r    0        0     6,516.3    n/a           ``runs/recovery.rst``
+bsr_top    ce626f0  routed (T12) -14.8     -20.0     -8.1   0        0     6,516.3    n/a           ``runs/recovery.rst``
+bsr_top    fd00893  ECO (T12)    -20.5     -20.5     +2.2   0        0     6,518.9    80.4%         ``runs/recovery.rst``
+bsr_top    fd00893  sign-off T12 -20.5     -20.5     +2.3   0        tool: 6,518.9    80.4%         ``runs/recovery.rst``
+bsr_top    d3151e5  ECO (T12e)   +12.7     0         +1.8   0        0     6,519.1    n/a           ``runs/recovery.rst``
+bsr_top    d3151e5  clock tree   +14.5     0         +4.9   n/a      n/a   6,505.4    n/a           ``runs/recovery.rst``
+bsr_top    d3151e5  global route +19.3     0         +6.3   0        n/a   6,515.1    n/a           ``runs/recovery.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
