@@ -17,16 +17,17 @@ specified in the interface document (Wismar-BSR Interface Specification),
 and the clocking and floorplan in the Wismar-BSR Engine Specification. This
 document gives what the chip needs beyond them.
 
-The partition is signed off; the top passes every sign-off check but
-``drc``, which stays open as a ``tool:`` row (section 9). Every figure
-below names the run that gave it. P7 and T8 are the partition and the top
-as a clean checkout of ``f9268ad`` built them (``runs/closure.rst``,
-section 17), and T9 is T8's routed database after the ECO stage of
-``4144322``, which swapped seven cells to a faster Vt and left every wire
-as it was (section 18); T8's figures of the tree, the outline, the pins
-and the grid hold for T9. P8 and T10, a clean build of the release's
-flow (section 19), gave the same sign-off figures. T6 is an earlier top run, named where a figure
-was not measured again. Section 9 lists what is still open.
+These notes describe release 1.1. The partition is signed off; the top
+passes every sign-off check but ``drc``, which stays open as a ``tool:``
+row (section 9). Every figure below names the run that gave it. T13 is
+release 1.1's top and P9 its partition, both from one run of
+``make -j2 signoff`` on ``d3151e5`` (``runs/recovery.rst``, section 9). P9's
+views are P7's byte for byte, so the partition's figures keep P7's name,
+and T13 keeps T8's outline, pins and grid (the pin and outline lists of
+the two databases are equal). Release 1.0's figures (T9) are in the
+release 1.0 commit's copy of this document. T6 is an earlier top run,
+named where a figure was not measured again. Section 9 lists what is
+still open.
 
 2. Hand-off views
 =================
@@ -62,7 +63,7 @@ four instances.
 3. Outline and pins
 ===================
 
-The top is a rectangle of 337.176 x 366.66 um (run T8). It routes signals
+The top is a rectangle of 337.176 x 366.66 um (runs T8 and T13). It routes signals
 on M1 to M7, and M8 and M9 carry only power. The partition is 116.91 x
 171.99 um (run P7) and routes on M1 to M6.
 
@@ -116,18 +117,19 @@ partition and 2.0% at the top. No share of it is left for the drop in the
 bumps, the package or the chip's own distribution, which the chip must hold
 on its own.
 
-The grid and the drop of the closure runs are given below (run T8 of the
-top, P7 of the partition, ``runs/closure.rst``). They rest on the
+The grid and the drop are given below (run T13 of the top, P7 of the
+partition, ``runs/recovery.rst`` and ``runs/closure.rst``). They rest on the
 specification's macro powers added to the macros' own Liberty power, so
 the drop and the power are estimates.
 
 =============================== ===============================================
-Item                            Run T8
+Item                            Run T13
 =============================== ===============================================
 M7 straps                       0.544 um, a VDD and VSS pair every 5.4 um
 M8 straps                       2.0 um at 1.0 um spacing, a pair every 6.0 um
 M9 straps                       2.0 um at 1.0 um spacing, a pair every 6.0 um
 power, virus workload           391.6 mW, the partitions included
+                                (74.1 mW the top's own)
 drop at the top                 1.74% on VDD (12.2 mV), 1.78% on VSS
                                 (12.5 mV), against 2.0%
 drop in the partition (P7)      0.30% on VDD, 0.27% on VSS, against 0.4%
@@ -145,42 +147,47 @@ whose bumps differ must analyse the block again.
 
 The block has three clocks, each asynchronous to the others. The table
 gives their periods and the mean clock arrival at the registers that
-sign-off reports for run T8. In ``shift`` all three run at
+sign-off reports for run T13. In ``shift`` all three run at
 10 ns and must be in phase, because ``scan_en`` is timed on ``clk`` alone.
 
 =========== ================== ========== ========== ==========
 Clock       Period             SS (ps)    TT (ps)    FF (ps)
 =========== ================== ========== ========== ==========
-``clk``     889 ps, 10 ns in   465.7      359.5      301.7
+``clk``     889 ps, 10 ns in   464.9      358.7      300.9
             ``shift``
-``clk_reg`` 10 ns              229.2      176.1      147.1
-``tck``     20 ns, 10 ns in    223.3      169.2      140.0
+``clk_reg`` 10 ns              228.2      175.5      146.7
+``tck``     20 ns, 10 ns in    224.8      170.3      141.0
             ``shift``
 =========== ================== ========== ========== ==========
 
 The partitions' registers are balanced to the top's own. Inside the
 partition the insertion from its ``clk`` pin is 206.5 ps at SS and
-137.8 ps at FF (run P7), and after T8's clock tree the flow estimates
-480.7 ps to the top's registers against 495.4 ps to the partitions' at
-SS.
+137.8 ps at FF (run P7), and after T13's clock tree the flow estimates
+478.3 ps to the top's registers against 496.1 ps to the partitions' at
+SS. The partitions' ``clk`` pins then lie at 289.6 ps, 103.2 ps of it in
+three delay buffers that balance them to the top. The 512 pass-through
+registers (``u_passthru``) hang on a branch of their own from the pin
+buffer, which clocks them early, so that ``pt_in`` needs few hold cells.
+In T13's sign-off the earliest of them is 32.5 ps ahead of the mean
+``clk`` arrival at SS and 23.5 ps at FF.
 
 Every port budget of the interface document counts from the mean clock
 arrival at the registers. In the hand-off SDC each budget names, with
 ``-reference_pin``, the register whose arrival is nearest that mean; each
 corner's SDC is measured with that corner alone, so the register can
-differ by corner. In run T8's ``func`` sign-off these are the following
-registers.
+differ by corner. In run T13 these are the following registers, ranked
+at each corner by sign-off's rule on the final extraction.
 
-=========== ========================================= =========================================
-Clock       At SS                                     At FF
-=========== ========================================= =========================================
-``clk``     ``u_dispatch.capture_word[4]$_DFFE_PP_``  ``u_dispatch.class_data[338]$_DFFE_PP_``
-``clk_reg`` ``u_regs.reg_rdata[22]$_SDFFE_PN0P_``     ``u_regs.reg_rdata[22]$_SDFFE_PN0P_``
-``tck``     ``u_tap.data_shift[15]$_DFF_P_``          ``u_tap.data_shift[48]$_DFF_P_``
-=========== ========================================= =========================================
+=========== ========================================================== =====================================
+Clock       At SS                                                      At FF
+=========== ========================================================== =====================================
+``clk``     ``u_defect_queue.g_queue[0].g_entry[8].entry[26]$_DFF_P_`` ``u_capbuf.bist_group[97]$_DFFE_PP_``
+``clk_reg`` ``u_regs.reg_rdata[22]$_SDFFE_PN0P_``                      ``u_regs.reg_rdata[22]$_SDFFE_PN0P_``
+``tck``     ``u_tap.data_shift[48]$_DFF_P_``                           ``u_tap.data_shift[48]$_DFF_P_``
+=========== ========================================================== =====================================
 
 The budgets therefore count from a ``clk`` edge that reaches the block's
-registers about 466 ps after the pin at SS, and the chip's registers at
+registers about 465 ps after the pin at SS, and the chip's registers at
 these ports should be clocked with that insertion in mind.
 
 6. Resets
@@ -209,7 +216,8 @@ Test-Logic-Reset. A memory BIST run must be followed by ``rst_n``.
 Scan test runs with ``test_mode`` at 1, which bypasses the reset
 synchronizers, and ``scan_en`` at 1 while the chains shift at 10 ns. The
 block has 46 chains, each within one clock domain. Their lengths are
-given below, from the scan chain reports of runs P7 and T8.
+given below, from the scan chain reports of runs P7 and T13. The top's
+chains are ordered after its clock tree, by clock leaf and placement.
 
 ============ =========== =========================================== =========
 Chains       Clock       Flip-flops                                  Count
@@ -273,25 +281,30 @@ derated by 10% in the constraints. Figures that rest on them are estimates.
 =============
 
 The items below are open, each with its figure from the run named. The
-partition is signed off at its own level (P7, with ``--release``).
+partition is signed off at its own level (P9, with ``--release``).
 
 ===================== ========================================================
 Item                  State
 ===================== ========================================================
 DRC                   the check reads the partition's SRAM pads without the
-                      SRAMs' pins (1,440 M4.W.3 markers in T9, a ``tool:``
-                      row); the own check over all 52 SRAMs with their pins
-                      finds none
+                      SRAMs' pins (1,557 M4.W.3 markers in T13's windows, a
+                      ``tool:`` row); the own check over all 52 SRAMs with
+                      their pins finds none
 ECO route             the ECO's route stopped with DRT-1231 (no access
                       point) in T7 and T8e; the cause is a routed wire end
                       on a router window line inside the pin, and the ECO
                       stage now removes such nets' wires first
-                      (``runs/recovery.rst``, section 2); T8e's case and
-                      T11's ECO then routed clean. This release's views
-                      come from T9, which needed no such route
+                      (``runs/recovery.rst``, section 2). T13's ECO inserted
+                      11 cells, routed 2,186 nets again and ended with no
+                      marker
 hold on input ports   the flow reads hold against the reference register
-                      that sign-off takes at SS; at FF sign-off takes one
-                      whose clock arrives 4.7 ps earlier (T9), so the flow
-                      reads hold on input ports up to 4.7 ps better than
-                      sign-off (``runs/closure.rst``, section 18)
+                      that sign-off takes at SS; at FF sign-off takes
+                      another, whose clock arrived 9.5 ps later in T13 (the
+                      flow reads port hold worse than sign-off) and 4.7 ps
+                      earlier in T9 (better)
+hold margins          T12's losses exceeded the hold margins of the input
+                      ports and the pass-through branch; the ECO stage
+                      repairs what they leave (9 hold cells in T13), and
+                      the margins are not yet revised
+                      (``runs/recovery.rst``, section 7)
 ===================== ========================================================

@@ -28,7 +28,9 @@ markers; the KLayout deck's result is in the record. ``c173a18-`` is that
 commit's flow without the pass-through branch (trial E of
 ``runs/recovery.rst``, section 4), and the 1.1 rows at the clock tree and
 global route are the tree stage's and global route's own figures of trials
-E, F2 (which T11 continued) and T12.
+E, F2 (which T11 continued), T12 and T13. T13 and P9 are release 1.1's
+run; the final row is the flow's reading with the final stage's SPEF, and
+the ECO row the ECO stage's own extraction.
 
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
 Level      Commit   Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Area (um2) Utilization   Record
@@ -94,4 +96,9 @@ bsr_top    fd00893  sign-off T12 -20.5     -20.5     +2.3   0        tool: 6,518
 bsr_top    d3151e5  ECO (T12e)   +12.7     0         +1.8   0        0     6,519.1    n/a           ``runs/recovery.rst``
 bsr_top    d3151e5  clock tree   +14.5     0         +4.9   n/a      n/a   6,505.4    n/a           ``runs/recovery.rst``
 bsr_top    d3151e5  global route +19.3     0         +6.3   0        n/a   6,515.1    n/a           ``runs/recovery.rst``
+bsr_top    d3151e5  routed (T13) +9.1      0         -0.8   0        0     6,515.1    n/a           ``runs/recovery.rst``
+bsr_top    d3151e5  ECO (T13)    +8.9      0         +3.2   0        0     6,516.4    80.4%         ``runs/recovery.rst``
+bsr_top    d3151e5  final (T13)  +8.9      0         +0.1   0        0     6,516.4    80.4%         ``runs/recovery.rst``
+bsr_part   d3151e5  sign-off P9  +22.1     0         +9.0   0        0     4,006.7    53.2%         ``runs/recovery.rst``
+bsr_top    d3151e5  sign-off T13 +8.9      0         +3.2   0        tool: 6,516.4    80.4%         ``runs/recovery.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
