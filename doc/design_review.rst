@@ -340,7 +340,7 @@ covering test or run.
 
 The results of the covering tests and runs are listed below, on the RTL
 of commit ``a657782`` where a routed run is named. Runs not yet made are
-marked open.
+marked open. T13 is release 1.1's run (``runs/recovery.rst``, section 9).
 
 ======= ===================================================================
 No.     Result
@@ -396,18 +396,31 @@ R26     closed: P5 drops 0.30% and 0.27% against 0.4%
 R27     recorded in ``runs/closure.rst``, section 13
 R28     closed: T6's global route has no overflow and its detailed route
         no marker
-R29     recorded: T11's sign-off ``clocks`` passed port skew at every
-        corner (33.0 ps worst against 44.5 ps); the partition balance at FF
-        is not yet reported
-R30     open: T11's sign-off passed hold at FF (+1.4 ps), but its scan
-        chains were broken (``runs/recovery.rst``, section 5); T12 to show
-R31     open: as R30
+R29     recorded: T13's sign-off ``clocks`` passed port skew at every
+        corner (32.6 ps at SS worst against 44.45 ps); the tree stage reports
+        the partition balance at SS only (partition registers 496.1 ps,
+        top registers 478.3 ps in T13)
+R30     recorded: T13's tree stage placed the branch 28.9 ps ahead at SS
+        and 16.2 ps at FF; the ``pt_in`` hold misses left at extraction
+        (T12: two, -8.1 ps at worst) were repaired by the ECO stage, and
+        T13's sign-off hold at FF is +3.2 ps
+R31     recorded: T13's sign-off passed hold in ``shift`` at FF
+        (+3.2 ps)
 R32     recorded: T9's hops within a leaf had 21.6 ps of hold on average
-R33     open: no change in release 1.1
+R33     open: no change in release 1.1; the SRAM inputs' hold at FF passed
+        at sign-off in T13
 R34     closed in the specification
-R35     open: as R30
-R36     open: the classes' losses are to be measured again on T12
-R37     open: as R30
-R38     closed in the specification; the scan shift simulation waits for
-        T12
+R35     recorded: at FF sign-off took a reference register 9.8 ps later
+        than the flow's (T12), so the flow reads input ports worse than
+        sign-off; T13's sign-off hold at FF is +3.2 ps
+R36     open: measured on T12 (``runs/recovery.rst``, section 7); the input
+        ports, the pass-through branch and some ungated captures lost more
+        than their margins; the revision is proposed and not applied in
+        release 1.1, whose ECO stage repaired the rest (9 hold cells in
+        T13)
+R37     recorded: T13's sign-off ``slack`` in ``func``, ``shift`` and
+        ``mbist`` at SS, TT and FF: every item passed, setup +8.9 ps and
+        hold +3.2 ps at worst
+R38     closed in the specification; the scan shift simulation of T13's
+        netlist (``make own-scan-top``) passed on all 46 chains
 ======= ===================================================================
