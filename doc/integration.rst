@@ -21,7 +21,11 @@ These notes describe release 1.1. The partition is signed off; the top
 passes every sign-off check but ``drc``, which stays open as a ``tool:``
 row (section 9). Every figure below names the run that gave it. T13 is
 release 1.1's top and P9 its partition, both from one run of
-``make -j2 signoff`` on ``d3151e5`` (``runs/recovery.rst``, section 9). P9's
+``make -j2 signoff`` on ``d3151e5`` (``runs/recovery.rst``, section 9).
+The uninterrupted run of ``make -j2 signoff`` on ``e4597c7`` from an empty
+build folder (runs P10 and T14, ``runs/recovery.rst``, section 10) built
+the same databases and views byte for byte, so every T13 and P9 figure
+here is also T14's and P10's. P9's
 views are P7's byte for byte, so the partition's figures keep P7's name,
 and T13 keeps T8's outline, pins and grid (the pin and outline lists of
 the two databases are equal). Release 1.0's figures (T9) are in the

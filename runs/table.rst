@@ -29,7 +29,8 @@ commit's flow without the pass-through branch (trial E of
 ``runs/recovery.rst``, section 4), and the 1.1 rows at the clock tree and
 global route are the tree stage's and global route's own figures of trials
 E, F2 (which T11 continued), T12 and T13. T13 and P9 are release 1.1's
-run; the final row is the flow's reading with the final stage's SPEF, and
+run, and T14 and P10 its uninterrupted repeat, whose databases equal
+theirs byte for byte; the final row is the flow's reading with the final stage's SPEF, and
 the ECO row the ECO stage's own extraction.
 
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
@@ -101,4 +102,6 @@ bsr_top    d3151e5  ECO (T13)    +8.9      0         +3.2   0        0     6,516
 bsr_top    d3151e5  final (T13)  +8.9      0         +0.1   0        0     6,516.4    80.4%         ``runs/recovery.rst``
 bsr_part   d3151e5  sign-off P9  +22.1     0         +9.0   0        0     4,006.7    53.2%         ``runs/recovery.rst``
 bsr_top    d3151e5  sign-off T13 +8.9      0         +3.2   0        tool: 6,516.4    80.4%         ``runs/recovery.rst``
+bsr_part   e4597c7  sign-off P10 +22.1     0         +9.0   0        0     4,006.7    53.2%         ``runs/recovery.rst``
+bsr_top    e4597c7  sign-off T14 +8.9      0         +3.2   0        tool: 6,516.4    80.4%         ``runs/recovery.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================

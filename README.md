@@ -22,18 +22,23 @@ the same in every later run).*
 
 ## Status
 
-Release 1.1 is declared on the flow of commit `d3151e5`, with the
-databases of runs P9 (partition) and T13 (top) of one `make -j2 signoff`
-run from an empty build folder (`runs/recovery.rst`, section 9). It keeps release 1.0's RTL and
-partition (P9's views are P7's byte for byte) and rebuilds the top's clock
-tree, scan order and hold repair (specification, section 10). Its
-figures are in `runs/signoff.csv`, `runs/signoff_bsr_part.txt` and
-`runs/signoff_bsr_top.txt`. Every own script passed on the run
-(`make own-checks`: layout, scan shift on both levels, X check, flat timing
-and the summed drop). The partition is signed off (SIGNOFF PASS with
-`--release`). The top passes every sign-off check but `drc`, which stays
-open on its `tool:` row, and its `--release` run fails on that item
-alone.
+Release 1.1 is declared on commit `e4597c7` (the flow of `d3151e5`). One
+`make -j2 signoff` of that commit, from an empty build folder with the
+Makefile's default threads and nothing given on the command line, ran
+uninterrupted in 4 hours (runs P10 and T14, `runs/recovery.rst`, section
+10) and built databases equal byte for byte to those of runs P9 and T13
+(section 9), whose figures the tables below give. Its top sign-off
+compared itself with `runs/signoff.csv` (T13's figures) and its `record`
+check passed. Release 1.1 keeps release 1.0's RTL and partition (P9's
+views are P7's byte for byte) and rebuilds the top's clock tree, scan
+order and hold repair (specification, section 10). Its figures are in
+`runs/signoff.csv`, `runs/signoff_bsr_part.txt` and
+`runs/signoff_bsr_top.txt`. Every own script passed on T14
+(`make own-checks`: layout, scan shift on both levels, X check, flat
+timing and the summed drop). The partition is signed off (SIGNOFF PASS
+with `--release` on P10). The top passes every sign-off check but `drc`,
+which stays open on its `tool:` row, and its `--release` run fails on
+that item alone.
 
 Release 1.0 stands on the flow of commit `8857d8d` with the databases of
 runs P7 and T9 and rebuilds from it (`git checkout 8857d8d`, then
@@ -42,7 +47,7 @@ and draws its pictures with `xvfb-run`, so install `xvfb` and give
 `THREADS_bsr_part=6 THREADS_bsr_top_5_route=14 THREADS_bsr_top_5_eco=14`
 to repeat its records. The two releases compare as follows.
 
-| Figure | Release 1.0 (T9) | Release 1.1 target | Release 1.1 (T13) |
+| Figure | Release 1.0 (T9) | Release 1.1 target | Release 1.1 (T13 = T14) |
 |---|---|---|---|
 | Hold cells at the top | 7,670 | at most 2,500 | 1,927 (1,850 tree, 68 global route, 9 ECO) |
 | Top standard cells (taps and fillers aside) | 47,517 | lower | 41,785 |
@@ -56,7 +61,8 @@ to repeat its records. The two releases compare as follows.
 The open items are these (`signoff/pending` holds the sign-off row):
 
 - `bsr_top:drc` is a `tool:` row. The check reads the partition's SRAM pads
-  without the SRAMs' pins (1,557 M4.W.3 markers in T13's windows), and the
+  without the SRAMs' pins (1,557 M4.W.3 markers in T13's and T14's
+  windows, and again when the check ran alone on T13 this release), and the
   own check `make own-drc-nested-top` finds none with the pins drawn.
 - The top's own power fell by only 0.02 mW. The hold cells saved 0.48 mW
   and the register tree 0.35 mW, and the pass-through branch, which spares
@@ -66,10 +72,6 @@ The open items are these (`signoff/pending` holds the sign-off row):
   pass-through branch (`runs/recovery.rst`, section 7). The margins are not
   revised in 1.1, and the ECO stage repairs what they leave (9 hold cells
   in T13).
-- Release 1.1's run was moved to `d3151e5` before the top's tree stage,
-  and the top's sign-off was run again once the partition's had passed
-  (`runs/recovery.rst`, section 9). The whole chain has not yet run
-  uninterrupted from an empty build folder on one commit.
 - Power and IR drop are estimates resting on the specification's macro
   power and on SRAM views at TT only.
 - The scan-order procedures `order_strip` and `arrange_chain` stand in both
