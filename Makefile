@@ -166,7 +166,7 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/.stamp/pdn $(SCRATCH)/$(1)/2_1_floo
 
 $(BUILD)/$(1)/.stamp/place: FORCE $(BUILD)/$(1)/2_floorplan.odb
 	@$(STAMP) $$@ $(BUILD)/$(1)/2_floorplan.odb $(COMMON_TCL) flow/place.tcl \
-	  flow/scan_stitch.tcl $(2) $(3)
+	  flow/scan_stitch.tcl flow/scan_order.tcl flow/spares.tcl $(2) $(3)
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/.stamp/place $(BUILD)/$(1)/2_floorplan.odb
 	$(call RUN_STAGE,$(1),$(2),flow/place.tcl,3_1_place)
@@ -308,7 +308,7 @@ BSR_MACROS_part := fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
 BSR_MACROS_top  := fakeram_256x128
 
 $(eval $(call LAYOUT_RULES,bsr_part,$(PART_SDC),$(PART_SDC_ALL),part,))
-$(eval $(call LAYOUT_RULES,bsr_top,$(TOP_SDC),$(TOP_SDC_ALL),top,flow/cts_top.tcl flow/mirror.tcl flow/port_references.tcl $(BUILD)/bsr_part/reports/6_final_clock.txt $(PART_VIEWS)))
+$(eval $(call LAYOUT_RULES,bsr_top,$(TOP_SDC),$(TOP_SDC_ALL),top,flow/cts_top.tcl flow/scan_order.tcl flow/mirror.tcl flow/port_references.tcl $(BUILD)/bsr_part/reports/6_final_clock.txt $(PART_VIEWS)))
 
 # ----------------------------------------------------------------------------
 # Sign-off

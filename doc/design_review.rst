@@ -17,7 +17,10 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. A second review of the plan added findings R17 to R19, and a review
 of the redesigned power plan findings R20 to R28. A reading of the top's
 clock and scan plan for release 1.1 (specification, section 10), from the
-requirements and that section alone, added R29 to R38. Every finding
+requirements and that section alone, added R29 to R38, and a reading of
+release 1.2's clock plan of both levels, hold margins and spare-cell plan
+(specification, sections 9, 10 and 11), from the requirements and those
+sections alone, added R39 to R50. Every finding
 below was corrected in the specification where a fix is given. The last
 column names the test or run that covers it, and section 3 gives its current
 result.
@@ -335,6 +338,67 @@ covering test or run.
        flip-flop.
      - run T12: scan shift simulation
 
+   * - R39
+     - The pass-through branch leads the mean register by about 17 ps at FF, while ``pt_in`` missed hold by 64 ps at FF in T9, so 47 ps would be left to repair on each of its 256 inputs.
+     - medium
+     - None in the plan. The branch is release 1.1's, and T13's sign-off met hold at FF (+3.2 ps) with it; the ``pt_in`` misses left at extraction are repaired by the ECO stage.
+     - first release 1.2 run: sign-off ``slack`` at FF
+   * - R40
+     - The branch's lead is trimmed once at the tree stage, and the port budgets' reference register moved by up to 24 ps from global route to extraction in T14, which could take a port register past the 44.5 ps bound.
+     - medium
+     - None in the plan. Sign-off's ``clocks`` check holds every port register within the bound on the extracted tree, and T13 passed it (32.6 ps at worst).
+     - first release 1.2 run: sign-off ``clocks``
+   * - R41
+     - The rule that takes out buffers driving a single buffer on the root net and every delay buffer would also take out the flow's own delay buffers on the partition and pass-through branches if it ran after them.
+     - medium
+     - The rule runs once, right after the tree builder and before any of the flow's own branches are built, and matches only the builder's delay buffers by name (``delaybuf_*``). The specification says so.
+     - first release 1.2 run: tree stage log
+   * - R42
+     - The SRAMs' clock lead is set against the mean register before the gate groups are balanced, so the lead at the end is not the 90 ps that the plan states.
+     - medium
+     - The specification states the lead as set and as measured at the end of the stage. In T14 the SRAMs ended 35 ps before the mean at SS (443.6 against 478.6 ps), since the groups' delay buffers stand ahead of the register tree that the SRAMs hang on.
+     - first release 1.2 run: ``reports/4_cts_clock.txt``
+   * - R43
+     - The partition's SRAMs get no clock lead, although they need the same 50 ps of hold.
+     - medium
+     - None. The partition's hold repair covers them, and P10 signed off with hold +9.0 ps at FF (1,555 hold cells at the tree stage).
+     - first release 1.2 run: partition sign-off ``slack``
+   * - R44
+     - With the partition's buffers that balance nothing taken out, its gate groups may lie up to 15 ps after the ungated registers, and the plan gives no balance step or skew limit for them.
+     - low
+     - The specification gives the spread that the trial measured (-7.9 to +11.6 ps at SS against the ungated registers), which hold repair covers. No balance step is added.
+     - first release 1.2 run: partition ``reports/4_cts_clock.txt``
+   * - R45
+     - The balance between the levels is bounded at SS only, and the partition branch's RVT delay buffers gain less than the tree from SS to FF.
+     - low
+     - None in the plan. The flat timing script reads both levels together at SS and FF, and T14 passed with +8.9 ps of setup and +2.2 ps of hold.
+     - first release 1.2 run: ``make own-flat``
+   * - R46
+     - The limit of 400 ps on the registers' insertion is missed at both levels (about 451 ps), which costs about 45 ps of derate on paths between the levels.
+     - low
+     - The miss stands in ``signoff/pending`` and in the README with its figure and cause (``runs/release12.rst``, section 4).
+     - first release 1.2 run: tree stage report
+   * - R47
+     - 420 spares are 2.6% of the top's own logic of 16,000 cells, not 1%.
+     - low
+     - The base is each level's standard cells as built, not the first estimate: 41,785 at the top and about 30,000 in the partition in release 1.1. The specification says so.
+     - first release 1.2 run: spare list
+   * - R48
+     - An island's only tie-low drives every spare input, so a revision step from 0x01 to 0x02, which ties bit 0 low, finds no free tie-low.
+     - medium
+     - Each island gets a second tie-low, kept free beside the free tie-high.
+     - first release 1.2 run: spare list
+   * - R49
+     - The mix spares only AOI22 gates for the multiplexers that synthesis maps to AO22 and AO222, so each mux change also draws inverters and NANDs from shares sized without it.
+     - low
+     - The mix spares AO21, AO22 and AO222 gates and OA21 and OA211 gates in proportion to the synthesized AND-OR and OR-AND cells.
+     - first release 1.2 run: spare list
+   * - R50
+     - Spare flip-flops off the scan chains break full scan.
+     - low
+     - They hold no function and no observable state, and their inputs are tied, so they are a written exception in the specification. The project's chain check counts them apart.
+     - CI: ``scripts/check_floorplan.tcl``
+
 3. Results
 ==========
 
@@ -423,4 +487,16 @@ R37     recorded: T13's sign-off ``slack`` in ``func``, ``shift`` and
         hold +3.2 ps at worst
 R38     closed in the specification; the scan shift simulation of T13's
         netlist (``make own-scan-top``) passed on all 46 chains
+R39     open: release 1.2's first complete run is not yet made
+R40     open: as R39
+R41     closed in the specification and the flow; the tree stage logs every buffer taken out
+R42     closed in the specification
+R43     open: as R39
+R44     closed in the specification
+R45     open: as R39
+R46     open: ``signoff/pending`` row ``insertion``
+R47     closed in the specification
+R48     closed in the flow (``flow/spares.tcl``)
+R49     closed in the flow (``flow/spares.tcl``)
+R50     closed in the specification and in ``scripts/check_floorplan.tcl``
 ======= ===================================================================

@@ -276,7 +276,8 @@ The registers are listed below. W1C bits are cleared by writing 1.
 ======= ============== ====== ============== ===================================
 Address Name           Access Reset          Content
 ======= ============== ====== ============== ===================================
-0x000   ID             RO     0x42535201     engine identifier
+0x000   ID             RO     0x42535201     engine identifier, [7:0]
+                                             revision
 0x004   STATUS         W1C    0              [0] REF_FRAME, [1] CAP_FRAME,
                                              [5:2] OVERFLOW of queues 0 to 3
 0x008   STATE          RO     see text       [0] BIST_BUSY, [1] BIST_DONE,
@@ -298,6 +299,11 @@ Address Name           Access Reset          Content
 0x040   MBIST_FAIL0    RO     0              fail bits 31:0
 0x044   MBIST_FAIL1    RO     0              [19:0] fail bits 51:32
 ======= ============== ====== ============== ===================================
+
+The revision byte of ID and the version field of IDCODE (bits 31:28) step
+with each metal revision of the engine, from 0x01 and 0x1 in this release.
+Each of their bits is a tie cell of its own, so that a metal-only change
+can step them.
 
 STATE.IDLE is 1 when no tile is in a partition, no slot is in use and every
 queue is empty; it reads 1 after reset. A threshold write takes effect with
@@ -321,7 +327,8 @@ captures 0b0001.
 =========== ============ ========= ==========================================
 Instruction Code         DR length Data register
 =========== ============ ========= ==========================================
-IDCODE      0001         32        0x1B5A0001 (reset instruction)
+IDCODE      0001         32        0x1B5A0001 (reset instruction),
+                                   [31:28] version
 MBIST       1000         54        capture: [0] BUSY, [1] DONE,
                                    [53:2] fail bits 51:0; update: [0] RUN
 BYPASS      1111, others 1         0

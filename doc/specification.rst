@@ -473,12 +473,12 @@ signals on M1 to M7, and M8 and M9 carry only power.
 9. Clocks, power and test
 =========================
 
-The ``clk`` pin enters the spine at the south edge. The partition's insertion
-delay, the mean latency at SS from its ``clk`` pin, driven by the constraints'
-BUFx2, to the flip-flops' clock pins, is budgeted at 250 ps, and the top's own
-registers are given the same insertion by delay ahead of their leaves. Clock gates are instantiated in
-the RTL on register banks that idle between tiles and in test logic, and each
-gate's test enable is ``scan_en``.
+The ``clk`` pin enters the spine at the south edge. The partition's
+insertion delay, the mean latency at SS from its ``clk`` pin, driven by the
+constraints' BUFx2, to the flip-flops' clock pins, is budgeted at 210 ps,
+and the top's registers are balanced to the partitions' (section 10.1).
+Clock gates are instantiated in the RTL on register banks that idle between
+tiles and in test logic, and each gate's test enable is ``scan_en``.
 
 Supply comes from bumps at 50 um pitch over the whole block. The static IR
 drop limit of 3% at 1.25 times the power-virus power is 2.4% at that power,
@@ -515,27 +515,48 @@ one for ``clk_reg`` and one for ``tck``.
 
 A buffer at the ``clk`` pin drives three branches. The register branch is
 built by the tree builder from SLVT buffers, with the clock wires estimated
-on M5, and holds the top's flip-flops and clock gates. Each SRAM's clock pin
-has a buffer of its own on that tree, moved up the tree until the SRAM is
-clocked about 90 ps at SS before the mean register, because the SRAM inputs
-need 50 ps of hold and have several hundred picoseconds of setup slack
-(figures from the SRAMs' typical-only views, so estimates). The clock
-gates' register groups and the ungated registers are balanced after the
-tree to within 10 ps of the latest group. The pass-through branch is
-described in section 10.4. The partition branch is a trunk from the pin
-buffer to the four partitions' ``clk`` pins, with a repeater halfway and
-one buffer for each pair of partitions. Delay buffers are added ahead of
-whichever of the register and partition branches is early until the
-partitions' registers, clocked their own insertion after their pins, lie
-within 10 ps of the top's registers at SS. Every clock pin is held to 50 ps
-of slew at SS on placement estimates, against sign-off's 60 ps at TT. The
-mean register is the mean clock arrival over the top's ``clk`` registers,
-as the port budgets take it.
+on M5, and holds the top's flip-flops and clock gates. The tree builder
+gives the clock gates a tree of their own, puts a second root buffer ahead
+of the registers' root that only drives it, and adds delay buffers to
+balance the two. Right after the tree builder, before any of the flow's
+own branches is built, the flow takes out every buffer on the root net
+that drives a single buffer and every delay buffer of the builder
+(``delaybuf_*``), since the flow's own balance of the gate groups follows.
+Each SRAM's clock pin has a buffer of its own on that tree, moved up the
+tree until the SRAM is clocked about 90 ps at SS before the mean register,
+because the SRAM inputs need 50 ps of hold and have several hundred
+picoseconds of setup slack (figures from the SRAMs' typical-only views, so
+estimates). The lead is set before the gate groups are balanced, and the
+balance delays the register tree that the SRAMs hang on, so it ends
+smaller (35 ps at SS in T14). The clock gates' register groups and the
+ungated registers are balanced after the tree to within 10 ps of the
+latest group. The pass-through branch is described in section 10.4.
+
+The partition branch is a trunk from the pin buffer to the four
+partitions' ``clk`` pins, with a repeater halfway and one buffer for each
+pair of partitions. Every net from the pin buffer to the partitions' pins
+is routed on the clock layers, M4 to M7, at twice the width and spacing of
+the layer (the non-default rule ``clock_trunk``). Delay buffers are added
+ahead of whichever of the register and partition branches is early until
+the partitions' registers, clocked their own insertion after their pins,
+lie within 10 ps of the top's registers at SS. Every clock pin is held to
+50 ps of slew at SS on placement estimates, against sign-off's 60 ps at
+TT. The mean register is the mean clock arrival over the top's ``clk``
+registers, as the port budgets take it.
 
 The insertion delay at SS and FF is reported for the three branches at
 every stage from the tree on, with each stage's share of the path from the
 pin to the partitions' pins and to the reference register of the port
 budgets.
+
+The registers of either level are to be clocked at most 400 ps at SS after
+the ``clk`` pin. The latest gate group sets the top's insertion, because
+every other group and the ungated registers are delayed to it. On release
+1.1's placement the groups lay between 353 and 457 ps at SS before their
+balance, and the top's registers at about 451 ps after it
+(``runs/release12.rst``, section 4), so the limit is not met. Splitting the
+largest gates, taking the gates into the register tree and driving the
+roots through a trunk of the flow's own each made the latest group later.
 
 10.2 Scan order
 ---------------
@@ -602,15 +623,17 @@ Hold is repaired at the tree stage and again at global route, each time
 with a margin for the loss that a class of paths suffers from that stage to
 extraction. The loss follows the capture register's clock branch, so the
 classes are told apart by the capture clock pin. The margins are the worst
-losses measured on the released top (T9), rounded up, and are given in the
-following table.
+losses measured on release 1.1's build (T14), rounded up, and are given in
+the following table. Where a class lost less than its earlier margin, the
+earlier margin stands.
 
 ============================================ ============ ===========
 Capture class                                Tree (ps)    Global
                                                           route (ps)
 ============================================ ============ ===========
-ungated register (scan hops and functional)  6            6
-register behind a clock gate                 13           12
+ungated register (scan hops and functional)  8            7
+register behind a clock gate                 18           15
+pass-through register                        15           12
 SRAM clock pin                               13           11
 partition clock pin                          15           9
 ============================================ ============ ===========
@@ -620,6 +643,72 @@ repair must leave at least 10 ps of setup slack at SS on every path that it
 changes. The routed top gets a last repair of setup to 8 ps and hold to
 3 ps before sign-off, whose hold repair leaves 8 ps of setup. That repair
 times its new nets with placement estimates and every other net with the
-extraction. The losses measured on release 1.1's first complete run
-(T12) exceeded the ungated margin on input ports and on the pass-through
-branch, which the last repair covers in release 1.1.
+extraction. Input ports have no class of their own. Their losses in T14
+rest mostly on the move of the port budgets' reference register between
+stages (up to 24 ps on ``pt_in``), which the last repair covers. The
+classes were measured on release 1.1's tree, whose gates had trees of
+their own, and are measured again on release 1.2's first complete run.
+
+10.6 Partition clock tree
+-------------------------
+
+The partition's tree is built by the tree builder from SLVT buffers, with a
+buffer at the ``clk`` pin and one buffer of its own for each SRAM clock pin,
+hung beside the nearest leaf. As at the top, every buffer on the root net
+that drives a single buffer and every delay buffer of the tree builder is
+taken out. In run P10 these were a second root buffer ahead of the
+registers' root (24.8 ps on every ungated register and SRAM) and one delay
+buffer ahead of three gates, while the gate groups without it already
+arrived 10 to 25 ps before the ungated registers. The tree then has a pin
+buffer, a root and levels 1, 3 and 5 of the builder's H-tree, and BUFx8
+leaves (``runs/release12.rst``, section 1). On P10's placement the gate
+groups then lay between 7.9 ps before and 11.6 ps after the ungated
+registers at SS. No balance step follows, and the hold repair covers the
+spread.
+
+11. Spare cells and revision fields
+===================================
+
+Both levels carry spare cells, so that a functional change after the base
+layers are frozen can be made in metal alone. About 1% of each level's
+standard cells as built are spares: 300 in the partition, of about 30,000
+cells, and 420 at the top, of 41,785 in release 1.1. They are
+placed after global placement in islands, one for each tile of about 25 um
+over the core that holds rows for at least a quarter of its area, at the
+row site nearest the tile's centre. An island takes a double share where it
+holds at least twice an even share of the registers of a block where late
+changes are likeliest: the control and the resampler in the partition, and
+the register bridge, the comparators, the defect queues, the dispatcher and
+the BIST controller at the top.
+
+Each island holds a tie-low cell that drives every spare input of the
+island, and a second tie-low and a tie-high kept free for changes. The
+logic spares share the rest in proportion to the level's synthesized cells
+of their function, with at least four of each kind, in the threshold
+voltage that most of those cells use. The kinds are inverters, buffers,
+NAND, NOR, AOI, OAI, AND-OR, OR-AND, XOR and XNOR gates and scan
+flip-flops. The kit has no multiplexer cell, and synthesis maps
+multiplexers to AO22 and AO222 gates, which are among the AND-OR spares.
+The outputs of the spares are left open.
+
+The spare flip-flops are clocked, so that a metal change needs no new
+clock branch. They hang on ``clk`` at both levels before the tree is built,
+so that the tree builder takes them as sinks, and the top places four on
+``clk_reg`` in the island nearest that clock's registers and four on
+``tck`` in the island nearest the TAP's. Their D, SI and SE inputs are tied
+low, and they are not in the scan chains, because they hold no state that a
+test could observe and the chain lengths of section 9 stay as they are. A
+change that uses one stitches it into the chain of its clock.
+
+Every spare except the flip-flops is kept from every repair and sweep
+(``dont_touch``), as are the tie-low nets. The flip-flops are held by their
+tie nets, since the tree builder moves their clock pins onto its leaves.
+The hand-off carries a list of every spare with its cell, location,
+orientation and clock (``make handoff``, ``spares_<level>.csv``).
+
+The revision byte of ID (bits 7:0, 0x01) and the version field of IDCODE
+(bits 31:28, 0x1) are built from one tie cell per bit, instantiated in the
+RTL through the ``bsr_tie`` wrapper. Placement gives them no second tie
+cell and keeps them from every repair, so that a metal change steps a field
+by moving each changed bit's net from its own tie cell to the nearest spare
+tie cell of the other kind.

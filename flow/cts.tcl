@@ -60,6 +60,72 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Buffers that balance nothing
+# ----------------------------------------------------------------------------
+
+proc bypass_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# The builder gives the clock gates a tree of their own and puts a second
+# root buffer beside the registers' root, which it alone drives. Its
+# latency balance then delays some gates (delaybuf_*) to match. In run P9
+# that buffer made every ungated register and SRAM 24.8 ps later at SS,
+# while seven of the ten gates' register groups already arrived 10 to 25 ps
+# earlier, and the delay buffer only offset it. Every buffer on the root
+# net that drives a single buffer, and every delay buffer, is taken out at
+# both levels, a round at a time, since taking one out can leave the next
+# alone on the root net, and their loads go onto their input nets. At the
+# top this also takes out two of the three repeaters that the builder's
+# net repair put on the wire from the pin, and on T14's placement the
+# latest gate group came 27 ps earlier (runs/release12.rst, section 4).
+# The flow's own balance of the gate groups follows.
+while {1} {
+  set bypassed {}
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_port* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [[$load getInst] getMaster]
+      }
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[lindex $loads 0] getName]]} {
+      lappend bypassed [$inst getName]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      lappend bypassed [$inst getName]
+    }
+  }
+  if {[llength $bypassed] == 0} {
+    break
+  }
+  foreach name [lsort -unique $bypassed] {
+    puts "Tree buffer taken out: $name"
+    bypass_buffer [$block findInst $name]
+  }
+}
 set tree_cells [expr {[llength [$block getInsts]] - $placed_cells}]
 
 # ----------------------------------------------------------------------------
@@ -268,15 +334,16 @@ set setup_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells
 # Ten picoseconds of hold margin at both corners in the partition, because
 # the block's hold reads a few picoseconds worse in the top's flat timing
 # than alone. The top's margins follow each capture class's worst loss from
-# this stage to extraction in T9 (flow/hold_margins.tcl): 6 ps where the
-# capture register is ungated (2.8 ps for scan hops within a leaf, 5.9 for
-# register paths), 13 behind a clock gate (12.8), 13 at the SRAMs (12.3)
-# and 15 at the partitions' pins (14.5). The hold repair keeps 10 ps of
-# setup, since in T8 it took setup from +19.9 to +2.5 ps at global route.
+# this stage to extraction in release 1.1's build (T14, runs/release12.rst,
+# section 2): 8 ps where the capture register is ungated (7.8), 18 behind a
+# clock gate (17.0), 15 on the pass-through branch (14.9), 13 at the SRAMs
+# (11.7) and 15 at the partitions' pins (kept from T9). The hold repair
+# keeps 10 ps of setup, since in T8 it took setup from +19.9 to +2.5 ps at
+# global route.
 if {$level eq "bsr_top"} {
   source flow/hold_margins.tcl
-  puts [set_class_hold_margins {gated 7 sram 7 partition 9}]
-  repair_timing -hold -hold_margin 6 -setup_margin 10 -max_buffer_percent 40
+  puts [set_class_hold_margins {gated 10 passthru 7 sram 5 partition 7}]
+  repair_timing -hold -hold_margin 8 -setup_margin 10 -max_buffer_percent 40
   clear_class_hold_margins
 } else {
   repair_timing -hold -hold_margin 10

@@ -3,6 +3,8 @@
 # Top clock branches, group balance, macro clocks and slew
 # ============================================================================
 
+source flow/scan_order.tcl
+
 # insert_buffer appends a number to the names that it is given, so a name
 # that another one begins with ends in an underscore
 proc inserted_inst {prefix} {
@@ -92,6 +94,32 @@ proc connect_partition_clocks {pins} {
       -buffer_name clkbuf_partitions_${side}_ -net_name clknet_partitions_${side}_
   }
   puts "Partition clock pins on [[output_net [inserted_inst clkbuf_partitions]] getName]"
+}
+
+# Every net from the pin buffer to the partitions' pins, the trunk and the
+# partition branch, is routed at twice the width and spacing
+proc trunk_rule {} {
+  set block [ord::get_db_block]
+  create_ndr -name clock_trunk -width *2 -spacing *2
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bsr_part"} {
+      continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      lappend names [$net getName]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  foreach name [lsort -unique $names] {
+    assign_ndr -ndr clock_trunk -net $name
+  }
+  puts "Nets on the trunk rule: [llength [lsort -unique $names]]"
 }
 
 # ----------------------------------------------------------------------------
@@ -390,6 +418,8 @@ proc repair_clock_slew {report limit} {
   set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
   set strong_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
   set repeaters 0
+  set weak_gates {}
+  set weak_buffers {}
   dict for {net entry} $worst {
     lassign $entry slew iterm
     set driver [$net getFirstOutput]
@@ -405,8 +435,10 @@ proc repair_clock_slew {report limit} {
     set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
     puts $report [format "slew %6.1f ps at %s, %5.1f um from %s" $slew [get_full_name [pin_of $iterm]] \
       $distance [$source getName]]
+    # A resized cell leaves the estimates stale for insert_buffer, which
+    # stopped with EST-0104, so cells are resized after the repeaters
     if {[string match ICGx1_* [[$source getMaster] getName]]} {
-      $source swapMaster $strong_gate
+      lappend weak_gates $source
     }
     if {$distance > 30} {
       # A net of a few buffers, such as the partition branch, gets a
@@ -437,8 +469,14 @@ proc repair_clock_slew {report limit} {
         incr repeaters
       }
     } elseif {[regexp {^BUFx(2|3|4|5|6f|8|10|12|12f)_} [[$source getMaster] getName]]} {
-      $source swapMaster $strong_buffer
+      lappend weak_buffers $source
     }
+  }
+  foreach gate $weak_gates {
+    $gate swapMaster $strong_gate
+  }
+  foreach buffer $weak_buffers {
+    $buffer swapMaster $strong_buffer
   }
   flush $report
   detailed_placement
@@ -616,6 +654,7 @@ proc balance_partition_clocks {report_file} {
     error "the top's and the partitions' registers stay [expr {$difference * 1e12}] ps apart"
   }
   puts "Delay buffers for the balance: $buffers"
+  trunk_rule
 
   # The port budgets' reference registers are chosen again
   read_sdc $::sdc_file
@@ -724,38 +763,6 @@ proc leaf_order {flops} {
     lappend result {*}[order_strip [lindex $item 2]]
   }
   return $result
-}
-
-# Vertical strips walked in bands of 5.4 um, alternating direction, as
-# flow/scan_stitch.tcl does
-proc order_strip {flops} {
-  set band 5400
-  set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key [$inst getName] $inst]
-  }
-  lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $item 3}
-}
-
-proc arrange_chain {flops} {
-  set falling {}
-  set rising {}
-  foreach inst $flops {
-    if {[string match SDFL* [[$inst getMaster] getName]]} {
-      lappend falling $inst
-    } else {
-      lappend rising $inst
-    }
-  }
-  set chain [concat $falling $rising]
-  set last [lindex $chain end]
-  if {[llength $chain] > 1 && [string match *stage1* [$last getName]]} {
-    set chain [concat [list $last] [lrange $chain 0 end-1]]
-  }
-  return $chain
 }
 
 proc connect_load {load net} {

@@ -43,6 +43,17 @@ proc gated_clock_pins {} {
   return $pins
 }
 
+# Registers of the pass-through branch
+proc passthru_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_passthru.* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
 proc macro_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -63,7 +74,7 @@ proc macro_clock_pins {} {
 # pins set, so that the same call with no margins clears them
 proc set_class_hold_margins {extra} {
   global sdc_hold_uncertainty
-  set classes [dict create gated [gated_clock_pins]]
+  set classes [dict create gated [gated_clock_pins] passthru [passthru_clock_pins]]
   set sram {}
   set partition {}
   foreach pin [macro_clock_pins] {
@@ -87,7 +98,7 @@ proc set_class_hold_margins {extra} {
 }
 
 proc clear_class_hold_margins {} {
-  foreach pins [list [gated_clock_pins] [macro_clock_pins]] {
+  foreach pins [list [gated_clock_pins] [passthru_clock_pins] [macro_clock_pins]] {
     if {[llength $pins] > 0} {
       unset_clock_uncertainty -hold $pins
     }

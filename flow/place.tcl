@@ -16,11 +16,18 @@ set block [ord::get_db_block]
 
 # Synthesis leaves one tie cell for every constant, so that one cell drove
 # the write masks of two macros (129 pins). Each instance that a tie cell
-# drives gets a tie cell of its own.
+# drives gets a tie cell of its own. The revision fields' tie cells (one a
+# bit, instantiated in the RTL) stay single and are kept from every later
+# repair, so that a metal change can swap each one.
 set tie_cells 0
+set revision_ties {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  if {[string match *.u_bit.g_*.u_tie [$inst getName]]} {
+    lappend revision_ties $inst
     continue
   }
   set output ""
@@ -59,7 +66,12 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-puts "Tie cells added: $tie_cells"
+
+# After the supply connections, which odb refuses on a kept instance
+foreach inst $revision_ties {
+  $inst setDoNotTouch 1
+}
+puts "Tie cells added: $tie_cells, revision tie cells kept: [llength $revision_ties]"
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -91,6 +103,12 @@ global_placement -timing_driven -density $density
 # ----------------------------------------------------------------------------
 
 source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+source flow/spares.tcl
 
 check_constraints
 

@@ -253,6 +253,20 @@ module bsr_regs (
   end
 
   // --------------------------------------------------------------------------
+  // Revision byte of ID
+  // --------------------------------------------------------------------------
+
+  logic [7:0] engine_revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    bsr_tie #(
+      .VALUE (ENGINE_ID[bit_index])
+    ) u_bit (
+      .value (engine_revision[bit_index])
+    );
+  end
+
+  // --------------------------------------------------------------------------
   // Read multiplexer
   // --------------------------------------------------------------------------
 
@@ -260,7 +274,7 @@ module bsr_regs (
 
   always_comb begin
     case (hold_address)
-      WORD_ID:             read_value = ENGINE_ID;
+      WORD_ID:             read_value = {ENGINE_ID[31:8], engine_revision};
       WORD_STATUS:         read_value = {26'd0, status};
       WORD_STATE:          read_value = {29'd0, engine_idle, bist_done, bist_busy};
       WORD_THRESHOLD0:     read_value = {20'd0, threshold[0]};

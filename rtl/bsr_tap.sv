@@ -117,6 +117,20 @@ module bsr_tap (
   assign bypass_selected = ~idcode_selected & ~mbist_selected;
 
   // --------------------------------------------------------------------------
+  // Version field of IDCODE
+  // --------------------------------------------------------------------------
+
+  logic [3:0] idcode_version;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_version
+    bsr_tie #(
+      .VALUE (IDCODE_VALUE[28 + bit_index])
+    ) u_bit (
+      .value (idcode_version[bit_index])
+    );
+  end
+
+  // --------------------------------------------------------------------------
   // BIST status synchronizers
   // --------------------------------------------------------------------------
 
@@ -161,7 +175,7 @@ module bsr_tap (
     if (mbist_selected) begin
       data_capture = {fail_capture, bist_done_sync, bist_busy_sync};
     end else if (idcode_selected) begin
-      data_capture = {22'd0, IDCODE_VALUE};
+      data_capture = {22'd0, idcode_version, IDCODE_VALUE[27:0]};
     end else begin
       data_capture = '0;
     end

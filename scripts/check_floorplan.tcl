@@ -475,10 +475,16 @@ if {$level eq "bsr_part"} {
 # Scan chains
 # ============================================================================
 
+# Spare flip-flops stay off the chains, with their inputs tied
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 
@@ -551,7 +557,8 @@ if {$scan_flops == 0} {
     result chain_$index [expr {[llength $problems] == 0}] \
       [expr {[llength $problems] ? [join $problems "; "] : "[llength $flops] flops on [lindex $domains 0]"}]
   }
-  result chain_coverage [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops scan flops on the chains"
+  result chain_coverage [expr {$on_chains == $scan_flops}] \
+    "$on_chains of $scan_flops scan flops on the chains, $spare_flops spare flops off them"
 
   # Partition chains pass through the top
   if {$level eq "bsr_top"} {
