@@ -312,3 +312,58 @@ hold margins          T12's losses exceeded the hold margins of the input
                       the margins are not yet revised
                       (``runs/recovery.rst``, section 7)
 ===================== ========================================================
+
+10. Metal-only changes (release 1.2)
+====================================
+
+Release 1.2 adds spare cells and revision fields to both levels, so that a
+later functional change can be made in metal alone. Its first build (runs
+P11 and T15, ``runs/release12.rst``, section 5) is not yet signed off, and
+the counts below are those of its placement.
+
+The spares stand in islands of one row about 13 um long, with the rows
+above and below where a row is full, one island for each tile of about
+25 um over the core. Each island has a tie-low that holds every spare input
+of the island, a second tie-low and a tie-high left free, and its share of
+the logic spares. The mix follows each level's synthesized cells, as listed
+below.
+
+============ ========== ======== ================================================
+Kind         Partition  Top      Cells
+============ ========== ======== ================================================
+inverter     25         47       INVx1, INVx2 (RVT)
+buffer       17         22       BUFx2 (LVT)
+NAND         8          31       NAND2x1, NAND3x1 (RVT)
+NOR          21         5        NOR2x1, NOR3x1 (RVT)
+AOI          8          12       AOI21x1, AOI22x1 (RVT)
+OAI          4          10       OAI21x1, OAI22x1 (RVT)
+AND-OR       25         22       AO21x1, AO22x1, AO222x2 (RVT)
+OR-AND       15         36       OA21x2, OA211x2 (RVT)
+XOR, XNOR    53         5        XOR2x2, XNOR2x2 (RVT)
+flip-flop    46         80       SDFHx1 (LVT); at the top 72 on ``clk``, 4 on
+                                 ``clk_reg`` and 4 on ``tck``
+tie-low      52         100      TIELOx1, two an island
+tie-high     26         50       TIEHIx1, one an island
+total        300        420      26 islands in the partition, 50 at the top
+============ ========== ======== ================================================
+
+Every spare but the flip-flops is ``dont_touch`` in the databases, and so
+is each island's tie-low net. The spare flip-flops are clock sinks of the
+tree, with D, SI and SE on the tie-low net, and are not in the scan chains.
+``make handoff`` writes ``spares_bsr_part.csv`` and ``spares_bsr_top.csv``
+with every spare's instance, cell, kind, location in um, orientation,
+state (``free`` while its inputs hang on the tie net and its outputs drive
+nothing) and clock net and clock.
+
+A metal-only change takes a spare from the nearest island: its inputs come
+off the tie-low net onto the new logic, and its output joins the net that
+it drives. A flip-flop keeps its clock pin on its leaf and is stitched into
+the scan chain of its clock, which lengthens that chain by one. The change
+is then routed on the routed database with the placement fixed, and the
+spare list of the changed database marks the cells used.
+
+The revision byte of ID (0x01) and the version field of IDCODE (0x1) are
+one tie cell per bit, ``u_regs.g_revision[i].u_bit.*.u_tie`` and
+``u_tap.g_version[i].u_bit.*.u_tie``, kept from every repair. A metal
+revision steps them by moving each changed bit's net from its own tie cell
+to a free tie cell of the other kind in the nearest island.
