@@ -553,7 +553,7 @@ The registers of either level are to be clocked at most 400 ps at SS after
 the ``clk`` pin. The latest gate group sets the top's insertion, because
 every other group and the ungated registers are delayed to it. On release
 1.1's placement the groups lay between 353 and 457 ps at SS before their
-balance, and the top's registers at about 451 ps after it
+balance, and the top's registers at 448.5 ps after it
 (``runs/release12.rst``, section 4), so the limit is not met. Splitting the
 largest gates, taking the gates into the register tree and driving the
 roots through a trunk of the flow's own each made the latest group later.

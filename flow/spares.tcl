@@ -128,10 +128,12 @@ proc island_site {x0 y0 x1 y1 target_x target_y} {
   return $best
 }
 
-# Tiles of about 25 um over the core. A tile gets an island when its
-# placed cells cover at least 5% of it, which leaves out the tiles over
-# macros and the empty margins along the die's edge, at the row site
-# nearest its centre.
+# Tiles of about 25 um over the core. A tile gets an island, at the row
+# site nearest its centre, when its placed cells cover at least a tenth of
+# it. That leaves out the tiles over macros, the empty margins along the
+# die's edge and the top's middle channel, where 13 spare flops on clk
+# drew a branch of the register tree through the channel and made some
+# dispatch registers 93 ps later than the latest before.
 set core    [$block getCoreArea]
 set columns [expr {max(1, round([$core dx] / (25.0 * $dbu)))}]
 set bands   [expr {max(1, round([$core dy] / (25.0 * $dbu)))}]
@@ -158,7 +160,7 @@ set islands {}
 for {set band 0} {$band < $bands} {incr band} {
   for {set column 0} {$column < $columns} {incr column} {
     if {![dict exists $cell_area [list $column $band]] \
-        || [dict get $cell_area [list $column $band]] < 0.05 * $tile_x * $tile_y} {
+        || [dict get $cell_area [list $column $band]] < 0.1 * $tile_x * $tile_y} {
       continue
     }
     set x0 [expr {[$core xMin] + $column * $tile_x}]
@@ -176,10 +178,11 @@ if {[llength $islands] == 0} {
 
 # Spare flops of the other clocks stand beside that clock's own registers,
 # in the island of the tile that holds the middle of its port net's loads.
-# Where that tile has none, an island is made for them at the row site
-# nearest that point.
+# Where that tile has none, an island of their own is made for them at the
+# row site nearest that point, which takes no share of the other kinds.
 set side_clocks [dict get {bsr_part {} bsr_top {clk_reg 4 tck 4}} $level]
 set side_islands [dict create]
+set grid_islands [llength $islands]
 dict for {clock count} $side_clocks {
   set loads [[[$block findBTerm $clock] getNet] getITerms]
   set sum_x 0
@@ -206,10 +209,10 @@ dict for {clock count} $side_clocks {
 }
 
 proc nearest_island {x y} {
-  global islands island_width
+  global islands island_width grid_islands
   set best ""
   set best_distance 0
-  foreach island $islands {
+  foreach island [lrange $islands 0 $grid_islands-1] {
     lassign $island name island_x island_y
     set distance [expr {abs($island_x + $island_width / 2 - $x) + abs($island_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -252,14 +255,14 @@ foreach inst [$block getInsts] {
 
 set weights {}
 set hot_islands 0
-foreach island $islands {
+foreach island [lrange $islands 0 $grid_islands-1] {
   set name [lindex $island 0]
   set weight 1
   foreach pattern $hot_patterns {
     if {![dict exists $group_size $pattern]} {
       error "spares: no register matches $pattern"
     }
-    set even [expr {max($hot_registers, 2 * [dict get $group_size $pattern] / [llength $islands])}]
+    set even [expr {max($hot_registers, 2 * [dict get $group_size $pattern] / $grid_islands)}]
     if {[dict exists $hot_count $name,$pattern] && [dict get $hot_count $name,$pattern] >= $even} {
       set weight 2
     }
@@ -275,8 +278,9 @@ set total_weight [tcl::mathop::+ {*}$weights]
 
 # About 1% of the level's standard cells after routing, three ties an
 # island among them: a tie-low that holds every spare input, and a tie-low
-# and a tie-high kept free for changes. The logic kinds share the rest in proportion to the
-# synthesized cells of their function, with at least four of each.
+# and a tie-high kept free for changes. The logic kinds share the rest in
+# proportion to the synthesized cells of their function, with at least
+# four of each.
 set budget  [dict get {bsr_part 300 bsr_top 420} $level]
 set minimum 4
 set logic_spares [expr {$budget - 3 * [llength $islands]}]
@@ -312,7 +316,7 @@ foreach kind $logic_kinds {
   }
   set offset [expr {($phase * 7 * $total_weight / 17) % $total_weight}]
   set before 0
-  foreach island $islands weight $weights {
+  foreach island [lrange $islands 0 $grid_islands-1] weight $weights {
     set share [expr {(($before + $weight) * $count + $offset) / $total_weight \
       - ($before * $count + $offset) / $total_weight}]
     dict set island_cells [lindex $island 0] $kind $share

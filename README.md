@@ -58,24 +58,51 @@ to repeat its records. The two releases compare as follows.
 | Summed drop per rail at 1.25 times power | 2.56% / 2.57% | at most 3%, not above 1.0's | 2.56% / 2.57% |
 | Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition PASS (`--release`); top OPEN on `drc` (`tool:`) alone |
 
-The open items are these (`signoff/pending` holds the sign-off row):
+Release 1.2, the last revision of both levels' base layers, is in
+progress and not declared. It adds spare cells at both levels (300 in the
+partition, 420 at the top, in islands of about 25 um with free tie cells),
+builds the revision byte of `ID` and the version field of IDCODE from one
+kept tie cell per bit, takes out the tree builder's buffers that balance
+nothing at both levels, revises the top's hold margins from T14's losses,
+and gives the specification's clock and spare plan (sections 9 to 11) a
+review reading (findings R39 to R50). Its records are in
+`runs/release12.rst`. Its first build (runs P11 and T15, this commit's
+flow) is described there as far as it ran.
 
+| Figure | Release 1.1 (P9, T13) | Release 1.2 target | Release 1.2 so far |
+|---|---|---|---|
+| Spare cells, partition / top | none | about 1% of each level | 300 / 420 in 26 / 50 islands (P11, T15 placement) |
+| Revision fields of `ID` and IDCODE | folded into logic | one kept tie cell per bit | 12 kept tie cells (T15) |
+| Insertion at SS, partitions' / top's registers | 496.1 / 478.3 ps | at most 400 ps each | partition's own 189.7 ps (P11, 206.5 in P10); top's registers 448.5 ps at the tree stage on T14's placement (trial C20) and PLACEHOLDER_T15 |
+| Buffers of the tree builder's net repair on the root | 87.6 ps (T9) | none | two of three taken out |
+| Clock network power, virus workload (tree, gates, register clock pins) | top 10.59 mW, partition 10.12 mW (T14, P10, `scripts/power/clock_power.py`) | lower in 1.2 | not measured on 1.2 |
+| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps at the final stage (P11), sign-off not run |
+| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +4.1 ps at FF at the final stage (P11) |
+| Hold cells at the top | 1,927 | at most 2,500 | PLACEHOLDER_HOLD |
+| Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | not measured on 1.2 |
+| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | PLACEHOLDER_VERDICT |
+
+The open items are these (`signoff/pending` holds the sign-off rows):
+
+- `insertion`: the registers of both levels are to be clocked at most
+  400 ps after the `clk` pin. The latest clock gate group sets both levels'
+  insertion, and in twenty-two tree-stage trials on T14's placement
+  (`runs/release12.rst`, section 4) splitting the largest gates, taking the
+  gates into the register tree, and a trunk of the flow's own each made it
+  later. The best kept flow gives 448.5 ps (trial C20).
 - `bsr_top:drc` is a `tool:` row. The check reads the partition's SRAM pads
   without the SRAMs' pins (1,557 M4.W.3 markers in T13's and T14's
-  windows, and again when the check ran alone on T13 this release), and the
-  own check `make own-drc-nested-top` finds none with the pins drawn.
-- The top's own power fell by only 0.02 mW. The hold cells saved 0.48 mW
-  and the register tree 0.35 mW, and the pass-through branch, which spares
-  the `pt_in` hold cells, costs about as much (`runs/recovery.rst`,
-  section 6.1).
-- T12's hold losses exceeded the margins of the input ports and the
-  pass-through branch (`runs/recovery.rst`, section 7). The margins are not
-  revised in 1.1, and the ECO stage repairs what they leave (9 hold cells
-  in T13).
+  windows, and again when the check ran alone on T13), and the own check
+  `make own-drc-nested-top` finds none with the pins drawn.
+- Release 1.2 has no complete run yet: its sign-off, own scripts, clock
+  network power and summed drop are not measured, and it is not declared.
 - Power and IR drop are estimates resting on the specification's macro
-  power and on SRAM views at TT only.
-- The scan-order procedures `order_strip` and `arrange_chain` stand in both
-  `flow/scan_stitch.tcl` and `flow/cts_top.tcl`.
+  power and on SRAM views at TT only. Sign-off adds the specification's
+  macro power to the SRAMs' Liberty power, whose clock-pin energy already
+  counts an access every cycle, so the 52 macros count 296.8 mW where the
+  specification takes 96 mW (`runs/release12.rst`, section 3).
+- The procedure that walks a clock net back to its port stands in both
+  `flow/scan_stitch.tcl` and `flow/spare_list.tcl`.
 
 ## Results
 
