@@ -2,6 +2,7 @@
   "top": "bsr_part",
   "files": [
     "rtl/bsr_clk_gate.sv",
+    "rtl/bsr_tie.sv",
     "rtl/bsr_sram_256x64.sv",
     "rtl/bsr_sram_rf64x64.sv",
     "rtl/bsr_sram_rf128x64.sv",

@@ -318,33 +318,35 @@ hold margins          T12's losses exceeded the hold margins of the input
 
 Release 1.2 adds spare cells and revision fields to both levels, so that a
 later functional change can be made in metal alone. Its first build (runs
-P11 and T15, ``runs/release12.rst``, section 5) is not yet signed off, and
+P12 and T15, ``runs/release12.rst``, section 5) is not yet signed off, and
 the counts below are those of its placement.
 
-The spares stand in islands of one row about 13 um long, with the rows
-above and below where a row is full, one island for each tile of about
-25 um over the core. Each island has a tie-low that holds every spare input
-of the island, a second tie-low and a tie-high left free, and its share of
-the logic spares. The mix follows each level's synthesized cells, as listed
-below.
+The spares stand in islands 3.24 um (60 sites) wide, stacked over the row
+nearest a tile's centre and the rows above and below, one island for each
+tile of about 25 um whose placed cells cover a tenth of it. At the top the
+spare flip-flops of ``clk_reg`` and ``tck`` have two islands of their own
+in the middle channel, beside those clocks' registers. Each island has a
+tie-low that holds every spare input of the island, a second tie-low and a
+tie-high left free, and its share of the logic spares. The mix follows
+each level's synthesized cells, as listed below.
 
 ============ ========== ======== ================================================
 Kind         Partition  Top      Cells
 ============ ========== ======== ================================================
-inverter     25         47       INVx1, INVx2 (RVT)
-buffer       17         22       BUFx2 (LVT)
-NAND         8          31       NAND2x1, NAND3x1 (RVT)
-NOR          21         5        NOR2x1, NOR3x1 (RVT)
-AOI          8          12       AOI21x1, AOI22x1 (RVT)
-OAI          4          10       OAI21x1, OAI22x1 (RVT)
-AND-OR       25         22       AO21x1, AO22x1, AO222x2 (RVT)
-OR-AND       15         36       OA21x2, OA211x2 (RVT)
-XOR, XNOR    53         5        XOR2x2, XNOR2x2 (RVT)
-flip-flop    46         80       SDFHx1 (LVT); at the top 72 on ``clk``, 4 on
+inverter     26         52       INVx1, INVx2 (RVT)
+buffer       17         24       BUFx2 (LVT)
+NAND         8          34       NAND2x1, NAND3x1 (RVT)
+NOR          22         6        NOR2x1, NOR3x1 (RVT)
+AOI          8          13       AOI21x1, AOI22x1 (RVT)
+OAI          4          11       OAI21x1, OAI22x1 (RVT)
+AND-OR       25         25       AO21x1, AO22x1, AO222x2 (RVT)
+OR-AND       16         39       OA21x2, OA211x2 (RVT)
+XOR, XNOR    55         6        XOR2x2, XNOR2x2 (RVT)
+flip-flop    47         87       SDFHx1 (LVT); at the top 79 on ``clk``, 4 on
                                  ``clk_reg`` and 4 on ``tck``
-tie-low      52         100      TIELOx1, two an island
-tie-high     26         50       TIEHIx1, one an island
-total        300        420      26 islands in the partition, 50 at the top
+tie-low      48         82       TIELOx1, two an island
+tie-high     24         41       TIEHIx1, one an island
+total        300        420      24 islands in the partition, 41 at the top
 ============ ========== ======== ================================================
 
 Every spare but the flip-flops is ``dont_touch`` in the databases, and so

@@ -674,8 +674,11 @@ layers are frozen can be made in metal alone. About 1% of each level's
 standard cells as built are spares: 300 in the partition, of about 30,000
 cells, and 420 at the top, of 41,785 in release 1.1. They are
 placed after global placement in islands, one for each tile of about 25 um
-over the core that holds rows for at least a quarter of its area, at the
-row site nearest the tile's centre. An island takes a double share where it
+over the core whose placed cells cover at least a tenth of it, at the row
+site nearest the tile's centre. That leaves out the tiles over macros, the
+empty margins at the die's edge and the top's middle channel, where spare
+flip-flops on ``clk`` drew a branch of the register tree through the
+channel in a trial and made some dispatcher registers 93 ps later. An island takes a double share where it
 holds at least twice an even share of the registers of a block where late
 changes are likeliest: the control and the resampler in the partition, and
 the register bridge, the comparators, the defect queues, the dispatcher and
@@ -694,8 +697,8 @@ The outputs of the spares are left open.
 The spare flip-flops are clocked, so that a metal change needs no new
 clock branch. They hang on ``clk`` at both levels before the tree is built,
 so that the tree builder takes them as sinks, and the top places four on
-``clk_reg`` in the island nearest that clock's registers and four on
-``tck`` in the island nearest the TAP's. Their D, SI and SE inputs are tied
+``clk_reg`` and four on ``tck`` in islands of their own at the middle of
+each clock's registers. Their D, SI and SE inputs are tied
 low, and they are not in the scan chains, because they hold no state that a
 test could observe and the chain lengths of section 9 stay as they are. A
 change that uses one stitches it into the chain of its clock.

@@ -104,4 +104,10 @@ bsr_part   d3151e5  sign-off P9  +22.1     0         +9.0   0        0     4,006
 bsr_top    d3151e5  sign-off T13 +8.9      0         +3.2   0        tool: 6,516.4    80.4%         ``runs/recovery.rst``
 bsr_part   e4597c7  sign-off P10 +22.1     0         +9.0   0        0     4,006.7    53.2%         ``runs/recovery.rst``
 bsr_top    e4597c7  sign-off T14 +8.9      0         +3.2   0        tool: 6,516.4    80.4%         ``runs/recovery.rst``
+bsr_part   7a867e2  clock tree   +19.6     0         +6.0   n/a      n/a   n/r        n/a           ``runs/release12.rst``
+bsr_part   7a867e2  global route +5.4      0         +10.2  0        n/a   n/r        n/a           ``runs/release12.rst``
+bsr_part   7a867e2  final (P11)  +27.0     0         +4.1   0        0     n/r        53.4%         ``runs/release12.rst``
+bsr_part   57a58b8  global route +6.8      0         +14.6  0        n/a   n/r        n/a           ``runs/release12.rst``
+bsr_part   57a58b8  sign-off P12 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
+bsr_top    57a58b8  clock tree   +12.5     0         +6.2   n/a      n/a   n/r        n/a           ``runs/release12.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================

@@ -66,21 +66,24 @@ kept tie cell per bit, takes out the tree builder's buffers that balance
 nothing at both levels, revises the top's hold margins from T14's losses,
 and gives the specification's clock and spare plan (sections 9 to 11) a
 review reading (findings R39 to R50). Its records are in
-`runs/release12.rst`. Its first build (runs P11 and T15, this commit's
-flow) is described there as far as it ran.
+`runs/release12.rst`. Its first build (runs P11, P12 and T15) is described there
+(section 5): the partition passed 22 sign-off checks and failed those
+that need the bench, which did not build, and the top was taken through
+its tree stage only, where its registers came 57 ps later than in release
+1.1 and its hold cells nearly doubled.
 
 | Figure | Release 1.1 (P9, T13) | Release 1.2 target | Release 1.2 so far |
 |---|---|---|---|
-| Spare cells, partition / top | none | about 1% of each level | 300 / 420 in 26 / 50 islands (P11, T15 placement) |
+| Spare cells, partition / top | none | about 1% of each level | 300 / 420 in 24 / 41 islands (P12, T15) |
 | Revision fields of `ID` and IDCODE | folded into logic | one kept tie cell per bit | 12 kept tie cells (T15) |
-| Insertion at SS, partitions' / top's registers | 496.1 / 478.3 ps | at most 400 ps each | partition's own 189.7 ps (P11, 206.5 in P10); top's registers 448.5 ps at the tree stage on T14's placement (trial C20) and PLACEHOLDER_T15 |
+| Insertion at SS, partitions' / top's registers | 496.1 / 478.3 ps | at most 400 ps each | partition's own 190.2 ps (P12, 206.5 in P10); top's registers 448.5 ps at the tree stage on T14's placement (trial C20), 535.4 ps on 1.2's own placement (T15, tree stage) |
 | Buffers of the tree builder's net repair on the root | 87.6 ps (T9) | none | two of three taken out |
 | Clock network power, virus workload (tree, gates, register clock pins) | top 10.59 mW, partition 10.12 mW (T14, P10, `scripts/power/clock_power.py`) | lower in 1.2 | not measured on 1.2 |
-| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps at the final stage (P11), sign-off not run |
-| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +4.1 ps at FF at the final stage (P11) |
-| Hold cells at the top | 1,927 | at most 2,500 | PLACEHOLDER_HOLD |
+| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps at sign-off (P12); top not routed |
+| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps at sign-off (P12); top not routed |
+| Hold cells at the top | 1,927 | at most 2,500 | 3,524 at the tree stage alone (T15); not routed |
 | Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | not measured on 1.2 |
-| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | PLACEHOLDER_VERDICT |
+| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition: 22 checks passed, the bench did not build (fixed since, `runs/release12.rst`, section 5.1); top not run |
 
 The open items are these (`signoff/pending` holds the sign-off rows):
 
@@ -94,6 +97,11 @@ The open items are these (`signoff/pending` holds the sign-off rows):
   without the SRAMs' pins (1,557 M4.W.3 markers in T13's and T14's
   windows, and again when the check ran alone on T13), and the own check
   `make own-drc-nested-top` finds none with the pins drawn.
+- T15's tree stage left the pin buffer driving about 160 um of wire to
+  the tree's roots alone, after the flow took out two of the tree
+  builder's three repeaters there and its own slew repair skips that net.
+  Its registers came to 535.4 ps and its hold cells to 3,524, against
+  478.3 ps and 1,850 in T14. The cause is not confirmed.
 - Release 1.2 has no complete run yet: its sign-off, own scripts, clock
   network power and summed drop are not measured, and it is not declared.
 - Power and IR drop are estimates resting on the specification's macro
