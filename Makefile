@@ -166,7 +166,7 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/.stamp/pdn $(SCRATCH)/$(1)/2_1_floo
 
 $(BUILD)/$(1)/.stamp/place: FORCE $(BUILD)/$(1)/2_floorplan.odb
 	@$(STAMP) $$@ $(BUILD)/$(1)/2_floorplan.odb $(COMMON_TCL) flow/place.tcl \
-	  flow/scan_stitch.tcl flow/scan_order.tcl flow/spares.tcl $(2) $(3)
+	  flow/scan_stitch.tcl flow/scan_order.tcl flow/clock_root.tcl flow/spares.tcl $(2) $(3)
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/.stamp/place $(BUILD)/$(1)/2_floorplan.odb
 	$(call RUN_STAGE,$(1),$(2),flow/place.tcl,3_1_place)

@@ -335,14 +335,21 @@ set setup_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells
 # the block's hold reads a few picoseconds worse in the top's flat timing
 # than alone. The top's margins follow each capture class's worst loss from
 # this stage to extraction in release 1.1's build (T14, runs/release12.rst,
-# section 2): 8 ps where the capture register is ungated (7.8), 18 behind a
-# clock gate (17.0), 15 on the pass-through branch (14.9), 13 at the SRAMs
-# (11.7) and 15 at the partitions' pins (kept from T9). The hold repair
+# section 2): 8 ps where the capture register is ungated (7.8), 15 on the
+# pass-through branch (14.9), 13 at the SRAMs (11.7) and 15 at the
+# partitions' pins (kept from T9). Behind a clock gate the worst loss was
+# 17.0 ps, but with an 18 ps margin there 3,490 of the 3,885 endpoints
+# under their margins on T15's unrepaired tree were gated, and its hold
+# cells rose from T14's 1,850 to 3,524; 1,096 lie under 13 ps. The gated
+# group's losses had a p99 of 11.1 ps and 16 of 5,653 endpoints lost more
+# than 13 ps, and global route repairs them again with 15 ps, which covers
+# that stage's worst gated loss to extraction (14.0 ps), so the tree stage
+# keeps 13 ps behind a gate (runs/release12.rst, section 6). The hold repair
 # keeps 10 ps of setup, since in T8 it took setup from +19.9 to +2.5 ps at
 # global route.
 if {$level eq "bsr_top"} {
   source flow/hold_margins.tcl
-  puts [set_class_hold_margins {gated 10 passthru 7 sram 5 partition 7}]
+  puts [set_class_hold_margins {gated 5 passthru 7 sram 5 partition 7}]
   repair_timing -hold -hold_margin 8 -setup_margin 10 -max_buffer_percent 40
   clear_class_hold_margins
 } else {

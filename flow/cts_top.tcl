@@ -951,14 +951,20 @@ proc branch_offsets {pins} {
   return $offsets
 }
 
-# Both pass-through stages hang on a branch of their own from the pin
-# buffer: one buffer for each group of sixteen, a root buffer over them and
-# delay buffers ahead of it, until the branch's mean arrival at SS lies the
-# lead before the mean register. Sign-off holds registers on port paths
-# within 5% of the period (44.5 ps) of the mean at every corner. The delay
-# buffers are SLVT like the register tree's, since RVT ones left the branch
-# 55 ps early at FF for 36 ps at SS, and the last one's cell is chosen to
-# land nearest the lead with both corners within 36 ps.
+# Both pass-through stages hang on a branch of their own from the net where
+# the register tree and the clock gates' tree part: one buffer for each
+# group of sixteen, a root buffer over them and delay buffers ahead of it,
+# until the branch's mean arrival at SS lies the lead before the mean
+# register. Hung on the pin buffer's net (T15), the branch's root stood at
+# the pass-through registers 355 um north of the pin and its wire loaded
+# that net, so the balance, on estimates before the trunk rule, read the
+# top's registers at 538.0 ps at SS; hung lower on the same placement (trial
+# T24), at 471.6 ps. The branch needs over 200 ps of delay, so a later start
+# costs it nothing. Sign-off holds registers on port paths within 5% of the
+# period (44.5 ps) of the mean at every corner. The delay buffers are SLVT
+# like the register tree's, since RVT ones left the branch 55 ps early at FF
+# for 36 ps at SS, and the last one's cell is chosen to land nearest the
+# lead with both corners within 36 ps.
 proc build_passthru_branch {report} {
   set block [ord::get_db_block]
   set lead 30e-12
@@ -983,13 +989,13 @@ proc build_passthru_branch {report} {
   set old_names [lsort -unique [lmap net $old_nets {$net getName}]]
   set removed [remove_idle_clock_buffers [lmap name $old_names {$block findNet $name}]]
 
-  set port_net [output_net [inserted_inst clkbuf_port]]
+  set tree_net [[register_tree_pin] getNet]
   set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
   set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
   set root [odb::dbInst_create $block $root_master clkbuf_passthru_root]
   set root_net [odb::dbNet_create $block clknet_passthru_root]
   $root_net setSigType CLOCK
-  [$root findITerm A] connect $port_net
+  [$root findITerm A] connect $tree_net
   [$root findITerm Y] connect $root_net
 
   set sorted [lsort -integer -command {apply {{a b} {

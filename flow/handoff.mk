@@ -70,11 +70,15 @@ $(addprefix $(HANDOFF)/$(1)_,$(addsuffix .spef,$(HANDOFF_CORNERS))): \
 	cp $(BUILD)/$(1)/6_final.spef $$@
 
 # Every spare cell with its place, state and clock
-$(HANDOFF)/spares_$(1).csv: $(BUILD)/$(1)/6_final.odb flow/spare_list.tcl
+$(HANDOFF)/spares_$(1).csv: $(BUILD)/$(1)/6_final.odb flow/spare_list.tcl flow/clock_root.tcl
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
-	SPARE_ODB=$(BUILD)/$(1)/6_final.odb SPARE_OUT=$$@ SPARE_SUMMARY=$(HANDOFF_LOGS)/spares_$(1).txt \
+	SPARE_ODB=$(BUILD)/$(1)/6_final.odb SPARE_OUT=$$@ SPARE_SUMMARY=$(HANDOFF)/spares_$(1)_summary.txt \
 	  $(OPENROAD) flow/spare_list.tcl 2>&1 | tee $(HANDOFF_LOGS)/spares_$(1).log
 	flow/check_log.sh $(HANDOFF_LOGS)/spares_$(1).log
+
+# Counts by kind and clock, written with the list
+$(HANDOFF)/spares_$(1)_summary.txt: $(HANDOFF)/spares_$(1).csv
+	test -s $$@
 
 $(addprefix $(HANDOFF)/$(1)_,$(addsuffix .sdc,$(HANDOFF_MODES))): \
     $(HANDOFF)/$(1)_%.sdc: $(BUILD)/$(1)/6_final.odb $(wildcard constraints/$(1)/*.sdc) \
@@ -107,7 +111,7 @@ HANDOFF_SOURCE  = printf '%-28s %11s  %s  %s\n' $(1) $$(stat -c %s $(1)) \
                   $$(sha256sum $(1) | cut -d' ' -f1) "$$(date -u -r $(1) '+%Y-%m-%d %H:%M UTC')";
 
 HANDOFF_VIEWS  := $(foreach level,bsr_top bsr_part,$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).v \
-                    $(HANDOFF)/spares_$(level).csv \
+                    $(HANDOFF)/spares_$(level).csv $(HANDOFF)/spares_$(level)_summary.txt \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef) \
                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc)) \
                   $(addprefix $(HANDOFF)/,$(PART_VIEW_FILES))
@@ -125,6 +129,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS)
 	  $(foreach level,bsr_top bsr_part, \
 	    $(call HANDOFF_ROW,$(level),netlist,$(HANDOFF)/$(level).v,$(BUILD)/$(level)/6_final.odb) \
 	    $(call HANDOFF_ROW,$(level),spare cells,$(HANDOFF)/spares_$(level).csv,$(BUILD)/$(level)/6_final.odb) \
+	    $(call HANDOFF_ROW,$(level),spare counts,$(HANDOFF)/spares_$(level)_summary.txt,$(BUILD)/$(level)/6_final.odb) \
 	    $(foreach corner,$(HANDOFF_CORNERS), \
 	      $(call HANDOFF_ROW,$(level),parasitics $(corner),$(HANDOFF)/$(level)_$(corner).spef,$(BUILD)/$(level)/6_final.odb)) \
 	    $(foreach mode,$(HANDOFF_MODES), \

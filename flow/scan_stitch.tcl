@@ -18,42 +18,7 @@ set chain_limit 1000
 # Clock root of every scan flop
 # ----------------------------------------------------------------------------
 
-proc net_driver {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list inst [$iterm getInst]]
-    }
-  }
-  return {}
-}
-
-# Follows buffers, inverters and clock gates back to the clock port
-proc clock_root {net} {
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {[lindex $driver 0] eq "port"} {
-      return [lindex $driver 1]
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [lindex $driver 1]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source flow/clock_root.tcl
 
 set domains [dict create]
 foreach inst [$block getInsts] {

@@ -7,30 +7,7 @@ read_db $::env(SPARE_ODB)
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# Clock port behind buffers, inverters and clock gates
-proc clock_root {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source flow/clock_root.tcl
 
 # A spare is free while its inputs hang on its island's tie net and its
 # outputs drive nothing else
