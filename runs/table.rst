@@ -110,4 +110,5 @@ bsr_part   7a867e2  final (P11)  +27.0     0         +4.1   0        0     n/r  
 bsr_part   57a58b8  global route +6.8      0         +14.6  0        n/a   n/r        n/a           ``runs/release12.rst``
 bsr_part   57a58b8  sign-off P12 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
 bsr_top    57a58b8  clock tree   +12.5     0         +6.2   n/a      n/a   n/r        n/a           ``runs/release12.rst``
+bsr_top    9495ef9  tree (T24)   +11.9     0         +7.0   n/a      n/a   n/r        n/a           ``runs/release12.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
