@@ -597,10 +597,12 @@ and the 8 ps of uncertainty. On the register tree the ``pt_in`` registers
 (``u_passthru.south_stage``) captured about 64 ps after that point in T9,
 of which about 30 ps is the 5% derate on the two split branches, and every
 one of the 256 needed delay cells. Both pass-through stages (512
-flip-flops, which stand together at the south end next to the ``pt_in``
-pins) are hung on a branch of their own from the pin buffer, with delay
+flip-flops, which the placer puts together at one end of the spine: at
+the south end next to the ``pt_in`` pins in release 1.1, at the north end
+next to the ``pt_out`` pins in release 1.2) are hung on a branch of their own, with delay
 buffers that place their mean arrival at SS 30 ps before the mean
-register. Its leaves drive 16 registers each and take the smallest SLVT
+register, from the net where the register tree and the gates' tree part,
+so that the branch's wire never loads the pin buffer. Its leaves drive 16 registers each and take the smallest SLVT
 buffer that keeps the registers' clock slew within 50 ps at SS. Sign-off holds every register on a port path within 5% of the
 period (44.5 ps) of the mean at every corner, which bounds that lead, and
 the branch is kept within 36 ps of the mean at both SS and FF. Its delay

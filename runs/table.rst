@@ -111,4 +111,7 @@ bsr_part   57a58b8  global route +6.8      0         +14.6  0        n/a   n/r  
 bsr_part   57a58b8  sign-off P12 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
 bsr_top    57a58b8  clock tree   +12.5     0         +6.2   n/a      n/a   n/r        n/a           ``runs/release12.rst``
 bsr_top    9495ef9  tree (T24)   +11.9     0         +7.0   n/a      n/a   n/r        n/a           ``runs/release12.rst``
+bsr_part   9495ef9  sign-off P13 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
+bsr_top    9495ef9  clock tree   +11.9     0         +7.0   n/a      n/a   n/r        n/a           ``runs/release12.rst``
+bsr_top    9495ef9  global route +17.9     0         +7.5   0        n/a   n/r        n/a           ``runs/release12.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================

@@ -32,7 +32,8 @@ compared itself with `runs/signoff.csv` (T13's figures) and its `record`
 check passed. Release 1.1 keeps release 1.0's RTL and partition (P9's
 views are P7's byte for byte) and rebuilds the top's clock tree, scan
 order and hold repair (specification, section 10). Its figures are in
-`runs/signoff.csv`, `runs/signoff_bsr_part.txt` and
+`runs/signoff.csv` as of that commit (its partition rows are release
+1.2's since P13), `runs/signoff_bsr_part.txt` and
 `runs/signoff_bsr_top.txt`. Every own script passed on T14
 (`make own-checks`: layout, scan shift on both levels, X check, flat
 timing and the summed drop). The partition is signed off (SIGNOFF PASS
@@ -63,27 +64,29 @@ progress and not declared. It adds spare cells at both levels (300 in the
 partition, 420 at the top, in islands of about 25 um with free tie cells),
 builds the revision byte of `ID` and the version field of IDCODE from one
 kept tie cell per bit, takes out the tree builder's buffers that balance
-nothing at both levels, revises the top's hold margins from T14's losses,
-and gives the specification's clock and spare plan (sections 9 to 11) a
-review reading (findings R39 to R50). Its records are in
-`runs/release12.rst`. Its first build (runs P11, P12 and T15) is described there
-(section 5): the partition passed 22 sign-off checks and failed those
-that need the bench, which did not build, and the top was taken through
-its tree stage only, where its registers came 57 ps later than in release
-1.1 and its hold cells nearly doubled.
+nothing at both levels, hangs the pass-through branch below the pin
+buffer's net, revises the top's hold margins from T14's losses, and gives
+the specification's clock and spare plan (sections 9 to 11) a review
+reading (findings R39 to R50). Its records are in `runs/release12.rst`.
+Its first full run, `make -j2 signoff SIGNOFF_ARGS=--record` from an empty
+build folder on commit `9495ef9` (partition P13, top T16, section 7), wrote
+1.2's figures into `runs/signoff.csv`; the partition's views of P13 are
+committed from it. Release 1.2 is declared on a second clean
+`make -j2 signoff` that repeats them. The figures below are those of that
+first run, with the stage that gave them.
 
 | Figure | Release 1.1 (P9, T13) | Release 1.2 target | Release 1.2 so far |
 |---|---|---|---|
-| Spare cells, partition / top | none | about 1% of each level | 300 / 420 in 24 / 41 islands (P12, T15) |
-| Revision fields of `ID` and IDCODE | folded into logic | one kept tie cell per bit | 12 kept tie cells (T15) |
-| Insertion at SS, partitions' / top's registers | 496.1 / 478.3 ps | at most 400 ps each | partition's own 190.2 ps (P12, 206.5 in P10); top's registers 448.5 ps at the tree stage on T14's placement (trial C20), 535.4 ps on 1.2's own placement (T15, tree stage) |
-| Buffers of the tree builder's net repair on the root | 87.6 ps (T9) | none | two of three taken out |
-| Clock network power, virus workload (tree, gates, register clock pins) | top 10.59 mW, partition 10.12 mW (T14, P10, `scripts/power/clock_power.py`) | lower in 1.2 | not measured on 1.2 |
-| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps at sign-off (P12); top not routed |
-| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps at sign-off (P12); top not routed |
-| Hold cells at the top | 1,927 | at most 2,500 | 3,524 at the tree stage alone (T15); not routed |
-| Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | not measured on 1.2 |
-| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition: 22 checks passed, the bench did not build (fixed since, `runs/release12.rst`, section 5.1); top not run |
+| Spare cells, partition / top | none | about 1% of each level | 300 / 420 in 24 / 41 islands (P13, T16) |
+| Revision fields of `ID` and IDCODE | folded into logic | one kept tie cell per bit | 12 kept tie cells at the top, 8 for `ID` and 4 for IDCODE (T16); the partition has no revision field |
+| Insertion at SS, partitions' / top's registers | 496.1 / 478.3 ps | at most 400 ps each | 436.9 / 444.9 ps at the tree stage (T16; partition's own 190.2 ps, P13); FF 297.0 ps for the top's registers; missed, `signoff/pending` |
+| Buffers of the tree builder's net repair on the root | 87.6 ps (T9) | none | two of three taken out; the one left drives the register tree and the gates' tree |
+| Clock network power, virus workload (tree, gates, register clock pins) | top 10.59 mW, partition 10.12 mW (T14, P10, `scripts/power/clock_power.py`) | lower in 1.2 | partition 10.26 mW (P13, 47 spare flip-flops' clock pins among them): missed; top not yet measured |
+| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps (P13 sign-off); top +17.9 ps at global route |
+| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps (P13 sign-off); top +7.5 ps at FF at global route |
+| Hold cells at the top | 1,927 | at most 2,500 | 1,671 after global route (1,422 at the tree stage, T16) |
+| Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | partition 0.30% / 0.27% (P13, as P10); top not yet measured |
+| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition: 28 passed, `rebuilt` failed on 1.1's committed views (P13's committed since); top not yet run |
 
 The open items are these (`signoff/pending` holds the sign-off rows):
 
@@ -92,25 +95,33 @@ The open items are these (`signoff/pending` holds the sign-off rows):
   insertion, and in twenty-two tree-stage trials on T14's placement
   (`runs/release12.rst`, section 4) splitting the largest gates, taking the
   gates into the register tree, and a trunk of the flow's own each made it
-  later. The best kept flow gives 448.5 ps (trial C20).
+  later. The best figure is T16's (444.9 ps for the top's registers,
+  436.9 ps for the partitions').
 - `bsr_top:drc` is a `tool:` row. The check reads the partition's SRAM pads
   without the SRAMs' pins (1,557 M4.W.3 markers in T13's and T14's
   windows, and again when the check ran alone on T13), and the own check
-  `make own-drc-nested-top` finds none with the pins drawn.
-- T15's tree stage left the pin buffer driving about 160 um of wire to
-  the tree's roots alone, after the flow took out two of the tree
-  builder's three repeaters there and its own slew repair skips that net.
-  Its registers came to 535.4 ps and its hold cells to 3,524, against
-  478.3 ps and 1,850 in T14. The cause is not confirmed.
-- Release 1.2 has no complete run yet: its sign-off, own scripts, clock
-  network power and summed drop are not measured, and it is not declared.
+  `make own-drc-nested-top` finds none with the pins drawn. It is tried
+  again in release 1.2's run.
+- Release 1.2 is not declared: T16's routing, sign-off, own scripts, top
+  clock network power and summed drop were not finished in the session of
+  its first run, and the declaring clean run has not been made.
+- The partition's clock network draws 10.26 mW in P13 against 10.12 mW in
+  P10: the 47 spare flip-flops add their clock pins and leaves, more than
+  the cut saved (`runs/release12.rst`, section 7.1).
+- The placer puts both pass-through stages together at one end of the
+  spine (south in release 1.1, north in 1.2, `runs/release12.rst`,
+  section 6.1), where the plan's floorplan wants the first near the south
+  pins and the second near the north pins. The flow does not constrain
+  them; timing is met either way at the stages read.
+- The `clk_reg` hold-address gate group sits about 100 ps after that
+  clock's ungated registers, since the flow balances only `clk`'s gate
+  groups; the hold repair buffers the `reg_addr` inputs into it
+  (`runs/release12.rst`, section 6.3).
 - Power and IR drop are estimates resting on the specification's macro
   power and on SRAM views at TT only. Sign-off adds the specification's
   macro power to the SRAMs' Liberty power, whose clock-pin energy already
   counts an access every cycle, so the 52 macros count 296.8 mW where the
   specification takes 96 mW (`runs/release12.rst`, section 3).
-- The procedure that walks a clock net back to its port stands in both
-  `flow/scan_stitch.tcl` and `flow/spare_list.tcl`.
 
 ## Results
 
