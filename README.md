@@ -70,10 +70,11 @@ the specification's clock and spare plan (sections 9 to 11) a review
 reading (findings R39 to R50). Its records are in `runs/release12.rst`.
 Its first full run, `make -j2 signoff SIGNOFF_ARGS=--record` from an empty
 build folder on commit `9495ef9` (partition P13, top T16, section 7), wrote
-1.2's figures into `runs/signoff.csv`; the partition's views of P13 are
-committed from it. Release 1.2 is declared on a second clean
-`make -j2 signoff` that repeats them. The figures below are those of that
-first run, with the stage that gave them.
+1.2's partition figures into `runs/signoff.csv`; the partition's views of P13 are
+committed from it. Its top's detailed routing did not converge and was
+stopped (section 7.2). Release 1.2 is declared on a later clean
+`make -j2 signoff` that repeats the partition and routes the top. The
+figures below are those of the first run, with the stage that gave them.
 
 | Figure | Release 1.1 (P9, T13) | Release 1.2 target | Release 1.2 so far |
 |---|---|---|---|
@@ -82,11 +83,11 @@ first run, with the stage that gave them.
 | Insertion at SS, partitions' / top's registers | 496.1 / 478.3 ps | at most 400 ps each | 436.9 / 444.9 ps at the tree stage (T16; partition's own 190.2 ps, P13); FF 297.0 ps for the top's registers; missed, `signoff/pending` |
 | Buffers of the tree builder's net repair on the root | 87.6 ps (T9) | none | two of three taken out; the one left drives the register tree and the gates' tree |
 | Clock network power, virus workload (tree, gates, register clock pins) | top 10.59 mW, partition 10.12 mW (T14, P10, `scripts/power/clock_power.py`) | lower in 1.2 | partition 10.26 mW (P13, 47 spare flip-flops' clock pins among them): missed; top not yet measured |
-| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps (P13 sign-off); top +17.9 ps at global route |
+| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps (P13 sign-off); top +17.9 ps at global route, not routed (T16) |
 | Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps (P13 sign-off); top +7.5 ps at FF at global route |
 | Hold cells at the top | 1,927 | at most 2,500 | 1,671 after global route (1,422 at the tree stage, T16) |
 | Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | partition 0.30% / 0.27% (P13, as P10); top not yet measured |
-| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition: 28 passed, `rebuilt` failed on 1.1's committed views (P13's committed since); top not yet run |
+| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition: 28 passed, `rebuilt` failed on 1.1's committed views (P13's committed since); top not routed (T16) |
 
 The open items are these (`signoff/pending` holds the sign-off rows):
 
@@ -102,9 +103,13 @@ The open items are these (`signoff/pending` holds the sign-off rows):
   windows, and again when the check ran alone on T13), and the own check
   `make own-drc-nested-top` finds none with the pins drawn. It is tried
   again in release 1.2's run.
-- Release 1.2 is not declared: T16's routing, sign-off, own scripts, top
-  clock network power and summed drop were not finished in the session of
-  its first run, and the declaring clean run has not been made.
+- Release 1.2 is not declared. T16's detailed routing did not converge
+  (12 to 28 violations from the 11th to the 25th iteration, where T14
+  reached 0 at its 4th) and was stopped, so the top has no routed
+  database, sign-off, own-script run, clock network power or summed drop
+  in 1.2, and the declaring clean run has not been made
+  (`runs/release12.rst`, section 7.2). Where the violations lie was not
+  read.
 - The partition's clock network draws 10.26 mW in P13 against 10.12 mW in
   P10: the 47 spare flip-flops add their clock pins and leaves, more than
   the cut saved (`runs/release12.rst`, section 7.1).
