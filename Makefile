@@ -316,8 +316,9 @@ $(eval $(call LAYOUT_RULES,bsr_top,$(TOP_SDC),$(TOP_SDC_ALL),top,flow/cts_top.tc
 
 # The command runs on each level, and then the project's own scripts.
 # Every step runs, whatever an earlier one found; the target fails at the
-# end if any of them failed. Under make -j2 the partition's sign-off runs
-# while the top is still built, on fewer cores. SIGNOFF_ARGS may add --record or --release.
+# end if any of them failed. The levels are made by two jobs, so that the
+# partition's sign-off runs while the top is still built, on fewer cores.
+# SIGNOFF_ARGS may add --record or --release.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 SIGNOFF_JOBS_part ?= 6
 SIGNOFF_JOBS_top  ?= 12
@@ -328,7 +329,7 @@ SIGNOFF_ARGS   ?=
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	-$(MAKE) --no-print-directory -k signoff-part signoff-top
+	-$(MAKE) --no-print-directory -j2 -k signoff-part signoff-top
 	-$(MAKE) --no-print-directory -k own-checks
 	flow/signoff_status.sh $(SIGNOFF_STATUS) signoff-part signoff-top own-checks
 

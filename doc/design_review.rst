@@ -20,7 +20,7 @@ clock and scan plan for release 1.1 (specification, section 10), from the
 requirements and that section alone, added R29 to R38, and a reading of
 release 1.2's clock plan of both levels, hold margins and spare-cell plan
 (specification, sections 9, 10 and 11), from the requirements and those
-sections alone, added R39 to R50. Every finding
+sections alone, added R39 to R50; T16's detailed route added R51. Every finding
 below was corrected in the specification where a fix is given. The last
 column names the test or run that covers it, and section 3 gives its current
 result.
@@ -398,6 +398,11 @@ covering test or run.
      - low
      - They hold no function and no observable state, and their inputs are tied, so they are a written exception in the specification. The project's chain check counts them apart.
      - CI: ``scripts/check_floorplan.tcl``
+   * - R51
+     - The trunk rule at twice the layer's width: M4 to M7 allow no such width (their width tables step from the minimum to five times it), and a double-width wire meets the minimum-width vias and pins in non-rectangular shapes. T16, the first top routed with the rule, kept 12 to 28 RECTONLY markers on M4 and M5 from the 11th to the 25th iteration of detailed routing and was stopped.
+     - high
+     - The rule keeps twice the spacing at the layer's minimum width (specification, section 10.1).
+     - release 1.2's second full run: detailed route of the top
 
 3. Results
 ==========
@@ -499,4 +504,5 @@ R47     closed in the specification
 R48     closed in the flow (``flow/spares.tcl``)
 R49     closed in the flow (``flow/spares.tcl``)
 R50     closed in the specification and in ``scripts/check_floorplan.tcl``
+R51     open: the covering run is not yet made
 ======= ===================================================================

@@ -535,8 +535,12 @@ latest group. The pass-through branch is described in section 10.4.
 The partition branch is a trunk from the pin buffer to the four
 partitions' ``clk`` pins, with a repeater halfway and one buffer for each
 pair of partitions. Every net from the pin buffer to the partitions' pins
-is routed on the clock layers, M4 to M7, at twice the width and spacing of
-the layer (the non-default rule ``clock_trunk``). Delay buffers are added
+is routed on the clock layers, M4 to M7, at twice the spacing of the layer
+and its minimum width (the non-default rule ``clock_trunk``): the layers'
+width tables allow no double width (M4 and M5 step from 0.024 to 0.120 um,
+M6 and M7 from 0.032 to 0.160 um), and a wider wire would meet the
+minimum-width vias and pins in shapes that are not rectangles, which the
+layers forbid. Delay buffers are added
 ahead of whichever of the register and partition branches is early until
 the partitions' registers, clocked their own insertion after their pins,
 lie within 10 ps of the top's registers at SS. Every clock pin is held to

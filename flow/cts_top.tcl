@@ -97,10 +97,16 @@ proc connect_partition_clocks {pins} {
 }
 
 # Every net from the pin buffer to the partitions' pins, the trunk and the
-# partition branch, is routed at twice the width and spacing
+# partition branch, is routed at twice the spacing and the layer's minimum
+# width. The clock layers' width tables (M4 and M5: 0.024, 0.120 um and up;
+# M6 and M7: 0.032, 0.160 um and up) hold no double width. T16, the first
+# top routed with the trunk at double width, kept 12 to 28 RECTONLY markers
+# on M4 and M5 from the 11th to the 25th iteration of detailed routing and
+# was stopped; T14, without the trunk rule, routed clean. A wire of double
+# width that meets a minimum-width via or pin is not a rectangle.
 proc trunk_rule {} {
   set block [ord::get_db_block]
-  create_ndr -name clock_trunk -width *2 -spacing *2
+  create_ndr -name clock_trunk -width *1 -spacing *2
   set names {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "bsr_part"} {

@@ -73,7 +73,7 @@ build folder on commit `9495ef9` (partition P13, top T16, section 7), wrote
 1.2's partition figures into `runs/signoff.csv`; the partition's views of P13 are
 committed from it. Its top's detailed routing did not converge and was
 stopped (section 7.2). Release 1.2 is declared on a later clean
-`make -j2 signoff` that repeats the partition and routes the top. The
+`make signoff` that repeats the partition and routes the top. The
 figures below are those of the first run, with the stage that gave them.
 
 | Figure | Release 1.1 (P9, T13) | Release 1.2 target | Release 1.2 so far |
@@ -175,7 +175,7 @@ when its inputs change. `build/` may be a link to a cache folder.
 | `make place-part`, `make place-top` | placed levels |
 | `make gds-part`, `make gds-top` | routed levels in `build/<level>/6_final.*` |
 | `make views-part` | the partition's abstract and timing views |
-| `make -j2 signoff` | both levels to GDS, `signoff run` on each, the own checks |
+| `make signoff` | both levels to GDS (two jobs), `signoff run` on each, the own checks |
 | `make handoff` | the views for chip integration (`doc/integration.rst`) in `build/handoff/` |
 
 `SIGNOFF_ARGS` adds `--record` or `--release`, never both. The default
