@@ -463,7 +463,11 @@ the east edge. The partition routes on M1 to M6, and its supply pins are on
 M6.
 
 The top has the partitions in two columns either side of a north-south spine,
-with plain channels of at most 10 um. Partition 0 is north-west (R0), 1
+with plain channels of at most 10 um. Its outline, 337.176 x 366.66 um, is
+frozen at release 1.1's: the spine is 1,674 sites (90.396 um) wide, and
+the width that the top's synthesized cell area at the partition's
+utilization gives (90.180 um on release 1.2's netlist) is only a floor.
+Partition 0 is north-west (R0), 1
 south-west (MX), 2 north-east (MY) and 3 south-east (R180). The spine holds the
 four pairs of captured-image macros next to their partitions, the comparators
 and queues between them, the dispatcher at the south end and the defect port

@@ -54,11 +54,20 @@ set side_gap       2.16
 set core_height [snap [expr {2 * $part_height + $middle_channel + 2 * $end_channel}] $row_height]
 
 # The spine holds the top's own cells and the eight macros at the
-# partition's utilization, and at least one tapped row between the columns
+# partition's utilization, and at least one tapped row between the columns.
+# The outline is frozen at release 1.1's (337.176 x 366.66 um), whose spine
+# is 1,674 sites wide: the width from the cell area, which follows each
+# synthesis (90.180 um on release 1.2's netlist, run T17), is only a floor,
+# and the stage stops if the cells need more than the frozen spine.
 set slot_area   [expr {8 * $slot_width * $slot_height}]
-set spine_width [expr {($cell_area + $slot_area) / ($target_utilization * $core_height)}]
-set spine_width [expr {max($spine_width, 2 * ($side_gap + $slot_width) + 18.0)}]
-set spine_width [snap $spine_width $site_width]
+set spine_need  [expr {($cell_area + $slot_area) / ($target_utilization * $core_height)}]
+set spine_need  [expr {max($spine_need, 2 * ($side_gap + $slot_width) + 18.0)}]
+set spine_need  [snap $spine_need $site_width]
+set spine_width [expr {1674 * $site_width}]
+if {$spine_need > $spine_width + 1e-6} {
+  error [format "the top's cells need a spine of %.3f um, wider than the frozen %.3f um" \
+    $spine_need $spine_width]
+}
 set logic_width [expr {$spine_width - 2 * ($side_gap + $slot_width)}]
 
 set core_width [snap [expr {2 * ($outer_channel + $part_width) + $spine_width}] $site_width]
