@@ -25,11 +25,13 @@ compgen -G "$rtl/*.sv" > /dev/null || fail "no RTL in $rtl"
 # Sources
 # ----------------------------------------------------------------------------
 
-# The partition can stand as a netlist, for RTL that Icarus cannot read
-sources=$(ls "$rtl"/*.sv)
+# The RTL instantiates the kit's tie cells for the revision fields
+# (bsr_tie), so the cell models from Liberty are always compiled in. The
+# partition can stand as a netlist, for RTL that Icarus cannot read.
+scripts/sim/cell_models.sh "$work/cells.v" || fail "cell models not built"
+sources="$(ls "$rtl"/*.sv) $work/cells.v"
 if [[ -n $part_netlist ]]; then
   [[ -s $part_netlist ]] || fail "missing partition netlist $part_netlist"
-  scripts/sim/cell_models.sh "$work/cells.v" || fail "cell models not built"
   sources="$(ls "$rtl"/*.sv | grep -v '/bsr_part\.sv$') $part_netlist $work/cells.v"
   echo "XCHECK: partition from $part_netlist"
 fi
