@@ -504,5 +504,7 @@ R47     closed in the specification
 R48     closed in the flow (``flow/spares.tcl``)
 R49     closed in the flow (``flow/spares.tcl``)
 R50     closed in the specification and in ``scripts/check_floorplan.tcl``
-R51     open: the covering run is not yet made
+R51     closed: T17's detailed route ended clean at its seventh iteration
+        (``runs/release12.rst``, section 8.2), where T16's had 12 to 28
+        markers after 25
 ======= ===================================================================

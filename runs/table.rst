@@ -114,4 +114,8 @@ bsr_top    9495ef9  tree (T24)   +11.9     0         +7.0   n/a      n/a   n/r  
 bsr_part   9495ef9  sign-off P13 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
 bsr_top    9495ef9  clock tree   +11.9     0         +7.0   n/a      n/a   n/r        n/a           ``runs/release12.rst``
 bsr_top    9495ef9  global route +17.9     0         +7.5   0        n/a   n/r        n/a           ``runs/release12.rst``
+bsr_part   6a1a948  sign-off P14 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
+bsr_top    6a1a948  clock tree   +11.9     0         +5.9   n/a      n/a   n/r        n/a           ``runs/release12.rst``
+bsr_top    6a1a948  global route +20.1     0         +7.1   0        n/a   n/r        n/a           ``runs/release12.rst``
+bsr_top    6a1a948  final (T17)  +12.0     0         +5.3   0        0     n/r        n/r           ``runs/release12.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
