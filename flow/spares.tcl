@@ -179,7 +179,10 @@ if {[llength $islands] == 0} {
 # Spare flops of the other clocks stand beside that clock's own registers,
 # in the island of the tile that holds the middle of its port net's loads.
 # Where that tile has none, an island of their own is made for them at the
-# row site nearest that point, which takes no share of the other kinds.
+# row site nearest that point, which takes no share of the other kinds. The
+# site is sought in that tile first and then over the whole core: with
+# release 1.1's outline the middle of tck's loads falls in a tile whose rows
+# leave no room for an island (T18's placement stopped there).
 set side_clocks [dict get {bsr_part {} bsr_top {clk_reg 4 tck 4}} $level]
 set side_islands [dict create]
 set grid_islands [llength $islands]
@@ -201,7 +204,11 @@ dict for {clock count} $side_clocks {
     set y0 [expr {[$core yMin] + $band * $tile_y}]
     set site [island_site $x0 $y0 [expr {$x0 + $tile_x}] [expr {$y0 + $tile_y}] $middle_x $middle_y]
     if {$site eq ""} {
-      error "spares: no room for the $clock flops in tile $island"
+      set site [island_site [$core xMin] [$core yMin] [$core xMax] [$core yMax] $middle_x $middle_y]
+      puts "spares: no room for the $clock flops in tile $island; nearest row site in the core taken"
+    }
+    if {$site eq ""} {
+      error "spares: no room for the $clock flops in the core"
     }
     lappend islands [list $island {*}[lrange $site 0 1]]
   }
