@@ -68,51 +68,68 @@ nothing at both levels, hangs the pass-through branch below the pin
 buffer's net, revises the top's hold margins from T14's losses, and gives
 the specification's clock and spare plan (sections 9 to 11) a review
 reading (findings R39 to R50). Its records are in `runs/release12.rst`.
-Its first full run, `make -j2 signoff SIGNOFF_ARGS=--record` from an empty
-build folder on commit `9495ef9` (partition P13, top T16, section 7), wrote
-1.2's partition figures into `runs/signoff.csv`; the partition's views of P13 are
-committed from it. Its top's detailed routing did not converge and was
-stopped (section 7.2). Release 1.2 is declared on a later clean
-`make signoff` that repeats the partition and routes the top. The
-figures below are those of the first run, with the stage that gave them.
+
+Its first full run (commit `9495ef9`, P13 and T16, section 7) wrote
+1.2's partition figures into `runs/signoff.csv`; the partition's views of
+P13 are committed from it. T16's detailed routing did not converge. Its
+second full run, `make signoff` with nothing on the command line from an
+empty build folder on commit `6a1a948` (P14 and T17, section 8), repeated
+P13 byte for byte (SIGNOFF PASS, 30 checks) and routed the top clean at
+the 7th iteration once the clock trunk's rule kept the layer's minimum
+width (finding R51). The top's sign-off did not run in it: the bump-feed
+check found T17's outline 336.960 um wide, 0.216 um narrower than release
+1.1's, because the spine width followed 1.2's smaller synthesized area
+(T15 and T16 had that outline too). A sign-off of T17 by
+`signoff run --only` (every check of the layout, logic, timing and decks
+with `gatesim` and `record`; `ir`, which needs the bump feed points of the
+outline, and the RTL, bench and project checks were not run) passed 21 checks, with `drc` open on its `tool:` row
+alone. The flow now freezes the outline at 1.1's (commit `96d0e63`) and
+places `tck`'s spare island where that outline leaves room (`d071dd9`).
+Release 1.2 is declared on a later clean `make signoff` of that flow.
 
 | Figure | Release 1.1 (P9, T13) | Release 1.2 target | Release 1.2 so far |
 |---|---|---|---|
-| Spare cells, partition / top | none | about 1% of each level | 300 / 420 in 24 / 41 islands (P13, T16) |
-| Revision fields of `ID` and IDCODE | folded into logic | one kept tie cell per bit | 12 kept tie cells at the top, 8 for `ID` and 4 for IDCODE (T16); the partition has no revision field |
-| Insertion at SS, partitions' / top's registers | 496.1 / 478.3 ps | at most 400 ps each | 436.9 / 444.9 ps at the tree stage (T16; partition's own 190.2 ps, P13); FF 297.0 ps for the top's registers; missed, `signoff/pending` |
+| Spare cells, partition / top | none | about 1% of each level | 300 / 420 in 24 / 41 islands (P14, T17) |
+| Revision fields of `ID` and IDCODE | folded into logic | one kept tie cell per bit | 12 kept tie cells at the top, 8 for `ID` and 4 for IDCODE (T17); the partition has no revision field |
+| Insertion at SS, partitions' / top's registers | 496.1 / 478.3 ps | at most 400 ps each | 473.1 / 468.7 ps at the tree stage (T17; partition's own 190.2 ps, P14); 450.5 ps sign-off's mean `clk` arrival at SS, 320.3 ps at FF at the tree stage; missed, `signoff/pending` |
 | Buffers of the tree builder's net repair on the root | 87.6 ps (T9) | none | two of three taken out; the one left drives the register tree and the gates' tree |
-| Clock network power, virus workload (tree, gates, register clock pins) | top 10.59 mW, partition 10.12 mW (T14, P10, `scripts/power/clock_power.py`) | lower in 1.2 | partition 10.26 mW (P13, 47 spare flip-flops' clock pins among them): missed; top not yet measured |
-| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps (P13 sign-off); top +17.9 ps at global route, not routed (T16) |
-| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps (P13 sign-off); top +7.5 ps at FF at global route |
-| Hold cells at the top | 1,927 | at most 2,500 | 1,671 after global route (1,422 at the tree stage, T16) |
-| Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | partition 0.30% / 0.27% (P13, as P10); top not yet measured |
-| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition: 28 passed, `rebuilt` failed on 1.1's committed views (P13's committed since); top not routed (T16) |
+| Clock network power, virus workload (tree, gates, register clock pins) | top 10.59 mW, partition 10.12 mW (T14, P10, `scripts/power/clock_power.py`) | lower in 1.2 | top 10.59 mW (T17, `--only` sign-off; 87 spare flip-flops' clock pins among them), partition 10.26 mW (P13 = P14): missed at both levels |
+| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps (P14); top +12.0 ps (T17, `--only` sign-off) |
+| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps (P14); top +5.3 ps at FF, +12.6 ps at SS (T17, `--only` sign-off) |
+| Hold cells at the top | 1,927 | at most 2,500 | 1,621 after global route (1,439 at the tree stage, T17); the ECO stage added none |
+| Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | partition 0.30% / 0.27% (P14, as P10); top not measured (T17's outline) |
+| Outlines | 20,107 and 123,629 um2 | unchanged | partition 20,107 um2; top 123,550 um2 in T15 to T17, missed; frozen at 1.1's in the flow since `96d0e63`, not yet built through sign-off |
+| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition PASS (P14); top not signed off (T17's outline) |
 
 The open items are these (`signoff/pending` holds the sign-off rows):
 
 - `insertion`: the registers of both levels are to be clocked at most
   400 ps after the `clk` pin. The latest clock gate group sets both levels'
-  insertion, and in twenty-two tree-stage trials on T14's placement
-  (`runs/release12.rst`, section 4) splitting the largest gates, taking the
-  gates into the register tree, and a trunk of the flow's own each made it
-  later. The best figure is T16's (444.9 ps for the top's registers,
-  436.9 ps for the partitions').
+  insertion, and in twenty-four tree-stage trials (`runs/release12.rst`,
+  sections 4 and 6) splitting the largest gates, taking the gates into the
+  register tree, and a trunk of the flow's own each made it later. The
+  best routed figure is T17's (468.7 ps for the top's registers at the
+  tree stage, 473.1 ps for the partitions'); T16's 444.9 ps rested on a
+  trunk width that the layers do not allow (R51).
 - `bsr_top:drc` is a `tool:` row. The check reads the partition's SRAM pads
-  without the SRAMs' pins (1,557 M4.W.3 markers in T13's and T14's
-  windows, and again when the check ran alone on T13), and the own check
-  `make own-drc-nested-top` finds none with the pins drawn. It is tried
-  again in release 1.2's run.
-- Release 1.2 is not declared. T16's detailed routing did not converge
-  (12 to 28 violations from the 11th to the 25th iteration, where T14
-  reached 0 at its 4th) and was stopped, so the top has no routed
-  database, sign-off, own-script run, clock network power or summed drop
-  in 1.2, and the declaring clean run has not been made
-  (`runs/release12.rst`, section 7.2). Where the violations lie was not
-  read.
-- The partition's clock network draws 10.26 mW in P13 against 10.12 mW in
-  P10: the 47 spare flip-flops add their clock pins and leaves, more than
-  the cut saved (`runs/release12.rst`, section 7.1).
+  without the SRAMs' pins (1,557 M4.W.3 markers in T13's, T14's and
+  T17's windows, T17's with signoff 1.6d), and the own check
+  `make own-drc-nested-top` finds none with the pins drawn (T17 too).
+- Release 1.2 is not declared. Its top has no full sign-off, `ir` run,
+  summed drop, own flat timing or `--release` run, and the hand-off's
+  spare lists were not built from final databases, because T17's outline
+  was not release 1.1's (`runs/release12.rst`, section 8.3). The flow's
+  fix (outline frozen, `tck`'s spare island) is built only in trial T18,
+  on P14's partition, which had not reached sign-off when this was
+  written (section 8.4).
+- Clock network power: 10.59 mW at the top (T17) against 10.59 mW in
+  T14, and 10.26 mW in the partition (P13, P14) against 10.12 mW in P10.
+  The spare flip-flops add their clock pins and leaves (87 at the top, 47
+  in the partition) about as much as the cut tree buffers saved; the
+  target of a lower figure is missed at both levels
+  (`runs/release12.rst`, sections 7.1 and 8.3).
+- The clock trunk at the layer's minimum width made every register 24 ps
+  later at the tree stage than T16's double width (R51).
 - The placer puts both pass-through stages together at one end of the
   spine (south in release 1.1, north in 1.2, `runs/release12.rst`,
   section 6.1), where the plan's floorplan wants the first near the south
