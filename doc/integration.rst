@@ -317,9 +317,12 @@ hold margins          T12's losses exceeded the hold margins of the input
 ====================================
 
 Release 1.2 adds spare cells and revision fields to both levels, so that a
-later functional change can be made in metal alone. Its first build (runs
-P12 and T15, ``runs/release12.rst``, section 5) is not yet signed off, and
-the counts below are those of its placement.
+later functional change can be made in metal alone. Release 1.2 is not yet
+declared. The counts below are those of its first build's placement (runs
+P12 and T15, ``runs/release12.rst``, section 5), and the spare reports of
+the routed runs P14 and T17 (section 8) give the same counts; T17's
+outline was not release 1.1's, and the release is built again on the
+frozen outline.
 
 The spares stand in islands 3.24 um (60 sites) wide, stacked over the row
 nearest a tile's centre and the rows above and below, one island for each

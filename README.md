@@ -39,7 +39,9 @@ order and hold repair (specification, section 10). Its figures are in
 timing and the summed drop). The partition is signed off (SIGNOFF PASS
 with `--release` on P10). The top passes every sign-off check but `drc`,
 which stays open on its `tool:` row, and its `--release` run fails on
-that item alone.
+that item alone. Release 1.1 rebuilds from its commit (`git checkout
+e4597c7`, then `make -j2 signoff`, whose Makefile has the default thread
+counts given under Build).
 
 Release 1.0 stands on the flow of commit `8857d8d` with the databases of
 runs P7 and T9 and rebuilds from it (`git checkout 8857d8d`, then
