@@ -13,14 +13,17 @@ source flow/corners.tcl
 # under the margin or hold under zero, a second round runs on that result in
 # a session of its own (ECO_ROUND=2). In T11 the general path left setup at
 # -1.2 ps, which a second round's Vt swap closed (+14.9 ps, one swap, no
-# route; trial T11b). There is no third round: what the second leaves goes
-# to sign-off.
+# route; trial T11b). A second round that takes the general path again can
+# leave setup under the margin with no slew, load or hold miss: T25's left
+# -1.9 ps on one endpoint. A third round (ECO_ROUND=3) then tries Vt swaps
+# alone, and hands its input on unchanged where they do not close setup.
+# What the last round leaves goes to sign-off.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$eco_round == 1} {
   set eco_input $build_dir/5_route.odb
   set eco_suffix ""
 } else {
-  set eco_input $scratch_dir/5_eco_round1.odb
+  set eco_input $scratch_dir/5_eco_round[expr {$eco_round - 1}].odb
   set eco_suffix "_round$eco_round"
 }
 set ::clock_tree_built 1
@@ -207,7 +210,8 @@ if {$setup_repair && $slew_before == 0 && $load_before == 0 && !$hold_repair} {
 
 # Routed nets fail only where repair_design finds a long wire the global
 # route did not show; the rest of the layout stays as it is.
-if {$repairs > 0 && !$vt_done} {
+set vt_round_stop [expr {$eco_round == 3 && !$vt_done}]
+if {$repairs > 0 && !$vt_done && !$vt_round_stop} {
   set pins_before [dict create]
   set masters [dict create]
   foreach net [$block getNets] {
@@ -506,6 +510,10 @@ if {$vt_done} {
     openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/eco_swap.tcl \
     >@ stdout 2>@ stderr
   puts $summary "Swaps applied to the routed database, every wire kept (flow/eco_swap.tcl)"
+} elseif {$vt_round_stop} {
+  puts $summary "The third round found no setup miss that Vt swaps alone close; its input goes on unchanged"
+  puts "ECO round 3: no setup miss that Vt swaps alone close; its input goes on unchanged"
+  file copy -force $eco_input $build_dir/5_eco.odb
 } elseif {$repairs == 0} {
   puts $summary "No repair needed; the routed database goes on unchanged"
   file copy -force $eco_input $build_dir/5_eco.odb
@@ -529,6 +537,16 @@ if {$vt_done} {
     close $summary
     file copy -force $routed_file $scratch_dir/5_eco_round1.odb
     exec env ECO_ROUND=2 openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+      flow/eco.tcl >@ stdout 2>@ stderr
+    exit
+  }
+  if {$eco_round == 2 && $setup_after < $eco_setup_margin && $hold_after >= 0
+      && $slew_after == 0 && $load_after == 0} {
+    puts $summary [format "Setup %.1f ps at SS with no slew, load or hold miss after the route: third round, Vt swaps alone (5_eco_round3.txt)" \
+      $setup_after]
+    close $summary
+    file copy -force $routed_file $scratch_dir/5_eco_round2.odb
+    exec env ECO_ROUND=3 openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
       flow/eco.tcl >@ stdout 2>@ stderr
     exit
   }

@@ -145,6 +145,7 @@ module bsr_dispatch (
   logic        drop_beat;
   logic        forward;
   logic        frame_error;
+  logic        error_hunt;
   logic        abandon;
   logic        allocate;
   logic        abandon_allocated;
@@ -185,8 +186,12 @@ module bsr_dispatch (
   assign forward    = start_tile | next_pixel;
   assign ref_consume = forward | drop_beat;
 
+  // Only the hunt after a reset is exempt: in the hunt that follows a
+  // framing error, a beat with unequal flags is a framing error again.
   assign frame_error       = (ref_head_valid & expect_first & ~flags_all & ref_consume)
-                           | (ref_head_valid & in_tile & ~flags_none & ref_consume);
+                           | (ref_head_valid & in_tile & ~flags_none & ref_consume)
+                           | (ref_head_valid & hunting & error_hunt & ~flags_all & ~flags_none
+                              & ref_consume);
   assign abandon           = ref_head_valid & in_tile & ~flags_none & ref_consume;
   assign abandon_allocated = abandon & tile_allocated;
   assign allocate          = next_pixel & core_first;
@@ -215,6 +220,16 @@ module bsr_dispatch (
       frame_active   <= 1'b0;
       pixel_count    <= 12'd0;
       tile_allocated <= 1'b0;
+    end
+  end
+
+  // Marks a hunt that a framing error began, as against the hunt after a
+  // reset
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_tile) begin
+      error_hunt <= 1'b0;
+    end else if (frame_error) begin
+      error_hunt <= 1'b1;
     end
   end
 

@@ -24,7 +24,12 @@ module bsr_mbist_ctrl (
 
   output logic        bist_busy,
   output logic        bist_done,
-  output logic [51:0] bist_fail
+  output logic [51:0] bist_fail,
+
+  // Status toward the TAP: one code whose every step changes one bit, and
+  // the fail bits of the last completed run, held while the code shows it
+  output logic [2:0]  tap_status,
+  output logic [51:0] tap_fail
 );
 
   // March elements: 0 w0 up, 1 r0 w1 up, 2 r1 w0 up, 3 r0 w1 down,
@@ -58,7 +63,20 @@ module bsr_mbist_ctrl (
     end
   end
 
-  assign start = core_rst_n & request_sync & ~request_previous & engine_idle;
+  logic request_rise;
+  logic ignored;
+
+  assign request_rise = core_rst_n & request_sync & ~request_previous;
+  assign start        = request_rise & engine_idle;
+
+  // A request that found the engine busy stays ignored until it is withdrawn
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || !request_sync || start) begin
+      ignored <= 1'b0;
+    end else if (request_rise) begin
+      ignored <= 1'b1;
+    end
+  end
 
   // BIST select
   always_ff @(posedge clk) begin
@@ -207,6 +225,75 @@ module bsr_mbist_ctrl (
     end else begin
       bist_fail <= bist_fail | fail_pulse;
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Status toward the TAP
+  // --------------------------------------------------------------------------
+
+  // The TAP synchronizes the three bits together, so every step of the code
+  // changes one bit and each code holds for at least one clk cycle: a tck
+  // edge then samples the code before or after a step, never a mix. The
+  // code carries the request level that the controller has taken (bit 1),
+  // so that the TAP can tell the answer to its own request.
+  //
+  //   code  taken  shows          code  taken  shows
+  //   000   0      idle           010   1      idle or ignored
+  //   001   0      busy (route)   011   1      busy
+  //   101   0      done           111   1      done
+  //   100   0      idle (unused)  110   1      idle (unused)
+  //
+  // A start from idle steps 000, 001, 011 and from done 101, 001, 011, so
+  // the taken level rises last. The end of a run steps 011, 111; a
+  // withdrawal 011, 010, 000 during a run and 111, 101 after it; a request
+  // that found the engine busy 000, 010 or 101, 001, 000, 010, so that it
+  // never shows the done of an earlier request. rst_n sets 010 at once.
+  localparam logic [2:0] CODE_TAKEN_IDLE = 3'b010;
+  localparam logic [2:0] CODE_TAKEN_DONE = 3'b111;
+
+  logic       status_done;
+  logic [2:0] status_target;
+  logic [2:0] status_differs;
+  logic [2:0] status_flip;
+  logic [2:0] status_next;
+  logic       result_load;
+  logic       result_clk;
+
+  // A run's DONE is shown only to the request that made it
+  assign status_done   = bist_done & ~ignored;
+  assign status_target = {status_done, request_previous, bist_busy | status_done};
+
+  // One step toward the target: bit 2 (done) changes only with bit 0 set,
+  // bit 0 before bit 1, and bit 1 (the taken level) last
+  assign status_differs = tap_status ^ status_target;
+  assign status_flip[2] = status_differs[2] & tap_status[0];
+  assign status_flip[0] = (status_differs[2] & ~tap_status[0])
+                        | (~status_differs[2] & status_differs[0]);
+  assign status_flip[1] = ~status_differs[2] & ~status_differs[0] & status_differs[1];
+  assign status_next    = tap_status ^ status_flip;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      tap_status <= CODE_TAKEN_IDLE;
+    end else begin
+      tap_status <= status_next;
+    end
+  end
+
+  // The TAP's copy of the fail bits loads as the code enters done, and the
+  // TAP shows it only while its synchronized code shows done, at least two
+  // tck edges later. Neither a start nor rst_n changes it.
+  assign result_load = (status_next == CODE_TAKEN_DONE) & (tap_status != CODE_TAKEN_DONE);
+
+  bsr_clk_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    tap_fail <= bist_fail;
   end
 
 endmodule

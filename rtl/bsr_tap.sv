@@ -14,8 +14,7 @@ module bsr_tap (
   // verilator lint_on UNUSEDSIGNAL
   input  logic        scan_en,
   output logic        bist_request,
-  input  logic        bist_busy,
-  input  logic        bist_done,
+  input  logic [2:0]  bist_status,
   input  logic [51:0] bist_fail
 );
 
@@ -131,20 +130,43 @@ module bsr_tap (
   end
 
   // --------------------------------------------------------------------------
-  // BIST status synchronizers
+  // BIST status
   // --------------------------------------------------------------------------
 
-  logic bist_busy_sync;
-  logic bist_done_sync;
+  // The controller's status is one code whose every step changes one bit
+  // (bsr_mbist_ctrl), so one synchronizer carries it whole. Bit 1 is the
+  // request level that the controller has taken, bit 0 without bit 2 is
+  // BUSY, and bits 2 and 0 together are DONE.
+  logic [2:0] status_sync;
+  logic       status_taken;
+  logic       status_busy;
+  logic       status_done;
 
   bsr_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_status_sync (
     .clk      (tck),
     .rst      (1'b0),
-    .async_in ({bist_done, bist_busy}),
-    .sync_out ({bist_done_sync, bist_busy_sync})
+    .async_in (bist_status),
+    .sync_out (status_sync)
   );
+
+  assign status_taken = status_sync[1];
+  assign status_busy  = status_sync[0] & ~status_sync[2];
+  assign status_done  = status_sync[0] & status_sync[2];
+
+  // From the edge that loads RUN = 1 (or the instruction, with RUN = 1)
+  // until the controller's answer to this request reaches tck, a capture
+  // shows BUSY 1 and DONE 0, so that no capture shows the status of an
+  // earlier request in its place.
+  logic bist_wanted;
+  logic bist_pending;
+  logic bist_busy_shown;
+  logic bist_done_shown;
+
+  assign bist_pending    = bist_wanted & ~(bist_request & status_taken);
+  assign bist_busy_shown = bist_pending | status_busy;
+  assign bist_done_shown = ~bist_pending & status_done;
 
   // --------------------------------------------------------------------------
   // Data register
@@ -168,12 +190,13 @@ module bsr_tap (
     .gated_clk   (data_clk)
   );
 
-  // Fail bits are held while DONE is 1, so DONE qualifies the crossing
-  assign fail_capture = bist_done_sync ? bist_fail : 52'd0;
+  // The fail bits are the controller's copy for the TAP, which changes only
+  // as the code enters done, two tck edges before DONE can be shown
+  assign fail_capture = bist_done_shown ? bist_fail : 52'd0;
 
   always_comb begin
     if (mbist_selected) begin
-      data_capture = {fail_capture, bist_done_sync, bist_busy_sync};
+      data_capture = {fail_capture, bist_done_shown, bist_busy_shown};
     end else if (idcode_selected) begin
       data_capture = {22'd0, idcode_version, IDCODE_VALUE[27:0]};
     end else begin
@@ -206,6 +229,8 @@ module bsr_tap (
 
   logic run;
 
+  assign bist_wanted = run & mbist_selected;
+
   always_ff @(posedge tck) begin
     if (state == TEST_LOGIC_RESET) begin
       run <= 1'b0;
@@ -216,12 +241,14 @@ module bsr_tap (
 
   // The request leaves the TAP from a register, so that the controller's
   // synchronizer never sees the decode glitch while the instruction changes.
-  // trst_n clears it at once, even with tck stopped.
+  // It rises only once the controller has taken the withdrawal of the one
+  // before, so that each answer that reaches tck is to the request in
+  // place. trst_n clears it at once, even with tck stopped.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
     end else begin
-      bist_request <= run & mbist_selected;
+      bist_request <= bist_wanted & (bist_request | ~status_taken);
     end
   end
 

@@ -126,6 +126,8 @@ module bsr_top (
   logic              bist_busy;
   logic              bist_done;
   logic [51:0]       bist_fail;
+  logic [2:0]        tap_status;
+  logic [51:0]       tap_fail;
   logic              mbist_en;
   logic [7:0]        mbist_addr;
   logic              mbist_write;
@@ -450,9 +452,8 @@ module bsr_top (
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .bist_request (bist_request),
-    .bist_busy    (bist_busy),
-    .bist_done    (bist_done),
-    .bist_fail    (bist_fail)
+    .bist_status  (tap_status),
+    .bist_fail    (tap_fail)
   );
 
   bsr_mbist_ctrl u_mbist_ctrl (
@@ -473,7 +474,9 @@ module bsr_top (
     .capbuf_fail  (capbuf_fail),
     .bist_busy    (bist_busy),
     .bist_done    (bist_done),
-    .bist_fail    (bist_fail)
+    .bist_fail    (bist_fail),
+    .tap_status   (tap_status),
+    .tap_fail     (tap_fail)
   );
 
   // ==========================================================================

@@ -122,16 +122,17 @@ set_output_delay {*}$tap -min 0           [get_ports tdo]
 # Crossings and asynchronous inputs
 # ============================================================================
 
-# Paths between clk, clk_reg and tck end in a synchronizer or in data held
-# stable behind a synchronized handshake, so each is bounded to one core
-# period without the tree's latency and needs no hold check.
-# The bound starts at registers, so that scan_en, a port timed on clk, is
-# not held to it on its way to the clk_reg and tck chains.
+# Paths between the registers of clk, clk_reg and tck end in a synchronizer
+# or in data held stable behind a synchronized handshake or status code, so
+# each is bounded to one core period without the tree's latency and needs no
+# hold check. Both start at registers, so that scan_en, a port timed on clk,
+# keeps its own setup and hold checks on its way to the clk_reg and tck
+# chains and to the test enables of their clock gates.
 foreach launch {clk clk_reg tck} {
   foreach capture {clk clk_reg tck} {
     if {$launch ne $capture} {
       set_max_delay -ignore_clock_latency -from [all_registers -clock $launch] -to [get_clocks $capture] 889
-      set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+      set_false_path -hold -from [all_registers -clock $launch] -to [get_clocks $capture]
     }
   }
 }

@@ -32,5 +32,9 @@ set_input_delay 0 -clock tck     [get_ports trst_n]
 # scan_en switches only in shift mode, whose clock is 10 ns, so the flow gives
 # its paths eleven core periods (9.8 ns) rather than one. The paths stay in
 # the flow for hold repair; sign-off times them in the shift mode itself.
+# The hold check goes back to the edge that the setup check left, counted in
+# periods of the capturing clock, so that paths into the clk_reg and tck
+# chains are held at the same edge as in shift mode.
 set_multicycle_path -setup 11 -from [get_ports scan_en]
-set_multicycle_path -hold  10 -from [get_ports scan_en]
+set_multicycle_path -hold  10 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold  10 -end -from [get_ports scan_en] -to [get_clocks {clk_reg tck}]
