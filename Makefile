@@ -63,7 +63,7 @@ RUN_STAGE       = $(STAGE_ENV) $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(
 .PHONY: all synth-part floorplan-part place-part views-part test-formal \
         synth-top floorplan-top place-top ci-place ci clean FORCE \
         ci-function ci-layout model test-part bench signoff-function \
-        check-floorplan early-part early-top
+        check-floorplan early-part early-top test-shift-hold
 
 all: place-top
 
@@ -95,7 +95,7 @@ ci: ci-function ci-layout
 
 ci-function: model test-part test-formal signoff-function
 
-ci-layout: check-floorplan early-part early-top
+ci-layout: check-floorplan early-part early-top test-shift-hold
 
 model:
 	python3 model/test_model.py
@@ -121,6 +121,11 @@ check-floorplan: place-part
 
 early-part: place-part
 	signoff run signoff/bsr_part.toml --early $(BUILD)/bsr_part/3_place_final.odb
+
+# scan_en's shift-mode hold checks into the clk_reg and tck domains
+test-shift-hold: synth-top $(PLACE_VIEWS)
+	bash tests/shift_hold/run.sh $(BUILD)/bsr_top/1_synth.v $(BUILD)/bsr_part/views_place \
+	  $(BUILD)/shift_hold/synth.txt
 
 early-top: synth-top $(PLACE_VIEWS)
 	signoff run signoff/bsr_top.toml --early $(BUILD)/bsr_top/1_synth.v \
@@ -324,7 +329,7 @@ SIGNOFF_JOBS_part ?= 6
 SIGNOFF_JOBS_top  ?= 12
 SIGNOFF_ARGS   ?=
 
-.PHONY: signoff signoff-part signoff-top own-checks bumps-check
+.PHONY: signoff signoff-part signoff-top own-checks own-shift-hold bumps-check
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
@@ -343,9 +348,14 @@ signoff-top: $(BUILD)/bsr_top/6_final.gds bumps-check
 	signoff run signoff/bsr_top.toml -j $(SIGNOFF_JOBS_top) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff/bsr_top.log
 	touch $(SIGNOFF_STATUS)/$@
 
-own-checks: own-layout own-scan-part own-scan-top own-xcheck own-flat
+own-checks: own-layout own-scan-part own-scan-top own-xcheck own-flat own-shift-hold
 	mkdir -p $(SIGNOFF_STATUS)
 	touch $(SIGNOFF_STATUS)/$@
+
+# The stitched netlist adds the side chains' scan enables to the gates
+own-shift-hold: $(BUILD)/bsr_top/6_final.odb
+	bash tests/shift_hold/run.sh $(BUILD)/bsr_top/6_final.v $(BUILD)/bsr_part/views \
+	  $(BUILD)/signoff/own/shift_hold.txt
 
 include scripts/signoff/checks.mk
 include scripts/sim/checks.mk
