@@ -125,8 +125,7 @@ A beat is transferred at a rising edge of ``clk`` where ``cap_valid`` and
 row, the leftmost in bits 7:0. A tile set's captured stream is the core of
 partition 0's tile, then partitions 1, 2 and 3, 576 beats each (48 rows of 12
 beats, row 0 first). ``cap_first`` marks the first beat of a tile set, and
-``cap_set`` gives its set number on that beat; both are ignored on other
-beats.
+``cap_set`` gives its set number on that beat and is ignored on other beats.
 
 ``cap_first`` on a beat that is not the first of a set, or its absence on
 the beat after a complete set, is a framing error and sets STATUS.CAP_FRAME.
@@ -161,7 +160,8 @@ C ahead of E                   set E gets no captured data; its results are
 C not ahead of E, not equal    the captured set is stale and dropped, and
                                DISCARDED counts it
 list empty, C ahead of L       the stream waits with ``cap_ready`` low
-list empty, C not ahead of L   the captured set is stale and dropped
+list empty, C not ahead of L   the captured set is stale and dropped, and
+                               DISCARDED counts it
 ============================== ===============================================
 
 ``cap_ready`` is a register behind a two-beat skid buffer, so the engine
@@ -172,7 +172,13 @@ beats like any beat in flight; the rest of that captured set is then dropped
 up to the next ``cap_first``, and its reference set is skipped, never
 mispaired.
 
-A reference set abandoned by a framing error leaves the list. Sets are
+A reference set abandoned by a framing error leaves the list. A captured set
+that waits is compared with a newly accepted reference set in the cycle after
+its acceptance. If the beat that abandons that reference set is taken in that
+cycle, as when it directly follows the first core pixel at full rate, the
+set leaves the list uncounted before the comparison, and L keeps its
+number. If the beat is taken later, the comparison has been made, and SKIPPED
+counts the set where C is ahead of it. Sets are
 numbered by the sources; the engine never checks that numbers increase by
 one. After a reset the list is empty and L is taken as unknown, so the first
 captured set waits for the first accepted reference set, and is dropped if
@@ -182,7 +188,9 @@ it turns out to be behind it.
 =================
 
 A record is transferred at a rising edge where ``dfct_valid`` and
-``dfct_ready`` are both 1. ``dfct_data`` holds the following fields.
+``dfct_ready`` are both 1. Once ``dfct_valid`` is 1, it stays 1 and
+``dfct_data`` holds its value until the record is taken or ``rst_n`` takes
+effect. ``dfct_data`` holds the following fields.
 
 =========== =================================================================
 Bits        Field
@@ -204,6 +212,11 @@ one partition leave in result order: column group 0 to 11, within a group
 core row 47 down to 0, within a result core column ascending. Between
 partitions the order is that of a round-robin merge, starting after the
 partition that sent last, and is otherwise free.
+
+While ``dfct_ready`` is low, records wait in a queue of 16 for each partition
+and in two output registers shared by the four queues, so up to 18 records of
+one partition and 66 in all are kept. A record that finds its partition's
+queue full is dropped and counted in DROPPEDn.
 
 6. Resets
 =========
@@ -240,12 +253,13 @@ out before the reset is not repeated, so its write is lost to the reset. One
 not yet carried out waits and is carried out once the reset ends, so a write
 issued during the reset lands in the freshly reset register. A lone
 ``rst_reg_n`` abandons an access in progress: the ``clk`` side may still carry
-out a write that it had taken, and its acknowledge is discarded. The bridge
-takes no new request until the ``clk`` side's acknowledge has fallen, so
-``clk`` must run while ``rst_reg_n`` is asserted. A lone ``trst_n`` returns the TAP
-to Test-Logic-Reset with the IDCODE instruction, which withdraws a BIST
-request; the BIST controller stops at once and must be followed by ``rst_n``
-before tiles are compared again.
+out an access that it had taken, and its acknowledge is discarded. A write
+then lands, and a read of DROPPEDn clears that counter, whose value is lost.
+The bridge takes no new request until the ``clk`` side's acknowledge has
+fallen, so ``clk`` must run while ``rst_reg_n`` is asserted. A lone ``trst_n``
+returns the TAP to Test-Logic-Reset with the IDCODE instruction, which
+withdraws a BIST request; the BIST controller stops at once and must be
+followed by ``rst_n`` before tiles are compared again.
 
 After the resets have ended, ``ref_ready``, ``cap_ready``, ``dfct_valid``,
 ``reg_ack`` and ``tdo`` are never unknown, even where the memories hold no
@@ -262,16 +276,20 @@ An access is a four-phase handshake on ``clk_reg``. The master raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and
 holds them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while
 ``reg_ack`` is 1. The master then lowers ``reg_req``, and the engine lowers
-``reg_ack``. A new request may be raised once ``reg_ack`` is 0. An access
-takes about six ``clk_reg`` cycles. Addresses are byte addresses of 32-bit
-registers; bits 1:0 are ignored. An address that holds no register reads 0,
-and a write to it or to a read-only register has no effect. Both are
-acknowledged.
+``reg_ack``. A new request may be raised once ``reg_ack`` is 0. With the core
+out of reset and the clocks at their rated periods, ``reg_ack`` rises at the
+fourth rising edge of ``clk_reg`` that finds ``reg_req`` at 1, or at the fifth
+when the first of these edges directly follows the one at which ``reg_ack``
+fell, so an access takes at most five ``clk_reg`` cycles. Addresses are byte
+addresses of 32-bit registers; bits 1:0 are ignored. An address that holds no
+register reads 0, and a write to it or to a read-only register has no effect.
+Both are acknowledged.
 
 7.2 Register map
 ----------------
 
-The registers are listed below. W1C bits are cleared by writing 1.
+The registers are listed below. W1C bits are cleared by writing 1, and bits
+that the table does not list read 0.
 
 ======= ============== ====== ============== ===================================
 Address Name           Access Reset          Content
@@ -337,31 +355,50 @@ BYPASS      1111, others 1         0
 BIST is requested by shifting RUN = 1 into the MBIST register and leaving the
 instruction in place. The request is a ``tck`` register in the TAP. It rises
 at the second rising edge of ``tck`` after the TAP enters Update-DR with
-RUN = 1, and falls at the second rising edge of ``tck`` after the TAP enters
-Update-IR with another instruction or enters Test-Logic-Reset. It falls at
-once when ``trst_n`` is asserted, with or without ``tck``. RUN keeps its
-value while another instruction is selected and is cleared in
-Test-Logic-Reset, so loading MBIST again with RUN = 1 makes the request
-again. ``ref_ready`` and ``cap_ready`` follow the request between the third
-and the fifth rising edge of ``clk``, as its synchronizer samples it. The
-controller starts at the rising edge of the request
-in the ``clk`` domain, and only with the engine idle (STATE.IDLE); a request
-with the engine busy is ignored until it is withdrawn and made again. A run
-holds BUSY at 1 for 2,568 ``clk`` cycles (2,560 operations and 8 cycles that
-drain the fail pulses), and DONE rises 2,570 cycles after the first ``clk``
-edge that samples the request. BUSY falls at the ``clk`` edge where DONE
-rises. DONE stays 1 and the fail bits hold until the
-next run or ``rst_n``. A scan of the MBIST register that is to keep the
-request must shift RUN = 1, because every Update-DR reloads it. From the
-start of a run until the request is withdrawn or ``rst_n`` is asserted, the
-BIST select is 1 and ``ref_ready`` and ``cap_ready`` are 0. BIST overwrites
-every buffer, so it must be followed by ``rst_n`` before tiles are sent
-again. The BIST select in the ``clk`` domain
-is cleared by ``rst_n`` and by withdrawing the request. Withdrawing the
-request during a run abandons it: BUSY falls when the withdrawal reaches
-``clk`` and DONE stays 0. The fail bits keep what the abandoned run found
-until the next run or ``rst_n``, and a request made again with the engine
-idle starts a new run from its first operation.
+RUN = 1, or enters Update-IR loading MBIST while RUN is 1, but not before the
+controller's status, synchronized to ``tck``, shows that the controller has
+taken the withdrawal of the previous request. It falls at the second rising
+edge of ``tck`` after the TAP enters Update-IR with another instruction or
+enters Test-Logic-Reset, and at once when ``trst_n`` is asserted, with or
+without ``tck``. RUN keeps its value while another instruction is selected
+and is cleared in Test-Logic-Reset. A scan of the MBIST register that is to
+keep the request must shift RUN = 1, because every Update-DR reloads it.
+
+The controller takes the request at the third to the fifth rising edge of
+``clk`` after it rises, as its synchronizer samples it, and starts a run only
+with the engine idle (STATE.IDLE). A request with the engine busy is ignored
+until it is withdrawn and made again, and so is a request that stays high
+throughout ``rst_n``. A run holds BUSY at 1 for 2,568 ``clk`` cycles (2,560
+operations and 8 cycles that drain the fail pulses), and DONE rises 2,570
+cycles after the first ``clk`` edge that samples the request. BUSY falls at
+the ``clk`` edge where DONE rises. From the start of a run until the
+withdrawal of the request reaches ``clk`` (the third to the fifth edge after
+it falls) or ``rst_n`` is asserted, the BIST select is 1 and ``ref_ready`` and
+``cap_ready`` are 0. BIST overwrites every buffer, so it must be followed by
+``rst_n`` before tiles are sent again. Withdrawing the request during a run
+abandons it: BUSY falls when the withdrawal reaches ``clk`` and DONE stays 0.
+A request made again with the engine idle starts a new run from its first
+operation. STATE.BIST_DONE and the MBIST_FAIL registers keep their values
+until the next run or ``rst_n``, the fail bits of an abandoned run included.
+
+A capture of the MBIST register shows the status of the request in place.
+From the edge that loads RUN = 1, or loads MBIST with RUN = 1, until the
+controller's answer to that request reaches ``tck``, a capture shows BUSY 1,
+DONE 0 and fail bits 0. The controller answers at most three ``clk`` cycles
+after it takes the request (two where a run starts), and the answer passes a
+two-stage synchronizer on ``tck``. A capture then shows BUSY 1 while the run
+lasts and DONE 1 with the fail bits of that run once it has ended. A request
+that the controller ignored is captured with BUSY 0 and DONE 0 until it is
+withdrawn, while STATE and the MBIST_FAIL registers keep the controller's own
+DONE and fail bits. BUSY and DONE are never captured as 1 together, nor as 0
+together between a request made with the engine idle and the DONE of its run.
+Withdrawing a run clears BUSY at the TAP as well, and DONE stays 0. The DONE
+of a completed run is captured until MBIST is next loaded with RUN = 1, and
+``rst_n`` clears it, after which a capture shows BUSY 0 and DONE 0. The fail
+bits are captured as 0 while DONE is 0. They are a copy that the controller
+loads as its status enters done and that neither a start nor ``rst_n``
+changes, so a capture that shows DONE 1 carries the fail bits of the last
+completed run.
 
 9. Scan
 =======

@@ -59,6 +59,10 @@ Clock       Period                           Relation
             10 ns (``shift``)
 =========== ================================ ==================================
 
+The register bridge, the BIST request and the BIST status crossing work with
+``clk`` at any period from 0.889 to 14 ns against ``clk_reg`` at 10 ns, and
+with ``tck`` at any period from 6 to 20 ns.
+
 Three modes are signed off.
 
 ========== ==================================================================

@@ -245,15 +245,23 @@ module bsr_mbist_ctrl (
   //
   // A start from idle steps 000, 001, 011 and from done 101, 001, 011, so
   // the taken level rises last. The end of a run steps 011, 111; a
-  // withdrawal 011, 010, 000 during a run and 111, 101 after it; a request
-  // that found the engine busy 000, 010 or 101, 001, 000, 010, so that it
-  // never shows the done of an earlier request. rst_n sets 010 at once.
+  // withdrawal 011, 010, 000 during a run and 111, 101 after it. A request
+  // that found the engine busy steps 000, 010, or 101, 100, 000, 010 so that
+  // it never shows the done of an earlier request, and its withdrawal 010,
+  // 110, 100, 101. No route to idle or done passes a busy code, and none to
+  // busy a done code. rst_n sets 010 at once.
   localparam logic [2:0] CODE_TAKEN_IDLE = 3'b010;
-  localparam logic [2:0] CODE_TAKEN_DONE = 3'b111;
 
   logic       status_done;
   logic [2:0] status_target;
   logic [2:0] status_differs;
+  logic       status_moves;
+  logic       code_idle;
+  logic       code_busy;
+  logic       code_done;
+  logic       target_idle;
+  logic       target_busy;
+  logic       target_done;
   logic [2:0] status_flip;
   logic [2:0] status_next;
   logic       result_load;
@@ -263,13 +271,28 @@ module bsr_mbist_ctrl (
   assign status_done   = bist_done & ~ignored;
   assign status_target = {status_done, request_previous, bist_busy | status_done};
 
-  // One step toward the target: bit 2 (done) changes only with bit 0 set,
-  // bit 0 before bit 1, and bit 1 (the taken level) last
   assign status_differs = tap_status ^ status_target;
-  assign status_flip[2] = status_differs[2] & tap_status[0];
-  assign status_flip[0] = (status_differs[2] & ~tap_status[0])
-                        | (~status_differs[2] & status_differs[0]);
-  assign status_flip[1] = ~status_differs[2] & ~status_differs[0] & status_differs[1];
+  assign status_moves   = |status_differs;
+  assign code_idle      = ~tap_status[0];
+  assign code_busy      = tap_status[0] & ~tap_status[2];
+  assign code_done      = tap_status[0] & tap_status[2];
+  assign target_idle    = ~status_target[0];
+  assign target_busy    = status_target[0] & ~status_target[2];
+  assign target_done    = status_target[0] & status_target[2];
+
+  // One bit a step
+  assign status_flip[0] = status_moves
+                        & ((target_idle & ~code_idle)
+                         | (target_busy & code_idle & ~tap_status[2])
+                         | (target_done & code_idle & ~status_differs[2] & ~status_differs[1]));
+  assign status_flip[1] = status_moves
+                        & ((target_idle & code_idle & ~status_differs[2])
+                         | (target_busy & code_busy)
+                         | (target_done & (code_done | (code_idle & ~status_differs[2] & status_differs[1]))));
+  assign status_flip[2] = status_moves
+                        & ((target_idle & code_idle & status_differs[2])
+                         | (target_busy & (code_done | (code_idle & tap_status[2])))
+                         | (target_done & (code_busy | (code_idle & status_differs[2]))));
   assign status_next    = tap_status ^ status_flip;
 
   always_ff @(posedge clk) begin
@@ -283,7 +306,7 @@ module bsr_mbist_ctrl (
   // The TAP's copy of the fail bits loads as the code enters done, and the
   // TAP shows it only while its synchronized code shows done, at least two
   // tck edges later. Neither a start nor rst_n changes it.
-  assign result_load = (status_next == CODE_TAKEN_DONE) & (tap_status != CODE_TAKEN_DONE);
+  assign result_load = status_next[0] & status_next[2] & ~code_done;
 
   bsr_clk_gate u_result_gate (
     .clk         (clk),

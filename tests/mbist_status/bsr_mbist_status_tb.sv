@@ -35,7 +35,7 @@ module bsr_mbist_status_tb;
   logic        core_rst_n  = 1'b0;
   logic        engine_idle = 1'b1;
   logic        tck         = 1'b0;
-  logic        trst_n      = 1'b0;
+  logic        trst_n      = 1'b1;
   logic        tms         = 1'b1;
   logic        tdi         = 1'b0;
   logic        tdo;
@@ -261,8 +261,18 @@ module bsr_mbist_status_tb;
   endfunction
 
   realtime status_step_time [$];
+  bit      trace = 1'b0;
+
+  always @(status_at_tap) begin
+    if (trace) begin
+      $display("%s code at TAP %b", now_text(), status_at_tap);
+    end
+  end
 
   always @(tap_status) begin
+    if (trace) begin
+      $display("%s code %b, busy %b done %b", now_text(), tap_status, bist_busy, bist_done);
+    end
     status_step_time.push_back($realtime);
     if (status_step_time.size() > 8) begin
       void'(status_step_time.pop_front());
@@ -309,19 +319,18 @@ module bsr_mbist_status_tb;
     endcase
   endfunction
 
-  tap_state_t tap_state          = TEST_LOGIC_RESET;
-  logic [3:0] instruction        = INSTRUCTION_IDCODE;
+  tap_state_t tap_state           = TEST_LOGIC_RESET;
+  logic [3:0] instruction         = INSTRUCTION_IDCODE;
   logic [3:0] shifted_instruction = INSTRUCTION_IDCODE;
-  logic       run                = 1'b0;
-  logic       shifted_run        = 1'b0;
+  logic       run                 = 1'b0;
+  logic       shifted_run         = 1'b0;
   logic       tdo_sampled;
-  realtime    edge_before [2]    = '{0.0, 0.0};
-  realtime    capture_edge_ns    = 0.0;
-  realtime    capture_sample_ns  = 0.0;
-  logic       capture_run        = 1'b0;
-  int         edges              = 0;
-  int         captures           = 0;
-  int         steered            = 0;
+  realtime    edge_before [2]     = '{0.0, 0.0};
+  realtime    capture_edge_ns     = 0.0;
+  realtime    capture_sample_ns   = 0.0;
+  logic       capture_run         = 1'b0;
+  int         captures            = 0;
+  int         steered             = 0;
 
   // Request bookkeeping
   bit      waiting              = 1'b0;
@@ -351,7 +360,6 @@ module bsr_mbist_status_tb;
   endfunction
 
   function automatic void rising_edge(input logic mode);
-    edges++;
     if (tap_state == CAPTURE_DR) begin
       capture_edge_ns   = $realtime;
       capture_sample_ns = edge_before[1];
@@ -390,40 +398,56 @@ module bsr_mbist_status_tb;
     tck = 1'b0;
   endtask
 
-  // Steering: tck stays low in Run-Test/Idle until the controller's code
+  // Steering: tck runs slowly in Run-Test/Idle until the controller's code
   // steps, and the edge into Select-DR-Scan, which samples the status that
   // Capture-DR shows two edges later, falls a random time after the step
-  bit step_seen;
+  bit      step_seen;
+  realtime step_ns;
 
-  task automatic select_dr(input realtime window);
-    int parked = 0;
-    int park_limit;
-    park_limit = int'(1.5 * RUN_CYCLES * clk_ns / (3.0 * tck_ns)) + 20;
-    if (window > 0.0) begin
-      forever begin
-        step_seen = 1'b0;
+  task automatic wait_step(input realtime limit_ns);
+    fork
+      begin
         fork
           begin
-            fork
-              begin
-                @(tap_status);
-                step_seen = 1'b1;
-              end
-              #(2.0 * tck_ns);
-            join_any
-            disable fork;
+            @(tap_status);
+            step_seen = 1'b1;
+            step_ns   = $realtime;
           end
-        join
-        if (step_seen || parked >= park_limit) begin
-          break;
+          #(limit_ns);
+        join_any
+        disable fork;
+      end
+    join
+  endtask
+
+  task automatic select_dr(input realtime window);
+    int      parked = 0;
+    int      park_limit;
+    realtime target_ns;
+    park_limit = int'(1.5 * RUN_CYCLES * clk_ns / (3.0 * tck_ns)) + 20;
+    step_seen  = 1'b0;
+    if (window > 0.0) begin
+      tms = 1'b0;
+      tdi = 1'b0;
+      while (!step_seen && parked < park_limit) begin
+        wait_step(2.0 * tck_ns);
+        if (!step_seen) begin
+          parked++;
+          tdo_sampled = tdo;
+          tck = 1'b1;
+          rising_edge(1'b0);
+          wait_step(tck_ns / 2.0);
+          tck = 1'b0;
         end
-        parked++;
-        tck_cycle(1'b0, 1'b0);
       end
     end
-    if (window > 0.0 && step_seen) begin
+    if (step_seen) begin
       steered++;
-      tck_cycle(1'b1, 1'b0, $urandom_range(0, int'(window * 1000.0)) / 1000.0);
+      target_ns = step_ns + $urandom_range(0, int'(window * 1000.0)) / 1000.0;
+      if (trace) begin
+        $display("%s step, tck edge steered to %0.3f ns", now_text(), target_ns);
+      end
+      tck_cycle(1'b1, 1'b0, (target_ns > $realtime) ? target_ns - $realtime : 0.0);
     end else begin
       tck_cycle(1'b1, 1'b0);
     end
@@ -446,8 +470,7 @@ module bsr_mbist_status_tb;
     tck_cycle(1'b1, 1'b0);
   endtask
 
-  task automatic load_instruction(input logic [3:0] code);
-    logic [3:0] captured;
+  task automatic load_instruction(input logic [3:0] code, output logic [3:0] captured);
     tck_cycle(1'b1, 1'b0);
     tck_cycle(1'b1, 1'b0);
     tck_cycle(1'b0, 1'b0);
@@ -459,20 +482,83 @@ module bsr_mbist_status_tb;
     shifted_instruction = code;
     tck_cycle(1'b1, 1'b0);
     tck_cycle(1'b0, 1'b0);
-    if (captured !== 4'b0001) begin
-      miss("instruction register capture", $sformatf("%b", captured));
+  endtask
+
+  // One process drives the TAP and the sequences hand it commands. Verilator
+  // inlines every timed task at each call site, so the scan body must have
+  // few call sites to keep the build small.
+  localparam int COMMAND_IDLE        = 0;
+  localparam int COMMAND_SCAN        = 1;
+  localparam int COMMAND_INSTRUCTION = 2;
+  localparam int COMMAND_RESET       = 3;
+
+  bit          command_pending = 1'b0;
+  int          command;
+  int          command_cycles;
+  int          command_length;
+  logic [53:0] command_data;
+  realtime     command_window;
+  logic [53:0] command_result;
+
+  task automatic run_tap_driver();
+    logic [3:0] instruction_captured;
+    forever begin
+      wait (command_pending);
+      case (command)
+        COMMAND_IDLE: begin
+          repeat (command_cycles) begin
+            tck_cycle(1'b0, 1'b0);
+          end
+        end
+        COMMAND_SCAN: begin
+          scan_dr(command_length, command_data, command_cycles, command_window, command_result);
+          if (command_length == 54) begin
+            check_capture(command_result);
+          end
+        end
+        COMMAND_INSTRUCTION: begin
+          load_instruction(command_data[3:0], instruction_captured);
+          command_result = {50'd0, instruction_captured};
+        end
+        // Test-Logic-Reset by tms, then Run-Test/Idle
+        default: begin
+          repeat (5) begin
+            tck_cycle(1'b1, 1'b0);
+          end
+          tck_cycle(1'b0, 1'b0);
+        end
+      endcase
+      command_pending = 1'b0;
     end
+  endtask
+
+  task automatic tap_command(input int kind, input int cycles, input int length,
+                             input logic [53:0] data, input realtime window,
+                             output logic [53:0] result);
+    command         = kind;
+    command_cycles  = cycles;
+    command_length  = length;
+    command_data    = data;
+    command_window  = window;
+    command_pending = 1'b1;
+    wait (!command_pending);
+    result = command_result;
+  endtask
+
+  task automatic tap_idle(input int cycles);
+    logic [53:0] unused;
+    tap_command(COMMAND_IDLE, cycles, 0, '0, 0.0, unused);
   endtask
 
   // ------------------------------------------------------------------------
   // Capture checks
   // ------------------------------------------------------------------------
 
-  logic    previous_done      = 1'b0;
-  logic [51:0] previous_fails = '0;
-  realtime previous_sample_ns = 0.0;
+  logic        previous_done      = 1'b0;
+  logic [51:0] previous_fails     = '0;
+  realtime     previous_sample_ns = 0.0;
 
-  task automatic check_capture(input logic [53:0] captured);
+  function automatic void check_capture(input logic [53:0] captured);
     logic        busy;
     logic        done;
     logic [51:0] fails;
@@ -488,9 +574,14 @@ module bsr_mbist_status_tb;
     done  = captured[1];
     fails = captured[53:2];
     captures++;
-    where = $sformatf("BUSY %b DONE %b fail bits %h, captured %0.3f ns, sampled %0.3f ns, RUN %b%s",
-                      busy, done, fails, capture_edge_ns, capture_sample_ns, capture_run,
-                      step_near(capture_sample_ns) ? ", status step in the skew window" : "");
+    where = $sformatf("BUSY %b DONE %b fail bits %h, captured %0.3f ns, sampled %0.3f ns, RUN %b",
+                      busy, done, fails, capture_edge_ns, capture_sample_ns, capture_run);
+    if (step_near(capture_sample_ns)) begin
+      where = {where, ", status step in the skew window"};
+    end
+    if (trace) begin
+      $display("capture %s", where);
+    end
 
     if (busy && done) begin
       miss("BUSY and DONE both 1", where);
@@ -500,9 +591,13 @@ module bsr_mbist_status_tb;
       valid_now    = result_at(capture_sample_ns, fails_now, done_now);
       valid_before = result_at(capture_sample_ns - lag_ns, fails_before, done_before);
       if (!(valid_now && fails == fails_now) && !(valid_before && fails == fails_before)) begin
-        miss("DONE with fail bits of no reported run",
-             $sformatf("%s, reported run %s", where, valid_now ? $sformatf("%h", fails_now)
-                       : valid_before ? $sformatf("%h", fails_before) : "none"));
+        if (valid_now) begin
+          miss("DONE with fail bits of no reported run", $sformatf("%s, reported run %h", where, fails_now));
+        end else if (valid_before) begin
+          miss("DONE with fail bits of no reported run", $sformatf("%s, reported run %h", where, fails_before));
+        end else begin
+          miss("DONE with fail bits of no reported run", $sformatf("%s, no completed run", where));
+        end
       end
       if (ignored_standing && capture_edge_ns > ignored_since) begin
         miss("DONE while an ignored request stands", where);
@@ -531,22 +626,22 @@ module bsr_mbist_status_tb;
     previous_done      = done;
     previous_fails     = fails;
     previous_sample_ns = capture_sample_ns;
-  endtask
+  endfunction
 
   task automatic scan_mbist(input logic run_value, input int idle_cycles, input realtime window,
                             output logic [53:0] captured);
-    scan_dr(54, {53'd0, run_value}, idle_cycles, window, captured);
-    check_capture(captured);
+    tap_command(COMMAND_SCAN, idle_cycles, 54, {53'd0, run_value}, window, captured);
   endtask
 
-  task automatic expect_capture(input logic [53:0] captured, input logic busy, input logic done,
-                                input logic [51:0] fails, input string what);
+  function automatic void expect_capture(input logic [53:0] captured, input logic busy,
+                                         input logic done, input logic [51:0] fails,
+                                         input string what);
     if (captured !== {fails, done, busy}) begin
       miss("settled capture", $sformatf("%s: BUSY %b DONE %b fail bits %h, expected %b %b %h",
                                         what, captured[0], captured[1], captured[53:2],
                                         busy, done, fails));
     end
-  endtask
+  endfunction
 
   function automatic realtime random_window();
     return ($urandom_range(0, 1) != 0) ? skew_ns : skew_ns + clk_ns;
@@ -568,9 +663,7 @@ module bsr_mbist_status_tb;
 
   // Enough Run-Test/Idle cycles for a step to cross either way
   task automatic settle();
-    repeat (int'((6.0 * clk_ns + 4.0 * tck_ns) / tck_ns) + 3) begin
-      tck_cycle(1'b0, 1'b0);
-    end
+    tap_idle(int'((6.0 * clk_ns + 4.0 * tck_ns) / tck_ns) + 3);
   endtask
 
   bit reset_pulse_done = 1'b0;
@@ -591,15 +684,19 @@ module bsr_mbist_status_tb;
 
   task automatic bring_up();
     logic [53:0] captured;
+    #(1.0);
+    trst_n = 1'b0;
     #(25.0);
     trst_n = 1'b1;
-    tck_cycle(1'b1, 1'b0);
-    tck_cycle(1'b0, 1'b0);
-    scan_dr(32, '0, 0, 0.0, captured);
+    tap_command(COMMAND_RESET, 0, 0, '0, 0.0, captured);
+    tap_command(COMMAND_SCAN, 0, 32, '0, 0.0, captured);
     if (captured[31:0] !== 32'h1B5A_0001) begin
       miss("IDCODE", $sformatf("%h", captured[31:0]));
     end
-    load_instruction(INSTRUCTION_MBIST);
+    tap_command(COMMAND_INSTRUCTION, 0, 0, {50'd0, INSTRUCTION_MBIST}, 0.0, captured);
+    if (captured[3:0] !== 4'b0001) begin
+      miss("instruction register capture", $sformatf("%b", captured[3:0]));
+    end
     repeat (10) begin
       @(posedge clk);
     end
@@ -788,14 +885,17 @@ module bsr_mbist_status_tb;
       join_none
       scan_mbist(keep, 0, skew_ns, captured);
       while (!reset_pulse_done) begin
-        tck_cycle(1'b0, 1'b0);
+        tap_idle(1);
       end
       settle();
       repeat (3) begin
         scan_mbist(keep, $urandom_range(0, 3), 0.0, captured);
       end
-      expect_capture(captured, 1'b0, 1'b0, '0, keep ? "rst_n after DONE, request kept"
-                                                    : "rst_n after DONE and withdrawal");
+      if (keep) begin
+        expect_capture(captured, 1'b0, 1'b0, '0, "rst_n after DONE, request kept");
+      end else begin
+        expect_capture(captured, 1'b0, 1'b0, '0, "rst_n after DONE and withdrawal");
+      end
       if (keep) begin
         scan_mbist(1'b0, 0, 0.0, captured);
         settle();
@@ -808,7 +908,7 @@ module bsr_mbist_status_tb;
       scan_mbist(1'b1, $urandom_range(0, 2), 0.0, captured);
       limit = $realtime + 20.0 * clk_ns + 20.0 * tck_ns;
       while (runs_started == started && $realtime < limit) begin
-        tck_cycle(1'b0, 1'b0);
+        tap_idle(1);
       end
       if (runs_started == started) begin
         miss("no start", "request with the engine idle");
@@ -847,6 +947,7 @@ module bsr_mbist_status_tb;
     void'($value$plusargs("tck_ps=%d", tck_ps));
     void'($value$plusargs("skew_ps=%d", skew_ps));
     void'($value$plusargs("runs=%d", runs));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
 
     // The crossing paths are bounded to one clk period at the rated clock
@@ -869,6 +970,7 @@ module bsr_mbist_status_tb;
 
     fork
       run_clock();
+      run_tap_driver();
     join_none
 
     fork
