@@ -63,7 +63,7 @@ RUN_STAGE       = $(STAGE_ENV) $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(
 .PHONY: all synth-part floorplan-part place-part views-part test-formal \
         synth-top floorplan-top place-top ci-place ci clean FORCE \
         ci-function ci-layout model test-part bench signoff-function \
-        check-floorplan early-part early-top test-shift-hold test-framing
+        check-floorplan early-part early-top test-shift-hold test-framing test-mbist-status
 
 all: place-top
 
@@ -93,7 +93,7 @@ views-part:     $(PART_VIEWS) $(PLACE_VIEWS)
 # side: make -j2 ci.
 ci: ci-function ci-layout
 
-ci-function: model test-part test-framing test-formal signoff-function
+ci-function: model test-part test-framing test-mbist-status test-formal signoff-function
 
 ci-layout: check-floorplan early-part early-top test-shift-hold
 
@@ -108,6 +108,9 @@ bench:
 
 test-framing:
 	bash tests/framing/run.sh
+
+test-mbist-status:
+	bash tests/mbist_status/run.sh
 
 test-formal:
 	bash tests/formal/run.sh

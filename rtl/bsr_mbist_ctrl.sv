@@ -249,8 +249,7 @@ module bsr_mbist_ctrl (
   // that found the engine busy steps 000, 010, or 101, 100, 000, 010 so that
   // it never shows the done of an earlier request, and its withdrawal 010,
   // 110, 100, 101. No route to idle or done passes a busy code, and none to
-  // busy a done code. rst_n sets 010 at once.
-  localparam logic [2:0] CODE_TAKEN_IDLE = 3'b010;
+  // busy a done code.
 
   logic       status_done;
   logic [2:0] status_target;
@@ -295,9 +294,14 @@ module bsr_mbist_ctrl (
                          | (target_done & (code_busy | (code_idle & status_differs[2]))));
   assign status_next    = tap_status ^ status_flip;
 
+  // rst_n walks the code too, one bit a cycle toward 010 through idle codes
+  // alone, and reaches it from any code, an unknown one included, within
+  // three cycles of reset
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      tap_status <= CODE_TAKEN_IDLE;
+      tap_status <= {tap_status[2] & tap_status[0],
+                     tap_status[1] | ~(tap_status[2] | tap_status[0]),
+                     1'b0};
     end else begin
       tap_status <= status_next;
     end
@@ -306,7 +310,7 @@ module bsr_mbist_ctrl (
   // The TAP's copy of the fail bits loads as the code enters done, and the
   // TAP shows it only while its synchronized code shows done, at least two
   // tck edges later. Neither a start nor rst_n changes it.
-  assign result_load = status_next[0] & status_next[2] & ~code_done;
+  assign result_load = core_rst_n & status_next[0] & status_next[2] & ~code_done;
 
   bsr_clk_gate u_result_gate (
     .clk         (clk),
