@@ -394,7 +394,9 @@ DONE and fail bits. BUSY and DONE are never captured as 1 together, nor as 0
 together between a request made with the engine idle and the DONE of its run.
 Withdrawing a run clears BUSY at the TAP as well, and DONE stays 0. The DONE
 of a completed run is captured until MBIST is next loaded with RUN = 1, and
-``rst_n`` clears it, after which a capture shows BUSY 0 and DONE 0. The fail
+again once a request that the controller ignored is withdrawn. ``rst_n``
+clears it, and a capture shows BUSY 0 and DONE 0 from the second ``tck``
+edge after the third ``clk`` edge of the reset. The fail
 bits are captured as 0 while DONE is 0. They are a copy that the controller
 loads as its status enters done and that neither a start nor ``rst_n``
 changes, so a capture that shows DONE 1 carries the fail bits of the last

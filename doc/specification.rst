@@ -422,6 +422,13 @@ it has. It keeps a sticky fail bit per macro, bits 11p to 11p+10 for the
 macros of partition p and bits 44 + 2p + s for captured-image slot s of
 partition p.
 
+The controller returns its status to the TAP as one 3-bit code, which
+steps one bit a ``clk`` cycle and carries BUSY, DONE and the request level
+that the controller has taken, together with a copy of the fail bits that
+loads only as the code enters done. One synchronizer on ``tck`` takes the
+code whole, so a capture never mixes two states, and the TAP shows no DONE
+from before the request in place (interface, section 8).
+
 5.6 Pass-through bus
 --------------------
 
