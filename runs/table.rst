@@ -118,4 +118,8 @@ bsr_part   6a1a948  sign-off P14 +27.0     0         +5.6   0        0     n/r  
 bsr_top    6a1a948  clock tree   +11.9     0         +5.9   n/a      n/a   n/r        n/a           ``runs/release12.rst``
 bsr_top    6a1a948  global route +20.1     0         +7.1   0        n/a   n/r        n/a           ``runs/release12.rst``
 bsr_top    6a1a948  final (T17)  +12.0     0         +5.3   0        0     n/r        n/r           ``runs/release12.rst``
+bsr_part   55d1b01  sign-off P15 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
+bsr_top    55d1b01  global route +9.8      0         +8.2   0        n/a   n/r        n/a           ``runs/release12.rst``
+bsr_top    55d1b01  final (T25)  -1.9      -1.9      +7.4   0        0     n/r        n/r           ``runs/release12.rst``
+bsr_part   3a4fc7f  sign-off P16 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================

@@ -22,6 +22,22 @@ the same in every later run).*
 
 ## Status
 
+Four faults are mended in the RTL and the top's constraints on commits
+`75d78c4` to `3a4fc7f` (`runs/release12.rst`, section 10): STATUS.REF_FRAME
+is set again by unequal flags in the hunt that a framing error began, the
+BIST status reaches the TAP as one coded value with the controller's own
+copy of the fail bits (interface, section 8), and `scan_en` keeps its
+shift-mode hold checks into the `clk_reg` and `tck` domains. Each has a
+bench of its own in the test command (`tests/framing`,
+`tests/mbist_status`, `tests/shift_hold`) that fails on `46a7c5c` and
+passes now, and the locked bench passes on the new RTL. The partition,
+whose RTL did not change, is signed off on `3a4fc7f` (run P16, SIGNOFF
+PASS, 29 checks, equal to P15). The top is not yet laid out with the
+mended RTL: its floorplan stops because the estimate asks for a spine two
+sites wider than release 1.1's frozen outline (open items below). No
+earlier ECO script or metal patch is superseded by this change; the
+flow's own ECO stage gained a third round of Vt swaps alone.
+
 Release 1.1 is declared on commit `e4597c7` (the flow of `d3151e5`). One
 `make -j2 signoff` of that commit, from an empty build folder with the
 Makefile's default threads and nothing given on the command line, ran
@@ -87,7 +103,11 @@ with `gatesim` and `record`; `ir`, which needs the bump feed points of the
 outline, and the RTL, bench and project checks were not run) passed 21 checks, with `drc` open on its `tool:` row
 alone. The flow now freezes the outline at 1.1's (commit `96d0e63`) and
 places `tck`'s spare island where that outline leaves room (`d071dd9`).
-Release 1.2 is declared on a later clean `make signoff` of that flow.
+Its third full run, on `55d1b01` (P15 and T25, section 9), repeated
+P14 and passed the partition's `--release`; T25 routed clean at the 8th
+iteration, and its ECO stage left -1.9 ps of setup on one endpoint.
+Release 1.2 is declared on a later clean `make signoff`, now with the
+mended RTL.
 
 | Figure | Release 1.1 (P9, T13) | Release 1.2 target | Release 1.2 so far |
 |---|---|---|---|
@@ -105,6 +125,17 @@ Release 1.2 is declared on a later clean `make signoff` of that flow.
 
 The open items are these (`signoff/pending` holds the sign-off rows):
 
+- The mended RTL is not laid out at the top, so the top has no sign-off
+  of it, and the shift-mode hold of `scan_en` into the side chains is
+  checked only on the synthesized netlist (the clock gates' test enables).
+  The top's floorplan stops on `3a4fc7f`: the cells need a spine of
+  90.504 um against the frozen 90.396 um, after the mend's 55 registers
+  and clock gate. Either the outline widens by two sites, with new bump
+  feed points, or the guard's estimate, which counts the spine macros at
+  53% too, is revised; a trial placement on the frozen outline is in
+  `runs/release12.rst`, section 10.2.
+- The ECO stage's third round (Vt swaps alone, after T25's -1.9 ps) has not
+  run yet.
 - `insertion`: the registers of both levels are to be clocked at most
   400 ps after the `clk` pin. The latest clock gate group sets both levels'
   insertion, and in twenty-four tree-stage trials (`runs/release12.rst`,
@@ -121,9 +152,10 @@ The open items are these (`signoff/pending` holds the sign-off rows):
   summed drop, own flat timing or `--release` run, and the hand-off's
   spare lists were not built from final databases, because T17's outline
   was not release 1.1's (`runs/release12.rst`, section 8.3). The flow's
-  fix (outline frozen, `tck`'s spare island) is built only in trial T18,
-  on P14's partition, which had not reached sign-off when this was
-  written (section 8.4).
+  fix (outline frozen, `tck`'s spare island) was built in trial T18 and
+  in the third full run (P15 and T25, section 9), whose partition passed
+  sign-off and `--release` and whose top kept -1.9 ps of setup after the
+  ECO stage; its top sign-off ended unfinished with the session.
 - Clock network power: 10.59 mW at the top (T17) against 10.59 mW in
   T14, and 10.26 mW in the partition (P13, P14) against 10.12 mW in P10.
   The spare flip-flops add their clock pins and leaves (87 at the top, 47
