@@ -40,12 +40,28 @@ foreach gate {u_regs.u_hold_gate.u_icg u_tap.u_data_gate.u_icg} {
   }
   lappend endpoints [list gate $gate $pin]
 }
+# Spare flops hold their scan enable on a tie cell and stay off the chains
+proc tied {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spares 0
 foreach clock {clk_reg tck} {
   foreach register [all_registers -clock $clock -cells] {
     set pin [get_pins -quiet "[get_full_name $register]/SE"]
-    if {[llength $pin] == 1} {
-      lappend endpoints [list chain_$clock [get_full_name $register] $pin]
+    if {[llength $pin] != 1} {
+      continue
     }
+    if {[tied $pin]} {
+      incr spares
+      continue
+    }
+    lappend endpoints [list chain_$clock [get_full_name $register] $pin]
   }
 }
 
@@ -65,6 +81,7 @@ foreach endpoint $endpoints {
     incr found
   }
 }
+puts $stream "tied scan enables (spares) left out: $spares"
 puts $stream "endpoints [llength $endpoints], with a hold path $found, without $missing"
 close $stream
 puts "shift_hold: [llength $endpoints] endpoints, $found with a hold path from scan_en, $missing without"

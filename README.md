@@ -132,8 +132,11 @@ The open items are these (`signoff/pending` holds the sign-off rows):
   90.504 um against the frozen 90.396 um, after the mend's 55 registers
   and clock gate. Either the outline widens by two sites, with new bump
   feed points, or the guard's estimate, which counts the spine macros at
-  53% too, is revised; a trial placement on the frozen outline is in
-  `runs/release12.rst`, section 10.2.
+  53% too, is revised. A trial placement on the frozen outline (T26p,
+  `runs/release12.rst`, section 10.2) fills the spine's free rows to about
+  26% with setup +6.9 ps, and its stitched netlist has a shift-mode hold
+  path from `scan_en` to all 126 side-domain endpoints (none with the old
+  constraints).
 - The ECO stage's third round (Vt swaps alone, after T25's -1.9 ps) has not
   run yet.
 - `insertion`: the registers of both levels are to be clocked at most
