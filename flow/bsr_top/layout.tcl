@@ -53,14 +53,18 @@ set side_gap       2.16
 
 set core_height [snap [expr {2 * $part_height + $middle_channel + 2 * $end_channel}] $row_height]
 
-# The spine holds the top's own cells and the eight macros at the
-# partition's utilization, and at least one tapped row between the columns.
-# The outline is frozen at release 1.1's (337.176 x 366.66 um), whose spine
-# is 1,674 sites wide: the width from the cell area, which follows each
-# synthesis (90.180 um on release 1.2's netlist, run T17), is only a floor,
+# The spine holds the top's own cells at the partition's utilization and
+# the eight macros at their footprint with the row halo, and at least one
+# tapped row between the columns. Release 1.2's estimate counted the macros
+# at 53% as well, as if they needed room for buffers and routing beside
+# them; on the mended RTL it asked for 90.504 um, while trial placement
+# T26p of the same netlist on the frozen spine filled its rows to about 26%
+# with setup met (release 1.2 run records, section 10). The outline is frozen at
+# release 1.1's (337.176 x 366.66 um), whose spine is 1,674 sites wide: the
+# width from the cell area, which follows each synthesis, is only a floor,
 # and the stage stops if the cells need more than the frozen spine.
-set slot_area   [expr {8 * $slot_width * $slot_height}]
-set spine_need  [expr {($cell_area + $slot_area) / ($target_utilization * $core_height)}]
+set slot_area   [expr {8 * ($slot_width + 2 * $macro_halo) * ($slot_height + 2 * $macro_halo)}]
+set spine_need  [expr {($slot_area + $cell_area / $target_utilization) / $core_height}]
 set spine_need  [expr {max($spine_need, 2 * ($side_gap + $slot_width) + 18.0)}]
 set spine_need  [snap $spine_need $site_width]
 set spine_width [expr {1674 * $site_width}]
@@ -75,7 +79,7 @@ set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
 puts [format "Core          %8.3f x %8.3f um" $core_width $core_height]
-puts [format "Spine         %8.3f um, %8.3f um between the macro columns" $spine_width $logic_width]
+puts [format "Spine         %8.3f um, %8.3f um between the macro columns (estimate %.3f um)" $spine_width $logic_width $spine_need]
 
 initialize_floorplan \
   -site asap7sc7p5t \
