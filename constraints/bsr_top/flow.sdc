@@ -32,9 +32,15 @@ set_input_delay 0 -clock tck     [get_ports trst_n]
 # scan_en switches only in shift mode, whose clock is 10 ns, so the flow gives
 # its paths eleven core periods (9.8 ns) rather than one. The paths stay in
 # the flow for hold repair; sign-off times them in the shift mode itself.
-# The hold check goes back to the edge that the setup check left, counted in
-# periods of the capturing clock, so that paths into the clk_reg and tck
-# chains are held at the same edge as in shift mode.
-set_multicycle_path -setup 11 -from [get_ports scan_en]
+# Into clk, the hold check goes back to the launch edge, ten core periods
+# before the edge that the setup check left. Into the clk_reg and tck chains
+# the setup edge lies ten periods of the capturing clock later, and OpenSTA
+# counts a hold multiplier in launch periods even with -end (T26's tree stage
+# held them at 191.1 ns and 91.1 ns after the launch and its hold repair
+# inserted 6,538 buffers), so these paths take a maximum delay of eleven
+# core periods and a minimum delay of zero: hold at the launch edge with the
+# capturing clock's latency, as in shift mode.
+set_multicycle_path -setup 11 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -hold  10 -from [get_ports scan_en] -to [get_clocks clk]
-set_multicycle_path -hold  10 -end -from [get_ports scan_en] -to [get_clocks {clk_reg tck}]
+set_max_delay [expr {11 * $clk_period}] -from [get_ports scan_en] -to [get_clocks {clk_reg tck}]
+set_min_delay 0 -from [get_ports scan_en] -to [get_clocks {clk_reg tck}]
