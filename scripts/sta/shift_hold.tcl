@@ -4,13 +4,17 @@
 # ============================================================================
 
 # Inputs: SHIFT_NETLIST (a netlist of bsr_top), SHIFT_VIEWS (the partition's
-# views) and SHIFT_OUT (the report). The netlist is read at FF with ideal or
-# propagated clocks as its SDC says; only the existence of each hold check
-# is judged here, and its slack is sign-off's.
+# views), SHIFT_OUT (the report) and SHIFT_CONSTRAINTS: "shift" reads the
+# shift mode as sign-off does, "flow" the flow's constraints, which hold
+# repair follows. The netlist is read at FF with ideal clocks. In shift mode
+# only the existence of each hold check is judged here, and its slack is
+# sign-off's; in the flow's constraints each check must also hold the path
+# at its launch edge, less than one core period after it.
 
 set netlist $::env(SHIFT_NETLIST)
 set views   $::env(SHIFT_VIEWS)
 set out     $::env(SHIFT_OUT)
+set mode    $::env(SHIFT_CONSTRAINTS)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Libraries and netlist
@@ -26,9 +30,20 @@ read_liberty $views/bsr_part_fast.lib
 read_verilog $netlist
 link_design bsr_top
 
-# Shift mode, as sign-off reads it
-read_sdc constraints/bsr_top/shift.sdc
-read_sdc constraints/bsr_top/scan.sdc
+switch $mode {
+  shift {
+    # Shift mode, as sign-off reads it
+    read_sdc constraints/bsr_top/shift.sdc
+    read_sdc constraints/bsr_top/scan.sdc
+  }
+  flow {
+    read_sdc constraints/bsr_top/flow.sdc
+  }
+  default {
+    error "shift_hold: SHIFT_CONSTRAINTS is shift or flow, not $mode"
+  }
+}
+set core_period 889.0
 
 # Endpoints: the test enables of the side domains' clock gates, and the scan
 # enables of their registers where the netlist is stitched
@@ -65,26 +80,41 @@ foreach clock {clk_reg tck} {
   }
 }
 
-# One hold path for each endpoint
+# One hold path for each endpoint; under the flow's constraints, its hold
+# requirement (arrival less slack) within one core period of the launch
 set stream [open $out w]
 set found 0
 set missing 0
+set late 0
 foreach endpoint $endpoints {
   lassign $endpoint kind name pin
   set paths [find_timing_paths -path_delay min -from [get_ports scan_en] -to $pin]
   if {[llength $paths] == 0} {
     puts $stream [format "%-14s %-60s no hold path" $kind $name]
     incr missing
-  } else {
-    set slack [get_property [lindex $paths 0] slack]
-    puts $stream [format "%-14s %-60s hold slack %8.1f ps" $kind $name $slack]
-    incr found
+    continue
   }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set arrival [get_property [lindex [get_property $path points] end] arrival]
+  set required [expr {$arrival - $slack}]
+  set note ""
+  if {$mode eq "flow" && $required >= $core_period} {
+    set note "  held too late"
+    incr late
+  }
+  puts $stream [format "%-14s %-60s hold slack %8.1f ps, required %10.1f ps%s" \
+    $kind $name $slack $required $note]
+  incr found
 }
 puts $stream "tied scan enables (spares) left out: $spares"
+puts $stream "constraints $mode, held a core period or more after the launch $late"
 puts $stream "endpoints [llength $endpoints], with a hold path $found, without $missing"
 close $stream
-puts "shift_hold: [llength $endpoints] endpoints, $found with a hold path from scan_en, $missing without"
+puts "shift_hold: $mode, [llength $endpoints] endpoints, $found with a hold path from scan_en, $missing without, $late held too late"
 if {$missing > 0} {
-  error "shift_hold: $missing endpoints have no shift-mode hold path from scan_en"
+  error "shift_hold: $missing endpoints have no $mode hold path from scan_en"
+}
+if {$late > 0} {
+  error "shift_hold: $late endpoints are held a core period or more after the launch under the $mode constraints"
 }

@@ -6,7 +6,9 @@
 
 # Usage: run.sh NETLIST VIEWS REPORT. Every clock gate test enable of the
 # clk_reg and tck domains, and every scan enable of their registers in a
-# stitched netlist, must have a hold path from scan_en in shift mode.
+# stitched netlist, must have a hold path from scan_en in shift mode, and
+# under the flow's constraints one that holds at the launch edge, so that
+# the flow's hold repair sees the check that sign-off makes.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -23,15 +25,26 @@ for file in "$netlist" "$views/bsr_part_fast.lib"; do
   fi
 done
 
-SHIFT_NETLIST=$netlist SHIFT_VIEWS=$views SHIFT_OUT=$report \
-  FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
-  sta -no_init -no_splash -exit scripts/sta/shift_hold.tcl > "$report.log" 2>&1
-status=$?
-
-summary=$(grep '^endpoints ' "$report" 2>/dev/null)
-if [ $status -ne 0 ] || ! grep -q 'without 0$' <<< "$summary" || grep -q '^Error' "$report.log"; then
-  grep -v '^Warning' "$report.log" | tail -5
-  echo "FAIL shift hold: ${summary:-no summary}"
-  exit 1
-fi
-echo "PASS shift hold: $summary"
+# Shift mode as sign-off reads it, then the flow's constraints as hold
+# repair reads them; each writes a report of its own and both must pass
+status_all=0
+for mode in shift flow; do
+  out=$report
+  [ $mode = flow ] && out=${report%.txt}_flow.txt
+  rm -f "$out"
+  SHIFT_NETLIST=$netlist SHIFT_VIEWS=$views SHIFT_OUT=$out SHIFT_CONSTRAINTS=$mode \
+    FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
+    sta -no_init -no_splash -exit scripts/sta/shift_hold.tcl > "$out.log" 2>&1
+  status=$?
+  summary=$(grep '^endpoints ' "$out" 2>/dev/null)
+  late=$(grep '^constraints ' "$out" 2>/dev/null)
+  if [ $status -ne 0 ] || ! grep -q 'without 0$' <<< "$summary" \
+     || ! grep -q 'after the launch 0$' <<< "$late" || grep -q '^Error' "$out.log"; then
+    grep -v '^Warning' "$out.log" | tail -5
+    echo "FAIL shift hold ($mode constraints): ${summary:-no summary}; ${late:-no count}"
+    status_all=1
+  else
+    echo "PASS shift hold ($mode constraints): $summary"
+  fi
+done
+exit $status_all
