@@ -257,7 +257,7 @@ ROUTED_part    := 5_route.odb
 ROUTED_top     := 5_eco.odb
 
 $(BUILD)/bsr_top/.stamp/eco: FORCE $(BUILD)/bsr_top/5_route.odb
-	@$(STAMP) $@ $(BUILD)/bsr_top/5_route.odb $(LAYOUT_TCL) flow/eco.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/extract.tcl flow/port_references.tcl $(TOP_SDC_ALL)
+	@$(STAMP) $@ $(BUILD)/bsr_top/5_route.odb $(LAYOUT_TCL) flow/eco.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/eco_clock.tcl flow/extract.tcl flow/port_references.tcl $(TOP_SDC_ALL)
 
 $(BUILD)/bsr_top/5_eco.odb: $(BUILD)/bsr_top/.stamp/eco $(BUILD)/bsr_top/5_route.odb
 	$(call RUN_STAGE,bsr_top,$(TOP_SDC),flow/eco.tcl,5_eco)

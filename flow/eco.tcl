@@ -89,7 +89,17 @@ set setup_before [lindex [corner_slack slow max] 0]
 set hold_before [lindex [corner_slack fast min] 0]
 set setup_repair [expr {$setup_before < $eco_setup_margin}]
 set hold_repair [expr {$hold_before < 0}]
-set repairs [expr {$slew_before + $load_before + $setup_repair + $hold_repair}]
+
+# Clock-pin slew and port-register skew (flow/eco_clock.tcl), in the first
+# round; the later rounds read them and leave them to sign-off
+source flow/eco_clock.tcl
+set clock_slew_before [eco_clock_slew_count $eco_clock_slew_limit]
+set port_registers [eco_port_registers]
+set port_skew_before [eco_port_skew_miss $port_registers $eco_port_lead]
+puts "Routed: $clock_slew_before clock pins over $eco_clock_slew_limit ps;\
+  port registers [eco_format_offsets [eco_port_offsets $port_registers]]"
+set clock_repair [expr {$eco_round == 1 && ($clock_slew_before > 0 || $port_skew_before)}]
+set repairs [expr {$slew_before + $load_before + $setup_repair + $hold_repair + $clock_repair}]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $reports/5_eco${eco_suffix}_before.txt
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 >> $reports/5_eco${eco_suffix}_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $reports/5_eco${eco_suffix}_before.txt
@@ -127,7 +137,7 @@ proc vt_family {master_name} {
 set vt_swaps 0
 set vt_done 0
 set incremental_open 0
-if {$setup_repair && $slew_before == 0 && $load_before == 0 && !$hold_repair} {
+if {$setup_repair && $slew_before == 0 && $load_before == 0 && !$hold_repair && !$clock_repair} {
   set vt_masters [dict create]
   foreach inst [$block getInsts] {
     dict set vt_masters [$inst getName] [[$inst getMaster] getName]
@@ -244,6 +254,20 @@ if {$repairs > 0 && !$vt_done && !$vt_round_stop} {
     if {abs($before - $after) > 0.01} {
       error "ECO: the extraction read over the estimates gives other slack than the extraction alone"
     }
+  }
+
+  if {$clock_repair} {
+    set clock_report [open $reports/5_eco_clock.txt w]
+    puts $clock_report "Clock repair of ECO round 1 (flow/eco_clock.tcl), on [file tail $eco_input]"
+    puts $clock_report "clock pins over $eco_clock_slew_limit ps before: $clock_slew_before"
+    set clock_repeaters [eco_clock_repeaters $eco_clock_slew_limit $clock_report]
+    set clock_swaps [eco_port_skew $port_registers $eco_port_bound $eco_port_lead $clock_report]
+    set clock_slew_estimated [eco_clock_slew_count $eco_clock_slew_limit]
+    puts $clock_report "clock pins over $eco_clock_slew_limit ps after, new nets estimated: $clock_slew_estimated"
+    puts $clock_report "port registers after: [eco_format_offsets [eco_port_offsets $port_registers]]"
+    close $clock_report
+    puts "Clock repair: $clock_repeaters repeaters, $clock_swaps delay buffers to RVT,\
+      $clock_slew_estimated clock pins over the limit on estimates (5_eco_clock.txt)"
   }
 
   unset_case_analysis [get_ports test_mode]
@@ -481,6 +505,7 @@ set summary [open $reports/5_eco${eco_suffix}.txt w]
 puts $summary "ECO round $eco_round, on [file tail $eco_input]"
 puts $summary "Slew violations before:  $slew_before"
 puts $summary "Load violations before:  $load_before"
+puts $summary "Clock pins over $eco_clock_slew_limit ps before: $clock_slew_before"
 puts $summary $references
 puts $summary $timing_before
 if {$vt_done} {
@@ -529,6 +554,11 @@ if {$vt_done} {
   puts $summary "Load violations after:   $load_after"
   puts $summary $timing_after
   puts "After ECO: $slew_after slew and $load_after load violations"
+  set clock_slew_after [eco_clock_slew_count $eco_clock_slew_limit]
+  set port_after [eco_format_offsets [eco_port_offsets $port_registers]]
+  puts $summary "Clock pins over $eco_clock_slew_limit ps after: $clock_slew_after"
+  puts $summary "Port registers after: $port_after"
+  puts "After ECO: $clock_slew_after clock pins over $eco_clock_slew_limit ps; port registers $port_after"
   set setup_after [lindex [corner_slack slow max] 0]
   set hold_after [lindex [corner_slack fast min] 0]
   if {$eco_round == 1 && ($setup_after < $eco_setup_margin || $hold_after < 0)} {
