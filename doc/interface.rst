@@ -279,8 +279,8 @@ holds them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while
 ``reg_ack``. A new request may be raised once ``reg_ack`` is 0. With the core
 out of reset and the clocks at their rated periods, ``reg_ack`` rises at the
 fourth rising edge of ``clk_reg`` that finds ``reg_req`` at 1, or at the fifth
-when the first of these edges directly follows the one at which ``reg_ack``
-fell, so an access takes at most five ``clk_reg`` cycles. Addresses are byte
+when the first of these edges is the second after the one at which the
+previous ``reg_ack`` rose, so an access takes at most five ``clk_reg`` cycles. Addresses are byte
 addresses of 32-bit registers; bits 1:0 are ignored. An address that holds no
 register reads 0, and a write to it or to a read-only register has no effect.
 Both are acknowledged.
@@ -381,7 +381,8 @@ A request made again with the engine idle starts a new run from its first
 operation. STATE.BIST_DONE and the MBIST_FAIL registers keep their values
 until the next run or ``rst_n``, the fail bits of an abandoned run included.
 
-A capture of the MBIST register shows the status of the request in place.
+A capture of the MBIST register, at the rising edge of ``tck`` in
+Capture-DR, shows the status of the request in place.
 From the edge that loads RUN = 1, or loads MBIST with RUN = 1, until the
 controller's answer to that request reaches ``tck``, a capture shows BUSY 1,
 DONE 0 and fail bits 0. The controller answers at most three ``clk`` cycles
@@ -395,8 +396,8 @@ together between a request made with the engine idle and the DONE of its run.
 Withdrawing a run clears BUSY at the TAP as well, and DONE stays 0. The DONE
 of a completed run is captured until MBIST is next loaded with RUN = 1, and
 again once a request that the controller ignored is withdrawn. ``rst_n``
-clears it, and a capture shows BUSY 0 and DONE 0 from the second ``tck``
-edge after the third ``clk`` edge of the reset. The fail
+clears it, and a capture shows DONE 0 from the third rising edge of ``tck``
+after the reset takes effect. The fail
 bits are captured as 0 while DONE is 0. They are a copy that the controller
 loads as its status enters done and that neither a start nor ``rst_n``
 changes, so a capture that shows DONE 1 carries the fail bits of the last
