@@ -268,6 +268,14 @@ if {$repairs > 0 && !$vt_done && !$vt_round_stop} {
     close $clock_report
     puts "Clock repair: $clock_repeaters repeaters, $clock_swaps delay buffers to RVT,\
       $clock_slew_estimated clock pins over the limit on estimates (5_eco_clock.txt)"
+
+    # The tree has moved, so setup and hold are read again and each is
+    # repaired to its margin where it lies under it
+    set timing_clock [report_corner_slack "clock repair"]
+    puts $timing_clock
+    set setup_repair [expr {[lindex [corner_slack slow max] 0] < $eco_setup_margin}]
+    set hold_repair [expr {[lindex [corner_slack fast min] 0] < $eco_hold_margin
+      || [lindex [corner_slack slow min] 0] < $eco_hold_margin}]
   }
 
   unset_case_analysis [get_ports test_mode]
