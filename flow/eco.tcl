@@ -281,8 +281,38 @@ if {$repairs > 0 && !$vt_done && !$vt_round_stop} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]
+  # After T28's clock repair the setup repair stopped at its first move,
+  # on the path into u_part2/scan_in[0], with GRT-0703 (no route segment
+  # at the pin position). The nets at the partitions' pins and their
+  # drivers are therefore left to the hold repair.
   if {$setup_repair} {
+    set pin_nets {}
+    set pin_drivers {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] || ![string match u_part* [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        lappend pin_nets [sta::find_net [$net getName]]
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+            lappend pin_drivers [sta::find_instance [[$other getInst] getName]]
+          }
+        }
+      }
+    }
+    set pin_nets [lsort -unique [lsearch -all -inline -not -exact $pin_nets NULL]]
+    set pin_drivers [lsort -unique [lsearch -all -inline -not -exact $pin_drivers NULL]]
+    puts "Setup repair leaves [llength $pin_nets] partition pin nets and [llength $pin_drivers] drivers alone"
+    set_dont_touch $pin_nets
+    set_dont_touch $pin_drivers
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    unset_dont_touch $pin_nets
+    unset_dont_touch $pin_drivers
   }
   if {$hold_repair} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
