@@ -1,6 +1,6 @@
 // ============================================================================
 // bsr_framing_tb.sv
-// Reference framing errors and STATUS.REF_FRAME at the top
+// Stream framing errors and their outcome at the top
 // ============================================================================
 
 module bsr_framing_tb;
@@ -86,12 +86,19 @@ module bsr_framing_tb;
 
   localparam logic [11:0] ADDR_ID        = 12'h000;
   localparam logic [11:0] ADDR_STATUS    = 12'h004;
+  localparam logic [11:0] ADDR_STATE     = 12'h008;
   localparam logic [11:0] ADDR_THRESHOLD = 12'h010;
+  localparam logic [11:0] ADDR_SETS      = 12'h030;
+  localparam logic [11:0] ADDR_PAIRING   = 12'h038;
 
   localparam logic [31:0] STATUS_BITS    = 32'h0000_003F;
   localparam logic [31:0] REF_FRAME      = 32'h0000_0001;
+  localparam logic [31:0] CAP_FRAME      = 32'h0000_0002;
+  localparam logic [31:0] STATE_IDLE     = 32'h0000_0004;
 
   localparam int TILE_PIXELS   = 4096;
+  localparam int TILE_BEATS    = 576;
+  localparam int IDLE_READS    = 200;
   localparam int SETTLE_CYCLES = 64;
   localparam int READY_LIMIT   = 20000;
   localparam int ACK_LIMIT     = 500;
@@ -226,6 +233,117 @@ module bsr_framing_tb;
     repeat (SETTLE_CYCLES)
       @(posedge clk);
   endtask
+
+  // ==========================================================================
+  // Captured stream and records
+  // ==========================================================================
+
+  // Flat reference tiles give results of exactly 0, and each captured tile
+  // is black but for one white pixel, so every tile that keeps its captured
+  // data sends exactly one record, at that pixel.
+  function automatic logic [63:0] flat_beat(int index);
+    logic [63:0] data;
+    data = beat(index, index == 0 ? ALL_FLAGS : NO_FLAGS);
+    for (int lane = 0; lane < 4; lane++)
+      data[16 * lane +: 10] = '0;
+    return data;
+  endfunction
+
+  function automatic int white_row(int part);
+    return 10 + 7 * part;
+  endfunction
+
+  function automatic int white_column(int part);
+    return 5 + 9 * part;
+  endfunction
+
+  function automatic logic [31:0] captured_beat(int part, int index);
+    logic [31:0] data;
+    data = '0;
+    if (index / 12 == white_row(part) && index % 12 == white_column(part) / 4)
+      data[8 * (white_column(part) % 4) +: 8] = 8'hFF;
+    return data;
+  endfunction
+
+  int cap_beats_taken;
+
+  task automatic send_cap_beat(logic first, logic [5:0] number, logic [31:0] data);
+    int waited;
+    waited = 0;
+    @(negedge clk);
+    cap_valid = 1'b1;
+    cap_first = first;
+    cap_set   = number;
+    cap_data  = data;
+    #0.1;
+    while (cap_ready !== 1'b1) begin
+      waited++;
+      if (waited > READY_LIMIT) begin
+        miss($sformatf("cap_ready low for %0d cycles after captured beat %0d", waited,
+                       cap_beats_taken));
+        finish_run();
+      end
+      @(negedge clk);
+      #0.1;
+    end
+    @(posedge clk);
+    #0.2;
+    cap_valid = 1'b0;
+    cap_first = 1'b0;
+    cap_set   = '0;
+    cap_data  = '0;
+    cap_beats_taken++;
+  endtask
+
+  // The set is cut after cut_beats beats of tile cut_tile; cut_tile 4 sends
+  // it whole
+  task automatic send_cap_set(int number, int cut_tile, int cut_beats);
+    for (int part = 0; part < 4; part++) begin
+      for (int index = 0; index < TILE_BEATS; index++) begin
+        if (part > cut_tile || (part == cut_tile && index >= cut_beats))
+          return;
+        send_cap_beat(part == 0 && index == 0, 6'(number), captured_beat(part, index));
+      end
+    end
+  endtask
+
+  task automatic send_flat_sets(int first_number, int last_number);
+    for (int number = first_number; number <= last_number; number++) begin
+      set_number = number;
+      for (int index = 0; index < TILE_PIXELS; index++)
+        send_beat(flat_beat(index));
+    end
+  endtask
+
+  int records_seen [int];
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && dfct_valid === 1'b1 && dfct_ready === 1'b1) begin
+      int part;
+      int key;
+      part = int'(dfct_data[47:46]);
+      key  = 4 * int'(dfct_data[53:48]) + part;
+      if (!records_seen.exists(key))
+        records_seen[key] = 0;
+      records_seen[key]++;
+      if (int'(dfct_data[45:40]) != white_row(part) || int'(dfct_data[39:34]) != white_column(part)
+          || dfct_data[19:12] !== 8'hFF || dfct_data[11:0] !== 12'd0)
+        miss($sformatf("record of set %0d partition %0d at row %0d column %0d, captured %h, result %h",
+                       dfct_data[53:48], part, dfct_data[45:40], dfct_data[39:34],
+                       dfct_data[19:12], dfct_data[11:0]));
+    end
+  end
+
+  function automatic void expect_records(int number, int part, int expected, string what);
+    int seen;
+    seen = records_seen.exists(4 * number + part) ? records_seen[4 * number + part] : 0;
+    checks++;
+    if (seen != expected)
+      miss($sformatf("%s: set %0d partition %0d sent %0d records, expected %0d", what, number,
+                     part, seen, expected));
+    else
+      $display("check %s: set %0d partition %0d sent %0d records", what, number, part, seen);
+  endfunction
 
   // ==========================================================================
   // Register port
@@ -455,6 +573,61 @@ module bsr_framing_tb;
     expect_status('0, "set start and 199 beats after the last hunt");
   endtask
 
+  // Captured sets cut by an early cap_first in two of the four tiles, each
+  // followed by a whole set. Tiles before the cut keep their data and are
+  // compared, the cut tile and the later ones have none.
+  task automatic cut_captured_sets(int first_cut_tile, int first_cut_beats,
+                                   int second_cut_tile, int second_cut_beats);
+    int          cut_tile [6];
+    int          cut_beats [6];
+    logic [31:0] rdata;
+    int          reads;
+
+    foreach (cut_tile[number]) begin
+      cut_tile[number]  = 4;
+      cut_beats[number] = 0;
+    end
+    cut_tile[2]  = first_cut_tile;
+    cut_beats[2] = first_cut_beats;
+    cut_tile[4]  = second_cut_tile;
+    cut_beats[4] = second_cut_beats;
+
+    fork
+      send_flat_sets(1, 5);
+      for (int number = 1; number <= 5; number++)
+        send_cap_set(number, cut_tile[number], cut_beats[number]);
+    join
+
+    reads = 0;
+    do begin
+      reads++;
+      if (reads > IDLE_READS) begin
+        miss("STATE.IDLE stays 0 after the last set");
+        break;
+      end
+      settle();
+      reg_access(1'b0, ADDR_STATE, '0, rdata);
+    end while ((rdata & STATE_IDLE) == 0);
+
+    for (int number = 1; number <= 5; number++)
+      for (int part = 0; part < 4; part++)
+        expect_records(number, part, part < cut_tile[number] ? 1 : 0,
+                       cut_tile[number] < 4 ? $sformatf("set cut in tile %0d after %0d beats",
+                                                        cut_tile[number], cut_beats[number])
+                                            : "whole set");
+    expect_register(ADDR_SETS, 32'hFFFF_FFFF, 32'd3, "SETS counts the three whole sets");
+    expect_register(ADDR_PAIRING, 32'hFFFF_FFFF, 32'd0, "PAIRING after the cut sets");
+    expect_status(CAP_FRAME, "cap_first inside a captured set");
+  endtask
+
+  task automatic test_capture_cut_early();
+    cut_captured_sets(0, 100, 1, 300);
+  endtask
+
+  task automatic test_capture_cut_late();
+    cut_captured_sets(2, 0, 3, 575);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -470,10 +643,11 @@ module bsr_framing_tb;
   endtask
 
   initial begin
-    checks      = 0;
-    misses      = 0;
-    beats_taken = 0;
-    set_number  = 0;
+    checks          = 0;
+    misses          = 0;
+    beats_taken     = 0;
+    cap_beats_taken = 0;
+    set_number      = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "error_hunt";
 
@@ -482,6 +656,8 @@ module bsr_framing_tb;
       "error_hunt": test_error_hunt();
       "reset_hunt": test_reset_hunt();
       "new_set":    test_new_set();
+      "cut_early":  test_capture_cut_early();
+      "cut_late":   test_capture_cut_late();
       default:      miss("unknown test");
     endcase
     finish_run();

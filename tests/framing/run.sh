@@ -22,7 +22,7 @@ fi
 
 passed=0
 failed=0
-for test in error_hunt reset_hunt new_set; do
+for test in error_hunt reset_hunt new_set cut_early cut_late; do
   log="$build/$test.log"
   start=$(date +%s.%N)
   timeout 60 "$build/bsr_framing_tb" "+test=$test" > "$log" 2>&1

@@ -359,14 +359,17 @@ module bsr_mbist_status_tb;
     end
   endfunction
 
+  // The request stands while RUN is 1 and MBIST is selected, so an
+  // Update-IR can withdraw it and make it again as well as an Update-DR
   function automatic void rising_edge(input logic mode);
+    logic wanted;
+    wanted = run & (instruction == INSTRUCTION_MBIST);
     if (tap_state == CAPTURE_DR) begin
       capture_edge_ns   = $realtime;
       capture_sample_ns = edge_before[1];
       capture_run       = run;
     end
     if (tap_state == UPDATE_DR && instruction == INSTRUCTION_MBIST) begin
-      run_loaded(run, shifted_run);
       run = shifted_run;
     end
     if (tap_state == UPDATE_IR) begin
@@ -374,9 +377,9 @@ module bsr_mbist_status_tb;
     end
     if (tap_state == TEST_LOGIC_RESET) begin
       instruction = INSTRUCTION_IDCODE;
-      run_loaded(run, 1'b0);
       run = 1'b0;
     end
+    run_loaded(wanted, run & (instruction == INSTRUCTION_MBIST));
     edge_before[1] = edge_before[0];
     edge_before[0] = $realtime;
     tap_state = tap_next(tap_state, mode);
@@ -484,6 +487,60 @@ module bsr_mbist_status_tb;
     tck_cycle(1'b0, 1'b0);
   endtask
 
+  // Step lists at the full tck rate. The step that leaves an Update state
+  // belongs to the next scan, so it still carries the last scan's RUN and
+  // instruction.
+  logic       step_mode        [$];
+  logic       step_data        [$];
+  logic [3:0] step_instruction [$];
+  logic       step_run         [$];
+  logic       step_tdo         [$];
+  logic [3:0] plan_instruction = INSTRUCTION_IDCODE;
+  logic       plan_run         = 1'b0;
+
+  function automatic void step(input logic mode, input logic data);
+    step_mode.push_back(mode);
+    step_data.push_back(data);
+    step_instruction.push_back(plan_instruction);
+    step_run.push_back(plan_run);
+  endfunction
+
+  // From Run-Test/Idle or an Update state, ending in Update-DR
+  function automatic void plan_dr_scan(input int length, input logic [53:0] data,
+                                       input logic run_value);
+    step(1'b1, 1'b0);
+    plan_run = run_value;
+    step(1'b0, 1'b0);
+    step(length == 0, 1'b0);
+    for (int index = 0; index < length; index++) begin
+      step(index == length - 1, data[index]);
+    end
+    step(1'b1, 1'b0);
+  endfunction
+
+  // From Run-Test/Idle or an Update state, ending in Update-IR
+  function automatic void plan_ir_scan(input int length, input logic [3:0] data,
+                                       input logic [3:0] instruction_value);
+    step(1'b1, 1'b0);
+    plan_instruction = instruction_value;
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    step(length == 0, 1'b0);
+    for (int index = 0; index < length; index++) begin
+      step(index == length - 1, data[index]);
+    end
+    step(1'b1, 1'b0);
+  endfunction
+
+  function automatic void plan_clear();
+    step_mode        = {};
+    step_data        = {};
+    step_instruction = {};
+    step_run         = {};
+    plan_instruction = instruction;
+    plan_run         = run;
+  endfunction
+
   // One process drives the TAP and the sequences hand it commands. Verilator
   // inlines every timed task at each call site, so the scan body must have
   // few call sites to keep the build small.
@@ -491,6 +548,7 @@ module bsr_mbist_status_tb;
   localparam int COMMAND_SCAN        = 1;
   localparam int COMMAND_INSTRUCTION = 2;
   localparam int COMMAND_RESET       = 3;
+  localparam int COMMAND_STEPS       = 4;
 
   bit          command_pending = 1'b0;
   int          command;
@@ -519,6 +577,17 @@ module bsr_mbist_status_tb;
         COMMAND_INSTRUCTION: begin
           load_instruction(command_data[3:0], instruction_captured);
           command_result = {50'd0, instruction_captured};
+        end
+        // The window is the delay before the first step
+        COMMAND_STEPS: begin
+          #(command_window);
+          step_tdo = {};
+          foreach (step_mode[index]) begin
+            shifted_instruction = step_instruction[index];
+            shifted_run         = step_run[index];
+            tck_cycle(step_mode[index], step_data[index], tck_ns / 2.0);
+            step_tdo.push_back(tdo_sampled);
+          end
         end
         // Test-Logic-Reset by tms, then Run-Test/Idle
         default: begin
@@ -606,6 +675,12 @@ module bsr_mbist_status_tb;
           && !result_changed(previous_sample_ns - lag_ns, capture_sample_ns)) begin
         miss("fail bits changed between DONE captures",
              $sformatf("%s, previous capture %h", where, previous_fails));
+      end
+      if (waiting && capture_edge_ns > waiting_since
+          && !(valid_now && done_now > waiting_since)
+          && !(valid_before && done_before > waiting_since)) begin
+        miss("DONE of an earlier run for a new request",
+             $sformatf("%s, request loaded %0.3f ns", where, waiting_since));
       end
       if (waiting && valid_now && done_now > waiting_since) begin
         waiting = 1'b0;
@@ -934,6 +1009,79 @@ module bsr_mbist_status_tb;
     complete_run(52'd1, 0.0, "DONE of a run after rst_n");
   endtask
 
+  // Requests withdrawn and made again within a few tck cycles, by Update-DR
+  // and by Update-IR, so that the controller's answer to the withdrawal has
+  // not yet reached tck when the new request is captured
+  task automatic test_again();
+    logic [53:0] captured;
+    logic [53:0] unused;
+    logic [51:0] mask;
+    int          route;
+    int          started;
+    int          first_shift;
+    string       what;
+
+    bring_up();
+    complete_run(52'd1, 0.0, "DONE of the first run");
+
+    for (int iteration = 0; iteration < runs; iteration++) begin
+      route = iteration % 3;
+      mask  = random_mask();
+      settle();
+      scan_mbist(1'b1, 0, 0.0, captured);
+      expect_capture(captured, 1'b0, 1'b1, fail_mask, "DONE before the withdrawal");
+      fail_mask = mask;
+      started   = runs_started;
+
+      // A one-bit DR scan loads RUN from the captured DONE, and a one-bit IR
+      // scan loads 1000 from the captured 0001 with tdi at 1. These are the
+      // quickest legal ways to make the request again.
+      plan_clear();
+      case (route)
+        0: begin
+          what = "RUN 0 by Update-DR, RUN 1 by a one-bit DR scan";
+          plan_dr_scan(54, '0, 1'b0);
+          plan_dr_scan(1, '0, 1'b1);
+        end
+        1: begin
+          what = "IDCODE by Update-IR, MBIST by a one-bit IR scan";
+          plan_ir_scan(4, INSTRUCTION_IDCODE, INSTRUCTION_IDCODE);
+          plan_ir_scan(1, 4'b0001, INSTRUCTION_MBIST);
+        end
+        default: begin
+          what = "BYPASS by Update-IR, MBIST by Update-IR";
+          plan_ir_scan(4, 4'b1111, 4'b1111);
+          plan_ir_scan(4, INSTRUCTION_MBIST, INSTRUCTION_MBIST);
+        end
+      endcase
+      first_shift = step_mode.size() + 3;
+      plan_dr_scan(54, 54'd1, 1'b1);
+      step(1'b0, 1'b0);
+      tap_command(COMMAND_STEPS, 0, 0, '0, $urandom_range(0, clk_ps) / 1000.0, unused);
+
+      for (int index = 0; index < 54; index++) begin
+        captured[index] = step_tdo[first_shift + index];
+      end
+      check_capture(captured);
+      if (captured !== {52'd0, 1'b0, 1'b1}) begin
+        miss("capture of a request made again",
+             $sformatf("%s: BUSY %b DONE %b fail bits %h, expected 1 0 0",
+                       what, captured[0], captured[1], captured[53:2]));
+      end
+      if (instruction !== INSTRUCTION_MBIST || run !== 1'b1) begin
+        miss("step list", $sformatf("%s: instruction %b RUN %b", what, instruction, run));
+      end
+
+      poll_done(0.0);
+      settle();
+      scan_mbist(1'b1, 0, 0.0, captured);
+      expect_capture(captured, 1'b0, 1'b1, mask, {"DONE of the run made again, ", what});
+      if (runs_started != started + 1) begin
+        miss("runs for one request made again", $sformatf("%s: %0d", what, runs_started - started));
+      end
+    end
+  endtask
+
   // ------------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------------
@@ -964,6 +1112,7 @@ module bsr_mbist_status_tb;
         "skew":    runs = 24;
         "ignored": runs = 16;
         "reset":   runs = 24;
+        "again":   runs = 12;
         default:   runs = 1;
       endcase
     end
@@ -986,6 +1135,7 @@ module bsr_mbist_status_tb;
       "skew":    test_skew();
       "ignored": test_ignored();
       "reset":   test_reset();
+      "again":   test_again();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

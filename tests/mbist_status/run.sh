@@ -32,6 +32,8 @@ runs=(
   "+test=ignored +clk_ps=14000 +tck_ps=6000 +seed=22"
   "+test=reset +clk_ps=889 +tck_ps=20000 +seed=31"
   "+test=reset +clk_ps=14000 +tck_ps=6000 +seed=32"
+  "+test=again +clk_ps=14000 +tck_ps=6000 +seed=41"
+  "+test=again +clk_ps=889 +tck_ps=6000 +seed=42"
 )
 
 passed=0
