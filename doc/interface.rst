@@ -358,8 +358,8 @@ at the second rising edge of ``tck`` after the TAP enters Update-DR with
 RUN = 1, or enters Update-IR loading MBIST while RUN is 1, but not before the
 controller's status, synchronized to ``tck``, shows that the controller has
 taken the withdrawal of the previous request. It falls at the second rising
-edge of ``tck`` after the TAP enters Update-IR with another instruction or
-enters Test-Logic-Reset, and at once when ``trst_n`` is asserted, with or
+edge of ``tck`` after the TAP enters Update-DR with RUN = 0, enters Update-IR
+with another instruction or enters Test-Logic-Reset, and at once when ``trst_n`` is asserted, with or
 without ``tck``. RUN keeps its value while another instruction is selected
 and is cleared in Test-Logic-Reset. A scan of the MBIST register that is to
 keep the request must shift RUN = 1, because every Update-DR reloads it.
