@@ -31,7 +31,9 @@ global route are the tree stage's and global route's own figures of trials
 E, F2 (which T11 continued), T12 and T13. T13 and P9 are release 1.1's
 run, and T14 and P10 its uninterrupted repeat, whose databases equal
 theirs byte for byte; the final row is the flow's reading with the final stage's SPEF, and
-the ECO row the ECO stage's own extraction.
+the ECO row the ECO stage's own extraction. ``3a4fc7f+`` is that commit with its floorplan
+guard turned into a message (trial T26p), and T26's hold of -1.9e5 ps is
+-186,267 ps at FF after its tree stage's repair.
 
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
 Level      Commit   Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Area (um2) Utilization   Record
@@ -122,4 +124,14 @@ bsr_part   55d1b01  sign-off P15 +27.0     0         +5.6   0        0     n/r  
 bsr_top    55d1b01  global route +9.8      0         +8.2   0        n/a   n/r        n/a           ``runs/release12.rst``
 bsr_top    55d1b01  final (T25)  -1.9      -1.9      +7.4   0        0     n/r        n/r           ``runs/release12.rst``
 bsr_part   3a4fc7f  sign-off P16 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
+bsr_top    3a4fc7f+ place (T26p) +6.9      0         n/a    n/a      n/a   n/r        80.0%         ``runs/release12.rst``
+bsr_top    b012658  tree (T26)   +13.3     0         -1.9e5 n/a      n/a   n/r        n/a           ``runs/release12.rst``
+bsr_part   dfd9f5b  sign-off P17 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
+bsr_top    dfd9f5b  clock tree   +13.3     0         +8.0   n/a      n/a   n/r        n/a           ``runs/release12.rst``
+bsr_top    dfd9f5b  global route +18.7     0         +7.5   0        n/a   n/r        n/a           ``runs/release12.rst``
+bsr_top    dfd9f5b  routed (T27) -9.9      -88.5     +1.4   0        0     n/r        n/a           ``runs/release12.rst``
+bsr_top    dfd9f5b  ECO (T27)    +10.2     0         +1.4   0        0     n/r        n/a           ``runs/release12.rst``
+bsr_top    dfd9f5b  sign-off T27 +10.4     0         +1.4   0        open  n/r        80.4%         ``runs/release12.rst``
+bsr_part   74a6953  sign-off P18 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
+bsr_top    74a6953  ECO 1 (T28)  +5.2      0         -0.3   0        0     n/r        n/a           ``runs/release12.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================

@@ -15,10 +15,11 @@ captured-image buffer, the comparators and defect queues, the register port,
 memory BIST with its TAP, and the 256-bit pass-through bus. The core clock
 is 1.125 GHz (889 ps) at SS.
 
-<img src="runs/bsr_top_T13_final.png" width="320" alt="Routed top, run T13"> <img src="runs/bsr_part_final.png" width="200" alt="Routed partition">
+<img src="runs/bsr_top_T27_final.png" width="320" alt="Routed top, run T27"> <img src="runs/bsr_part_final.png" width="200" alt="Routed partition">
 
-*The routed top of release 1.1 (run T13) and the routed partition (run P7,
-the same in every later run).*
+*The routed top with the mended RTL (run T27 on `dfd9f5b`) and the routed
+partition (run P7, the same in every later run). Release 1.1's top (run
+T13) is in `runs/bsr_top_T13_final.png`.*
 
 ## Status
 
@@ -30,13 +31,28 @@ copy of the fail bits (interface, section 8), and `scan_en` keeps its
 shift-mode hold checks into the `clk_reg` and `tck` domains. Each has a
 bench of its own in the test command (`tests/framing`,
 `tests/mbist_status`, `tests/shift_hold`) that fails on `46a7c5c` and
-passes now, and the locked bench passes on the new RTL. The partition,
-whose RTL did not change, is signed off on `3a4fc7f` (run P16, SIGNOFF
-PASS, 29 checks, equal to P15). The top is not yet laid out with the
-mended RTL: its floorplan stops because the estimate asks for a spine two
-sites wider than release 1.1's frozen outline (open items below). No
-earlier ECO script or metal patch is superseded by this change; the
-flow's own ECO stage gained a third round of Vt swaps alone.
+passes now, and the locked bench passes on the new RTL. The top's
+floorplan guard now counts the spine macros at their footprint
+(`b012658`), and the flow's constraints hold `scan_en`'s paths into the
+side domains at the launch edge (`dfd9f5b`; the first layout, T26, had them
+held 191 ns late and was stopped), which `tests/shift_hold` now checks in
+the flow's constraints too (section 11). The partition, whose RTL did not
+change, is signed off within T27's run on `dfd9f5b` (run P17, SIGNOFF PASS,
+29 checks, equal to P16, and again as P18 on `74a6953`). The top is laid
+out with the mended RTL in run T27 (routed clean, ECO setup +10.2 ps,
+`runs/signoff_bsr_top_T27.txt`). Its sign-off fails on the port skew of
+`clk` at SS (48.8 ps against 44.45 ps, the pass-through registers) and on
+the record of excepted endpoints, which the mend of `scan_en`'s hold
+lowered from 1,712 to 1,594, with `drc` open on its `tool:` row alone
+(tried again, 1,557 markers as before). The project's clock-slew check
+fails on 9 clock pins (up to 133.2 ps against 75 ps). The ECO stage's first
+round now mends both on the routed layout (`11c30fa` to `74a6953`). In
+T28 it brought every clock pin under 75 ps and the port registers within
+-17.4 to +22.8 ps of the mean at SS, but left setup +5.2 ps and hold
+-0.3 ps at FF, and its second round was still running when the session
+ended (section 11.4). The two mutants that survived T27's sign-off are
+caught by new runs of `tests/mbist_status` and `tests/framing`. No earlier
+ECO script or metal patch is superseded by this change.
 
 Release 1.1 is declared on commit `e4597c7` (the flow of `d3151e5`). One
 `make -j2 signoff` of that commit, from an empty build folder with the
@@ -116,29 +132,34 @@ mended RTL.
 | Insertion at SS, partitions' / top's registers | 496.1 / 478.3 ps | at most 400 ps each | 473.1 / 468.7 ps at the tree stage (T17; partition's own 190.2 ps, P14); 450.5 ps sign-off's mean `clk` arrival at SS, 320.3 ps at FF at the tree stage; missed, `signoff/pending` |
 | Buffers of the tree builder's net repair on the root | 87.6 ps (T9) | none | two of three taken out; the one left drives the register tree and the gates' tree |
 | Clock network power, virus workload (tree, gates, register clock pins) | top 10.59 mW, partition 10.12 mW (T14, P10, `scripts/power/clock_power.py`) | lower in 1.2 | top 10.59 mW (T17, `--only` sign-off; 87 spare flip-flops' clock pins among them), partition 10.26 mW (P13 = P14): missed at both levels |
-| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps (P14); top +12.0 ps (T17, `--only` sign-off) |
-| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps (P14); top +5.3 ps at FF, +12.6 ps at SS (T17, `--only` sign-off) |
-| Hold cells at the top | 1,927 | at most 2,500 | 1,621 after global route (1,439 at the tree stage, T17); the ECO stage added none |
-| Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | partition 0.30% / 0.27% (P14, as P10); top not measured (T17's outline) |
-| Outlines | 20,107 and 123,629 um2 | unchanged | partition 20,107 um2; top 123,550 um2 in T15 to T17, missed; frozen at 1.1's in the flow since `96d0e63`, not yet built through sign-off |
-| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition PASS (P14); top not signed off (T17's outline) |
+| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps (P14 to P18); top +12.0 ps (T17, `--only` sign-off), +10.4 ps (T27, mended RTL) |
+| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps (P14 to P18); top +5.3 ps at FF, +12.6 ps at SS (T17, `--only` sign-off), +1.4 ps (T27) |
+| Hold cells at the top | 1,927 | at most 2,500 | 1,621 after global route (1,439 at the tree stage, T17); the ECO stage added none. Mended RTL: 2,298 (1,815 tree, 483 global route, T27), 23 more in T28's ECO round |
+| Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | partition 0.30% / 0.27% (P14, as P10); 2.56% / 2.57% summed over both levels (T27, VDD / VSS) |
+| Outlines | 20,107 and 123,629 um2 | unchanged | partition 20,107 um2; top 123,629 um2 (T27, frozen at 1.1's since `96d0e63`) |
+| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition PASS (P14 to P18); top FAIL in T27 (`clocks`, `record`; `drc` open on its `tool:` row) |
 
 The open items are these (`signoff/pending` holds the sign-off rows):
 
-- The mended RTL is not laid out at the top, so the top has no sign-off
-  of it, and the shift-mode hold of `scan_en` into the side chains is
-  checked only on the synthesized netlist (the clock gates' test enables).
-  The top's floorplan stops on `3a4fc7f`: the cells need a spine of
-  90.504 um against the frozen 90.396 um, after the mend's 55 registers
-  and clock gate. Either the outline widens by two sites, with new bump
-  feed points, or the guard's estimate, which counts the spine macros at
-  53% too, is revised. A trial placement on the frozen outline (T26p,
-  `runs/release12.rst`, section 10.2) fills the spine's free rows to about
-  26% with setup +6.9 ps, and its stitched netlist has a shift-mode hold
-  path from `scan_en` to all 126 side-domain endpoints (none with the old
-  constraints).
-- The ECO stage's third round (Vt swaps alone, after T25's -1.9 ps) has not
-  run yet.
+- The mended top (run T27 on `dfd9f5b`, `runs/release12.rst`, section 11)
+  is not signed off. T27's sign-off fails `clocks` (port skew 48.8 ps at
+  SS against 44.45 ps) and `record` (1,594 excepted endpoints against
+  1,712, a result of the fault 4 mend that the next full sign-off records
+  with `--record`), and the project's clock-slew check fails on 9 pins.
+  T28's ECO round mends both on the routed layout but needs the stage's
+  second round for setup (+5.2 ps) and hold (-0.3 ps at FF). After it come
+  the final stage, the top's sign-off and the own checks, among them the
+  shift-mode hold report on the routed netlist (`make own-shift-hold`),
+  which has not yet run on a routed top, and the flat timing, which did
+  not finish on T27.
+- The ECO stage's setup repair leaves the partitions' pin nets and their
+  drivers alone, since a move on the net into `u_part2/scan_in[0]` stopped
+  it with GRT-0703 in T28; a setup miss whose only mend lies on such a net
+  goes on to the next round or to sign-off.
+- In T28 the first RVT swap of the pass-through delay chain read the
+  branch 8.6 ps earlier on estimates, where the next two each read it about
+  10 ps later; the cause was not looked into.
+- The ECO stage's third round (Vt swaps alone) has run on no top yet.
 - `insertion`: the registers of both levels are to be clocked at most
   400 ps after the `clk` pin. The latest clock gate group sets both levels'
   insertion, and in twenty-four tree-stage trials (`runs/release12.rst`,
