@@ -49,8 +49,8 @@ fails on 9 clock pins (up to 133.2 ps against 75 ps). The ECO stage's first
 round now mends both on the routed layout (`11c30fa` to `74a6953`). In
 T28 it brought every clock pin under 75 ps and the port registers within
 -17.4 to +22.8 ps of the mean at SS, but left setup +5.2 ps and hold
--0.3 ps at FF, and its second round was still running when the session
-ended (section 11.4). The two mutants that survived T27's sign-off are
+-0.3 ps at FF, and its second round was stopped unfinished at the end of
+the session (section 11.4). The two mutants that survived T27's sign-off are
 caught by new runs of `tests/mbist_status` and `tests/framing`. No earlier
 ECO script or metal patch is superseded by this change.
 
