@@ -13,16 +13,16 @@ bsr_part,synth_cells,22980
 bsr_part,timed_endpoints,29197
 bsr_part,wire_length_um,167245
 bsr_top,bench_compared_per_kcycle,2250
-bsr_top,cell_area_um2,6408.22
+bsr_top,cell_area_um2,6458.42
 bsr_top,core_area_um2,122113
 bsr_top,die_area_um2,123629
-bsr_top,excepted_endpoints,1712
+bsr_top,excepted_endpoints,1594
 bsr_top,exceptions,12
-bsr_top,hold_slack_ns,0.003246
+bsr_top,hold_slack_ns,0.001394
 bsr_top,max_delays_ns,0.889
 bsr_top,period_ns,0.889
-bsr_top,power_mw,391.557
-bsr_top,setup_slack_ns,0.008881
-bsr_top,synth_cells,35413
-bsr_top,timed_endpoints,63734
-bsr_top,wire_length_um,575956
+bsr_top,power_mw,392.565
+bsr_top,setup_slack_ns,0.012866
+bsr_top,synth_cells,35478
+bsr_top,timed_endpoints,64151
+bsr_top,wire_length_um,572393
