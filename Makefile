@@ -252,15 +252,33 @@ CELL_LEFS      := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 LEF_EXTRA_part :=
 LEF_EXTRA_top  := $(CURDIR)/$(BUILD)/bsr_part/views/bsr_part.lef
 
-# The top is finished from a repair round on its routed database
+# The top is finished from a repair round on its routed database and the
+# Vt swaps that flat timing asks for
 ROUTED_part    := 5_route.odb
-ROUTED_top     := 5_eco.odb
+ROUTED_top     := 5_eco_flat.odb
 
 $(BUILD)/bsr_top/.stamp/eco: FORCE $(BUILD)/bsr_top/5_route.odb
 	@$(STAMP) $@ $(BUILD)/bsr_top/5_route.odb $(LAYOUT_TCL) flow/eco.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/eco_clock.tcl flow/extract.tcl flow/port_references.tcl $(TOP_SDC_ALL)
 
 $(BUILD)/bsr_top/5_eco.odb: $(BUILD)/bsr_top/.stamp/eco $(BUILD)/bsr_top/5_route.odb
 	$(call RUN_STAGE,bsr_top,$(TOP_SDC),flow/eco.tcl,5_eco)
+
+# Capture registers at the partitions' outputs whose hold flat timing at FF
+# reads under zero (each partition's copy with its own extraction), where
+# the sign-off's partition views read it met: each listed register moves
+# from LVT to RVT, whose hold time at FF is larger, with every wire kept
+# (flow/eco_swap.tcl). The list was read from run T28's flat timing
+# (scripts/sta/flat_timing.sh): -1.15, -1.08 and -0.17 ps at FF in every
+# mode; with the swaps, +3.2, +2.8 and +4.0 ps, and setup at SS unchanged.
+# A cell that the list names and the netlist lacks stops the stage.
+TOP_FLAT_SWAPS := flow/bsr_top/flat_hold_swaps.txt
+
+$(BUILD)/bsr_top/.stamp/eco_flat: FORCE $(BUILD)/bsr_top/5_eco.odb
+	@$(STAMP) $@ $(BUILD)/bsr_top/5_eco.odb $(COMMON_TCL) flow/eco_swap.tcl $(TOP_FLAT_SWAPS)
+
+$(BUILD)/bsr_top/5_eco_flat.odb: $(BUILD)/bsr_top/.stamp/eco_flat $(BUILD)/bsr_top/5_eco.odb
+	ECO_IN=$(BUILD)/bsr_top/5_eco.odb ECO_OUT=$@ ECO_SWAPS=$(TOP_FLAT_SWAPS) \
+	  $(call RUN_STAGE,bsr_top,$(TOP_SDC),flow/eco_swap.tcl,5_eco_flat)
 
 # $(1) level, $(2) SDC, $(3) all SDC files, $(4) short name, $(5) extra
 # clock-tree inputs
