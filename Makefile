@@ -270,7 +270,9 @@ $(BUILD)/bsr_top/5_eco.odb: $(BUILD)/bsr_top/.stamp/eco $(BUILD)/bsr_top/5_route
 # (flow/eco_swap.tcl). The list was read from run T28's flat timing
 # (scripts/sta/flat_timing.sh): -1.15, -1.08 and -0.17 ps at FF in every
 # mode; with the swaps, +3.2, +2.8 and +4.0 ps, and setup at SS unchanged.
-# A cell that the list names and the netlist lacks stops the stage.
+# Each line is a Tcl list of the database's cell name (brackets escaped, as
+# the ECO rounds write them) and the new master; a cell that the list names
+# and the netlist lacks stops the stage.
 TOP_FLAT_SWAPS := flow/bsr_top/flat_hold_swaps.txt
 
 $(BUILD)/bsr_top/.stamp/eco_flat: FORCE $(BUILD)/bsr_top/5_eco.odb
