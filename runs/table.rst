@@ -134,4 +134,8 @@ bsr_top    dfd9f5b  ECO (T27)    +10.2     0         +1.4   0        0     n/r  
 bsr_top    dfd9f5b  sign-off T27 +10.4     0         +1.4   0        open  n/r        80.4%         ``runs/release12.rst``
 bsr_part   74a6953  sign-off P18 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
 bsr_top    74a6953  ECO 1 (T28)  +5.2      0         -0.3   0        0     n/r        n/a           ``runs/release12.rst``
+bsr_top    74a6953  ECO 2 (T28)  -8.8      -8.8      +1.4   0        0     n/r        n/a           ``runs/release12.rst``
+bsr_top    74a6953  ECO 3 (T28)  +12.9     0         +1.4   0        0     n/r        n/a           ``runs/release12.rst``
+bsr_top    74a6953  sign-off T28 +12.9     0         +1.4   0        open  n/r        80.4%         ``runs/release12.rst``
+bsr_top    041badf  sign-off T29 +12.9     0         +1.4   0        open  n/r        80.4%         ``runs/release12.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================

@@ -15,9 +15,9 @@ captured-image buffer, the comparators and defect queues, the register port,
 memory BIST with its TAP, and the 256-bit pass-through bus. The core clock
 is 1.125 GHz (889 ps) at SS.
 
-<img src="runs/bsr_top_T27_final.png" width="320" alt="Routed top, run T27"> <img src="runs/bsr_part_final.png" width="200" alt="Routed partition">
+<img src="runs/bsr_top_T29_final.png" width="320" alt="Routed top, run T29"> <img src="runs/bsr_part_final.png" width="200" alt="Routed partition">
 
-*The routed top with the mended RTL (run T27 on `dfd9f5b`) and the routed
+*The routed top with the mended RTL (run T29 on `041badf`) and the routed
 partition (run P7, the same in every later run). Release 1.1's top (run
 T13) is in `runs/bsr_top_T13_final.png`.*
 
@@ -38,21 +38,31 @@ side domains at the launch edge (`dfd9f5b`; the first layout, T26, had them
 held 191 ns late and was stopped), which `tests/shift_hold` now checks in
 the flow's constraints too (section 11). The partition, whose RTL did not
 change, is signed off within T27's run on `dfd9f5b` (run P17, SIGNOFF PASS,
-29 checks, equal to P16, and again as P18 on `74a6953`). The top is laid
-out with the mended RTL in run T27 (routed clean, ECO setup +10.2 ps,
-`runs/signoff_bsr_top_T27.txt`). Its sign-off fails on the port skew of
-`clk` at SS (48.8 ps against 44.45 ps, the pass-through registers) and on
-the record of excepted endpoints, which the mend of `scan_en`'s hold
-lowered from 1,712 to 1,594, with `drc` open on its `tool:` row alone
-(tried again, 1,557 markers as before). The project's clock-slew check
-fails on 9 clock pins (up to 133.2 ps against 75 ps). The ECO stage's first
-round now mends both on the routed layout (`11c30fa` to `74a6953`). In
-T28 it brought every clock pin under 75 ps and the port registers within
--17.4 to +22.8 ps of the mean at SS, but left setup +5.2 ps and hold
--0.3 ps at FF, and its second round was stopped unfinished at the end of
-the session (section 11.4). The two mutants that survived T27's sign-off are
-caught by new runs of `tests/mbist_status` and `tests/framing`. No earlier
-ECO script or metal patch is superseded by this change.
+29 checks, equal to P16, and again as P18 on `74a6953`).
+
+The top is laid out with the mended RTL. Run T27 on `dfd9f5b` routed
+clean, and its sign-off failed on the port skew of `clk` at SS
+(48.8 ps against 44.45 ps) and on the record of excepted endpoints (the
+fault 4 mend lowered them from 1,712 to 1,594); the project's clock-slew
+check failed on 9 clock pins. The ECO stage's first round now mends both
+on the routed layout (`11c30fa` to `74a6953`). Run T28 ran the ECO stage
+on T27's route in three rounds and its sign-off with `--record` on
+`74a6953` (`runs/signoff_bsr_top_T28.txt`, `runs/signoff.csv`): SIGNOFF
+OPEN with 27 checks passed and `drc` open on its `tool:` row alone, setup
++12.9 ps at SS, hold +1.4 ps at FF, `clk` port skew 24.4 ps, 392.57 mW.
+Its shift-mode timing checks hold on all 126 `scan_en` endpoints of the
+`clk_reg` and `tck` chains and gates (worst +348.6 ps at FF). Every own
+check passed on T28 but the flat timing at FF, which read hold -1.15 ps on
+three paths from a partition's output into the compare registers. A
+stage after the ECO rounds now swaps those three registers to RVT
+(`ef4ce8d`, `041badf`); in run T29 the flat timing then passed (hold
++0.7 ps at FF, setup +12.9 ps at SS) with every other own check, but its
+top sign-off failed `levels`, because the changed final script rebuilt the
+partition's GDS (database and views equal to P18's) after P18 had judged
+it (`runs/release12.rst`, sections 11.5 and 11.6). The two mutants that
+survived T27's sign-off are caught by new runs of `tests/mbist_status`
+and `tests/framing`. No earlier ECO script or metal patch is superseded
+by this change.
 
 Release 1.1 is declared on commit `e4597c7` (the flow of `d3151e5`). One
 `make -j2 signoff` of that commit, from an empty build folder with the
@@ -132,34 +142,29 @@ mended RTL.
 | Insertion at SS, partitions' / top's registers | 496.1 / 478.3 ps | at most 400 ps each | 473.1 / 468.7 ps at the tree stage (T17; partition's own 190.2 ps, P14); 450.5 ps sign-off's mean `clk` arrival at SS, 320.3 ps at FF at the tree stage; missed, `signoff/pending` |
 | Buffers of the tree builder's net repair on the root | 87.6 ps (T9) | none | two of three taken out; the one left drives the register tree and the gates' tree |
 | Clock network power, virus workload (tree, gates, register clock pins) | top 10.59 mW, partition 10.12 mW (T14, P10, `scripts/power/clock_power.py`) | lower in 1.2 | top 10.59 mW (T17, `--only` sign-off; 87 spare flip-flops' clock pins among them), partition 10.26 mW (P13 = P14): missed at both levels |
-| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps (P14 to P18); top +12.0 ps (T17, `--only` sign-off), +10.4 ps (T27, mended RTL) |
-| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps (P14 to P18); top +5.3 ps at FF, +12.6 ps at SS (T17, `--only` sign-off), +1.4 ps (T27) |
-| Hold cells at the top | 1,927 | at most 2,500 | 1,621 after global route (1,439 at the tree stage, T17); the ECO stage added none. Mended RTL: 2,298 (1,815 tree, 483 global route, T27), 23 more in T28's ECO round |
-| Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | partition 0.30% / 0.27% (P14, as P10); 2.56% / 2.57% summed over both levels (T27, VDD / VSS) |
+| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps (P14 to P18); top +12.0 ps (T17, `--only` sign-off), +10.4 ps (T27, mended RTL), +12.9 ps (T28) |
+| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps (P14 to P18); top +5.3 ps at FF, +12.6 ps at SS (T17, `--only` sign-off), +1.4 ps (T27), +1.4 ps at FF and +7.5 ps at SS (T28); flat +0.7 ps at FF (T29) |
+| Hold cells at the top | 1,927 | at most 2,500 | 1,621 after global route (1,439 at the tree stage, T17); the ECO stage added none. Mended RTL: 2,298 (1,815 tree, 483 global route, T27), 23 and 21 more in T28's first and second ECO rounds |
+| Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | partition 0.30% / 0.27% (P14, as P10); 2.56% / 2.57% summed over both levels (T27 and T28, VDD / VSS) |
 | Outlines | 20,107 and 123,629 um2 | unchanged | partition 20,107 um2; top 123,629 um2 (T27, frozen at 1.1's since `96d0e63`) |
-| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition PASS (P14 to P18); top FAIL in T27 (`clocks`, `record`; `drc` open on its `tool:` row) |
+| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition PASS (P14 to P18); top OPEN in T28 on `drc` (`tool:`) alone; T29 FAIL on `levels` (section 11.6) |
 
 The open items are these (`signoff/pending` holds the sign-off rows):
 
-- The mended top (run T27 on `dfd9f5b`, `runs/release12.rst`, section 11)
-  is not signed off. T27's sign-off fails `clocks` (port skew 48.8 ps at
-  SS against 44.45 ps) and `record` (1,594 excepted endpoints against
-  1,712, a result of the fault 4 mend that the next full sign-off records
-  with `--record`), and the project's clock-slew check fails on 9 pins.
-  T28's ECO round mends both on the routed layout but needs the stage's
-  second round for setup (+5.2 ps) and hold (-0.3 ps at FF). After it come
-  the final stage, the top's sign-off and the own checks, among them the
-  shift-mode hold report on the routed netlist (`make own-shift-hold`),
-  which has not yet run on a routed top, and the flat timing, which did
-  not finish on T27.
+- The mended top's final layout is T29's (T28's ECO result with the
+  flat-timing swaps, `041badf`). Its sign-off fails `levels` until the
+  partition is signed off again on the GDS that T29's run rebuilt (run P19,
+  not run) and the top's sign-off runs after it; its figures are then to
+  be recorded with `--record` (`runs/signoff.csv` holds T28's). T28, the
+  same layout without the three swaps, is SIGNOFF OPEN on `drc` alone.
+- The flat-timing swaps are a list of three named registers read from
+  T28's flat timing (`flow/bsr_top/flat_hold_swaps.txt`); a new layout
+  needs the list read again. The flow's hold repair does not see the gap
+  between the partition views and flat timing (1.1 to 2.5 ps at FF here).
 - The ECO stage's setup repair leaves the partitions' pin nets and their
   drivers alone, since a move on the net into `u_part2/scan_in[0]` stopped
   it with GRT-0703 in T28; a setup miss whose only mend lies on such a net
   goes on to the next round or to sign-off.
-- In T28 the first RVT swap of the pass-through delay chain read the
-  branch 8.6 ps earlier on estimates, where the next two each read it about
-  10 ps later; the cause was not looked into.
-- The ECO stage's third round (Vt swaps alone) has run on no top yet.
 - `insertion`: the registers of both levels are to be clocked at most
   400 ps after the `clk` pin. The latest clock gate group sets both levels'
   insertion, and in twenty-four tree-stage trials (`runs/release12.rst`,
@@ -172,10 +177,11 @@ The open items are these (`signoff/pending` holds the sign-off rows):
   without the SRAMs' pins (1,557 M4.W.3 markers in T13's, T14's and
   T17's windows, T17's with signoff 1.6d), and the own check
   `make own-drc-nested-top` finds none with the pins drawn (T17 too).
-- Release 1.2 is not declared. Its top has no full sign-off, `ir` run,
-  summed drop, own flat timing or `--release` run, and the hand-off's
-  spare lists were not built from final databases, because T17's outline
-  was not release 1.1's (`runs/release12.rst`, section 8.3). The flow's
+- Release 1.2 is not declared. It has no clean `make signoff` of one
+  commit and no `--release` run of its top; the mended top's sign-off
+  with `ir` and the summed drop is T28's, its passing flat timing T29's.
+  The hand-off's spare lists were not built from final databases, because
+  T17's outline was not release 1.1's (`runs/release12.rst`, section 8.3). The flow's
   fix (outline frozen, `tck`'s spare island) was built in trial T18 and
   in the third full run (P15 and T25, section 9), whose partition passed
   sign-off and `--release` and whose top kept -1.9 ps of setup after the
