@@ -33,7 +33,9 @@ run, and T14 and P10 its uninterrupted repeat, whose databases equal
 theirs byte for byte; the final row is the flow's reading with the final stage's SPEF, and
 the ECO row the ECO stage's own extraction. ``3a4fc7f+`` is that commit with its floorplan
 guard turned into a message (trial T26p), and T26's hold of -1.9e5 ps is
--186,267 ps at FF after its tree stage's repair.
+-186,267 ps at FF after its tree stage's repair. T29 has two sign-off runs on the
+same databases with equal figures, one row: the first, before P19, failed
+``levels``; the second, after P19, is OPEN on ``drc`` alone.
 
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
 Level      Commit   Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Area (um2) Utilization   Record
@@ -138,4 +140,5 @@ bsr_top    74a6953  ECO 2 (T28)  -8.8      -8.8      +1.4   0        0     n/r  
 bsr_top    74a6953  ECO 3 (T28)  +12.9     0         +1.4   0        0     n/r        n/a           ``runs/release12.rst``
 bsr_top    74a6953  sign-off T28 +12.9     0         +1.4   0        open  n/r        80.4%         ``runs/release12.rst``
 bsr_top    041badf  sign-off T29 +12.9     0         +1.4   0        open  n/r        80.4%         ``runs/release12.rst``
+bsr_part   041badf  sign-off P19 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================

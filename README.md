@@ -38,7 +38,8 @@ side domains at the launch edge (`dfd9f5b`; the first layout, T26, had them
 held 191 ns late and was stopped), which `tests/shift_hold` now checks in
 the flow's constraints too (section 11). The partition, whose RTL did not
 change, is signed off within T27's run on `dfd9f5b` (run P17, SIGNOFF PASS,
-29 checks, equal to P16, and again as P18 on `74a6953`).
+29 checks, equal to P16, again as P18 on `74a6953`, and as P19 on
+`041badf`, `runs/signoff_bsr_part_P19.txt`).
 
 The top is laid out with the mended RTL. Run T27 on `dfd9f5b` routed
 clean, and its sign-off failed on the port skew of `clk` at SS
@@ -56,10 +57,17 @@ check passed on T28 but the flat timing at FF, which read hold -1.15 ps on
 three paths from a partition's output into the compare registers. A
 stage after the ECO rounds now swaps those three registers to RVT
 (`ef4ce8d`, `041badf`); in run T29 the flat timing then passed (hold
-+0.7 ps at FF, setup +12.9 ps at SS) with every other own check, but its
-top sign-off failed `levels`, because the changed final script rebuilt the
-partition's GDS (database and views equal to P18's) after P18 had judged
-it (`runs/release12.rst`, sections 11.5 and 11.6). The two mutants that
++0.7 ps at FF, setup +12.9 ps at SS) with every other own check. Its
+first top sign-off failed `levels`, because the changed final script
+rebuilt the partition's GDS (database and views equal to P18's) after P18
+had judged it. The partition was signed off again on that GDS (P19,
+SIGNOFF PASS, figures equal to P18's), and T29's top sign-off with
+`--record` after it ended SIGNOFF OPEN with 27 checks passed and `drc`
+open on its `tool:` row alone (`runs/signoff_bsr_top_T29.txt`): setup
++12.9 ps at SS, hold +1.4 ps at FF, 392.56 mW, the same figures as T28's,
+so `runs/signoff.csv` did not change; the summed drop is 2.56% / 2.57% at
+1.25 times the power (`runs/release12.rst`, sections 11.5 to 11.7). T29 is
+the mended top's layout of record. The two mutants that
 survived T27's sign-off are caught by new runs of `tests/mbist_status`
 and `tests/framing`. No earlier ECO script or metal patch is superseded
 by this change.
@@ -142,21 +150,15 @@ mended RTL.
 | Insertion at SS, partitions' / top's registers | 496.1 / 478.3 ps | at most 400 ps each | 473.1 / 468.7 ps at the tree stage (T17; partition's own 190.2 ps, P14); 450.5 ps sign-off's mean `clk` arrival at SS, 320.3 ps at FF at the tree stage; missed, `signoff/pending` |
 | Buffers of the tree builder's net repair on the root | 87.6 ps (T9) | none | two of three taken out; the one left drives the register tree and the gates' tree |
 | Clock network power, virus workload (tree, gates, register clock pins) | top 10.59 mW, partition 10.12 mW (T14, P10, `scripts/power/clock_power.py`) | lower in 1.2 | top 10.59 mW (T17, `--only` sign-off; 87 spare flip-flops' clock pins among them), partition 10.26 mW (P13 = P14): missed at both levels |
-| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps (P14 to P18); top +12.0 ps (T17, `--only` sign-off), +10.4 ps (T27, mended RTL), +12.9 ps (T28) |
-| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps (P14 to P18); top +5.3 ps at FF, +12.6 ps at SS (T17, `--only` sign-off), +1.4 ps (T27), +1.4 ps at FF and +7.5 ps at SS (T28); flat +0.7 ps at FF (T29) |
+| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps (P14 to P19); top +12.0 ps (T17, `--only` sign-off), +10.4 ps (T27, mended RTL), +12.9 ps (T28, T29) |
+| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps (P14 to P19); top +5.3 ps at FF, +12.6 ps at SS (T17, `--only` sign-off), +1.4 ps (T27), +1.4 ps at FF and +7.5 ps at SS (T28, T29); flat +0.7 ps at FF (T29) |
 | Hold cells at the top | 1,927 | at most 2,500 | 1,621 after global route (1,439 at the tree stage, T17); the ECO stage added none. Mended RTL: 2,298 (1,815 tree, 483 global route, T27), 23 and 21 more in T28's first and second ECO rounds |
-| Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | partition 0.30% / 0.27% (P14, as P10); 2.56% / 2.57% summed over both levels (T27 and T28, VDD / VSS) |
+| Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | partition 0.30% / 0.27% (P14, as P10); 2.56% / 2.57% summed over both levels (T27, T28 and T29, VDD / VSS) |
 | Outlines | 20,107 and 123,629 um2 | unchanged | partition 20,107 um2; top 123,629 um2 (T27, frozen at 1.1's since `96d0e63`) |
-| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition PASS (P14 to P18); top OPEN in T28 on `drc` (`tool:`) alone; T29 FAIL on `levels` (section 11.6) |
+| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition PASS (P14 to P19); top OPEN on `drc` (`tool:`) alone in T28 and in T29 after P19 (section 11.7) |
 
 The open items are these (`signoff/pending` holds the sign-off rows):
 
-- The mended top's final layout is T29's (T28's ECO result with the
-  flat-timing swaps, `041badf`). Its sign-off fails `levels` until the
-  partition is signed off again on the GDS that T29's run rebuilt (run P19,
-  not run) and the top's sign-off runs after it; its figures are then to
-  be recorded with `--record` (`runs/signoff.csv` holds T28's). T28, the
-  same layout without the three swaps, is SIGNOFF OPEN on `drc` alone.
 - The flat-timing swaps are a list of three named registers read from
   T28's flat timing (`flow/bsr_top/flat_hold_swaps.txt`); a new layout
   needs the list read again. The flow's hold repair does not see the gap
@@ -175,11 +177,12 @@ The open items are these (`signoff/pending` holds the sign-off rows):
   trunk width that the layers do not allow (R51).
 - `bsr_top:drc` is a `tool:` row. The check reads the partition's SRAM pads
   without the SRAMs' pins (1,557 M4.W.3 markers in T13's, T14's and
-  T17's windows, T17's with signoff 1.6d), and the own check
+  T17's windows, T17's with signoff 1.6d, and again in T28's and T29's
+  sign-off runs), and the own check
   `make own-drc-nested-top` finds none with the pins drawn (T17 too).
 - Release 1.2 is not declared. It has no clean `make signoff` of one
   commit and no `--release` run of its top; the mended top's sign-off
-  with `ir` and the summed drop is T28's, its passing flat timing T29's.
+  with `ir`, the summed drop and the passing flat timing are T29's.
   The hand-off's spare lists were not built from final databases, because
   T17's outline was not release 1.1's (`runs/release12.rst`, section 8.3). The flow's
   fix (outline frozen, `tck`'s spare island) was built in trial T18 and
