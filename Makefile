@@ -63,7 +63,8 @@ RUN_STAGE       = $(STAGE_ENV) $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(
 .PHONY: all synth-part floorplan-part place-part views-part test-formal \
         synth-top floorplan-top place-top ci-place ci clean FORCE \
         ci-function ci-layout model test-part bench signoff-function \
-        check-floorplan early-part early-top test-shift-hold test-framing test-mbist-status
+        check-floorplan early-part early-top test-shift-hold test-framing test-mbist-status \
+        test-drc-edges
 
 all: place-top
 
@@ -93,7 +94,7 @@ views-part:     $(PART_VIEWS) $(PLACE_VIEWS)
 # side: make -j2 ci.
 ci: ci-function ci-layout
 
-ci-function: model test-part test-framing test-mbist-status test-formal signoff-function
+ci-function: model test-part test-framing test-mbist-status test-formal test-drc-edges signoff-function
 
 ci-layout: check-floorplan early-part early-top test-shift-hold
 
@@ -114,6 +115,10 @@ test-mbist-status:
 
 test-formal:
 	bash tests/formal/run.sh
+
+# The full-die metal check against layouts that break each rule once
+test-drc-edges:
+	bash tests/drc_edges/run.sh
 
 signoff-function:
 	signoff lock
@@ -252,10 +257,10 @@ CELL_LEFS      := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 LEF_EXTRA_part :=
 LEF_EXTRA_top  := $(CURDIR)/$(BUILD)/bsr_part/views/bsr_part.lef
 
-# The top is finished from a repair round on its routed database and the
-# Vt swaps that flat timing asks for
+# The top is finished from a repair round on its routed database, the Vt
+# swaps that flat timing asks for and the metal patches at its edge pins
 ROUTED_part    := 5_route.odb
-ROUTED_top     := 5_eco_flat.odb
+ROUTED_top     := 5_eco_pins.odb
 
 $(BUILD)/bsr_top/.stamp/eco: FORCE $(BUILD)/bsr_top/5_route.odb
 	@$(STAMP) $@ $(BUILD)/bsr_top/5_route.odb $(LAYOUT_TCL) flow/eco.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/eco_clock.tcl flow/extract.tcl flow/port_references.tcl $(TOP_SDC_ALL)
@@ -281,6 +286,16 @@ $(BUILD)/bsr_top/.stamp/eco_flat: FORCE $(BUILD)/bsr_top/5_eco.odb
 $(BUILD)/bsr_top/5_eco_flat.odb: $(BUILD)/bsr_top/.stamp/eco_flat $(BUILD)/bsr_top/5_eco.odb
 	ECO_IN=$(BUILD)/bsr_top/5_eco.odb ECO_OUT=$@ ECO_SWAPS=$(TOP_FLAT_SWAPS) \
 	  $(call RUN_STAGE,bsr_top,$(TOP_SDC),flow/eco_swap.tcl,5_eco_flat)
+
+# Each edge pin's net gets metal of the pin's layer, 48 nm from the die edge,
+# so that no pin is reached by a via pad alone, shorter than the platform
+# deck's minimum length (flow/pin_lengths.tcl); every wire is kept
+$(BUILD)/bsr_top/.stamp/eco_pins: FORCE $(BUILD)/bsr_top/5_eco_flat.odb
+	@$(STAMP) $@ $(BUILD)/bsr_top/5_eco_flat.odb $(COMMON_TCL) flow/pin_lengths.tcl
+
+$(BUILD)/bsr_top/5_eco_pins.odb: $(BUILD)/bsr_top/.stamp/eco_pins $(BUILD)/bsr_top/5_eco_flat.odb
+	ECO_IN=$(BUILD)/bsr_top/5_eco_flat.odb ECO_OUT=$@ ECO_REPORT=$(BUILD)/bsr_top/reports/5_pins.txt \
+	  $(call RUN_STAGE,bsr_top,$(TOP_SDC),flow/pin_lengths.tcl,5_eco_pins)
 
 # $(1) level, $(2) SDC, $(3) all SDC files, $(4) short name, $(5) extra
 # clock-tree inputs
@@ -310,7 +325,7 @@ $(BUILD)/$(1)/.stamp/final: FORCE $(BUILD)/$(1)/$(ROUTED_$(4))
 	@$(STAMP) $$@ $(BUILD)/$(1)/$(ROUTED_$(4)) $(LAYOUT_TCL) flow/final.tcl flow/port_references.tcl flow/picture.tcl $(3)
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.stamp/final $(BUILD)/$(1)/$(ROUTED_$(4))
-	$(call RUN_STAGE,$(1),$(2),flow/final.tcl,6_final)
+	FLOW_ROUTED=$(BUILD)/$(1)/$(ROUTED_$(4)) $(call RUN_STAGE,$(1),$(2),flow/final.tcl,6_final)
 	FLOW_STAGE=6_final $(call STAGE_ENV,$(1),$(2)) $(GUI) flow/picture.tcl 2>&1 \
 	  | tee $(BUILD)/$(1)/logs/6_picture.log
 

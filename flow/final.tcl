@@ -8,13 +8,10 @@ source flow/reports.tcl
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-# The top's routed database has been through the ECO rounds and the Vt
-# swaps that flat timing asks for (Makefile, TOP_FLAT_SWAPS)
-if {$level eq "bsr_top"} {
-  read_db $build_dir/5_eco_flat.odb
-} else {
-  read_db $build_dir/5_route.odb
-}
+# The routed database that the Makefile names (ROUTED_part, ROUTED_top):
+# the top's has been through the ECO rounds, the Vt swaps that flat timing
+# asks for and the metal patches at its edge pins
+read_db $::env(FLOW_ROUTED)
 source flow/$level/layers.tcl
 read_corners
 set_flow_rc

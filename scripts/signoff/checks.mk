@@ -76,6 +76,29 @@ own-drc-nested-top: $(OWN_TOP_GDS)
 
 own-layout-top: own-drc-nested-top
 
+# ----------------------------------------------------------------------------
+# Metal lengths and edge-class spacing over the whole die
+# ----------------------------------------------------------------------------
+
+# Stands in for the sign-off drc check, which reads a sample of windows of
+# a large die and whose deck leaves gaps at short edges of M1 to M3
+# unmeasured (signoff/pending). tests/drc_edges/run.sh shows it failing on
+# layouts that break each of its rules.
+OWN_PART_GDS   ?= $(BUILD)/bsr_part/6_final.gds
+
+.PHONY: own-drc-edges-part own-drc-edges-top
+
+own-drc-edges-part: $(OWN_PART_GDS)
+	$(call OWN_RUN,$(OWN_PYTHON) scripts/signoff/drc_edges.py --threads $(THREADS) $(OWN_PART_GDS) \
+	  $(OWN_LOGS)/drc_edges_bsr_part,drc_edges_bsr_part)
+
+own-drc-edges-top: $(OWN_TOP_GDS)
+	$(call OWN_RUN,$(OWN_PYTHON) scripts/signoff/drc_edges.py --threads $(THREADS) $(OWN_TOP_GDS) \
+	  $(OWN_LOGS)/drc_edges_bsr_top,drc_edges_bsr_top)
+
+own-layout-part: own-drc-edges-part
+own-layout-top: own-drc-edges-top
+
 .PHONY: own-utilization-part own-channels-top
 
 own-utilization-part: $(OWN_PART_ODB)
