@@ -258,7 +258,7 @@ LEF_EXTRA_part :=
 LEF_EXTRA_top  := $(CURDIR)/$(BUILD)/bsr_part/views/bsr_part.lef
 
 # The top is finished from a repair round on its routed database, the Vt
-# swaps that flat timing asks for and the metal patches at its edge pins
+# swaps that flat timing asks for and its edge pins drawn at length
 ROUTED_part    := 5_route.odb
 ROUTED_top     := 5_eco_pins.odb
 
@@ -287,9 +287,10 @@ $(BUILD)/bsr_top/5_eco_flat.odb: $(BUILD)/bsr_top/.stamp/eco_flat $(BUILD)/bsr_t
 	ECO_IN=$(BUILD)/bsr_top/5_eco.odb ECO_OUT=$@ ECO_SWAPS=$(TOP_FLAT_SWAPS) \
 	  $(call RUN_STAGE,bsr_top,$(TOP_SDC),flow/eco_swap.tcl,5_eco_flat)
 
-# Each edge pin's net gets metal of the pin's layer, 48 nm from the die edge,
-# so that no pin is reached by a via pad alone, shorter than the platform
-# deck's minimum length (flow/pin_lengths.tcl); every wire is kept
+# Each edge pin is drawn 48 nm long from the die edge, over the platform
+# deck's minimum length, with metal of its layer under it in its net's
+# wire, since a port that no cell reads has no other metal
+# (flow/pin_lengths.tcl); every wire is kept
 $(BUILD)/bsr_top/.stamp/eco_pins: FORCE $(BUILD)/bsr_top/5_eco_flat.odb
 	@$(STAMP) $@ $(BUILD)/bsr_top/5_eco_flat.odb $(COMMON_TCL) flow/pin_lengths.tcl
 

@@ -10,7 +10,7 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 # The routed database that the Makefile names (ROUTED_part, ROUTED_top):
 # the top's has been through the ECO rounds, the Vt swaps that flat timing
-# asks for and the metal patches at its edge pins
+# asks for and its edge pins drawn at length
 read_db $::env(FLOW_ROUTED)
 source flow/$level/layers.tcl
 read_corners

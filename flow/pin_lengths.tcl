@@ -1,29 +1,28 @@
 # ============================================================================
 # pin_lengths.tcl
-# Metal of the layer's minimum length at each edge pin, on the routed
-# database with every wire kept
+# Edge pins at the layer's minimum length with metal under them, on the
+# routed database with every wire kept
 # ============================================================================
 # The floorplan draws each port as a 24 x 24 nm pin on the die edge (M4 on
-# the west edge, M5 on the south and north edges), and the GDS carries a
-# pin on its pin datatype only: the metal under it is the router's. Where
-# the router reaches a pin from the layer below through a via, that metal
-# is the via's pad alone (VIA34's M4 pad is 40 nm long), shorter than the
-# platform deck's minimum length along the routing direction (M4.W.5 and
-# M5.W.5, 44 nm). Each edge pin's net gets a patch of the pin's layer in
-# its wire, as the router's own patches are stored: the pin's width across
-# the layer's direction and PIN_LENGTH along it, inward from the die edge.
-# Where the net's wire already covers that, the patch adds nothing. No
-# wire moves.
+# the west edge, M5 on the south and north edges). A pin counts as metal in
+# the rule checks, and a port that no cell reads has its pin and no wire:
+# 24 nm is shorter than the platform deck's minimum length along the
+# routing direction (M4.W.5 and M5.W.5, 44 nm). Each edge pin shorter than
+# PIN_LENGTH along its layer's direction is drawn again PIN_LENGTH long,
+# inward from the die edge at the same place across it, and its net gets
+# the same rectangle of metal in its wire, as the router's own patches are
+# stored (a new wire for a net that had none). Where the net's wire already
+# covers that, the patch adds nothing. No wire moves.
 #
 # The router's own rule check then runs over a strip along each edge with a
 # pin, and the stage stops on any violation whose box comes within 0.1 um
-# of a patch: the patch must keep its spacing to every other net's metal.
-# The router reads the design once a session, so the check runs only after
-# the change; violations elsewhere in the strip are printed and left to the
-# sign-off. The router's check sees the technology LEF's rules, not the
-# deck's W.5: the own check scripts/signoff/drc_edges.py measures those on
-# the final GDS. ECO_IN and ECO_OUT name the databases, and ECO_REPORT a
-# list of the patches.
+# of a patch: the longer pin must keep its spacing to every other net's
+# metal. The router reads the design once a session, so the check runs
+# only after the change; violations elsewhere in the strip are printed and
+# left to the sign-off. The router's check sees the technology LEF's
+# rules, not the deck's W.5: the own check scripts/signoff/drc_edges.py
+# measures those on the final GDS. ECO_IN and ECO_OUT name the databases,
+# and ECO_REPORT a list of the pins drawn again.
 
 source flow/common.tcl
 read_db $::env(ECO_IN)
@@ -116,9 +115,10 @@ set edges [lsort -unique [lmap change $changes {lindex $change 3}]]
 puts "Edge pins shorter than [expr {$pin_length / double($dbu) * 1e3}] nm: [llength $changes] on the edges $edges"
 
 set new_boxes {}
+set unwired 0
 set report [open $::env(ECO_REPORT) w]
-puts $report "# Patches of [expr {$pin_length / double($dbu)}] um at the edge pins (flow/pin_lengths.tcl)"
-puts $report "# pin layer edge pin box (um) patch (um)"
+puts $report "# Edge pins drawn [expr {$pin_length / double($dbu)}] um long with metal under them (flow/pin_lengths.tcl)"
+puts $report "# pin layer edge old pin box (um) new pin box and patch (um)"
 foreach change $changes {
   lassign $change bterm bpin box edge
   set layer [$box getTechLayer]
@@ -134,14 +134,27 @@ foreach change $changes {
     north { set y1 [expr {$y2 - $pin_length}] }
   }
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    error "pin [$bterm getName] has no routed net"
+  if {$net eq "NULL"} {
+    error "pin [$bterm getName] has no net"
   }
-  # A path of one point, the pin's centre, with the patch around it
+  # The pin drawn again at the new length
+  set status [$bpin getPlacementStatus]
+  set new_pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $new_pin $layer $x1 $y1 $x2 $y2
+  $new_pin setPlacementStatus $status
+  odb::dbBPin_destroy $bpin
+  # The metal under it: a path of one point, the pin's centre, with the
+  # patch around it, in the net's wire (a new wire for a port that no cell
+  # reads)
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set encoder [odb::dbWireEncoder]
-  $encoder append [$net getWire]
+  if {[$net getWire] eq "NULL"} {
+    $encoder begin [odb::dbWire_create $net]
+    incr unwired
+  } else {
+    $encoder append [$net getWire]
+  }
   $encoder newPath $layer ROUTED
   $encoder addPoint $x $y
   $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
@@ -152,7 +165,7 @@ foreach change $changes {
     [lmap value [list $x1 $y1 $x2 $y2] {expr {$value / double($dbu)}}]]
 }
 close $report
-puts "Patches: [llength $new_boxes]"
+puts "Pins drawn again with their metal: [llength $new_boxes], $unwired of them on nets that had no wire"
 
 set after [strip_violations $edges after]
 set near [expr {round(0.1 * $dbu)}]

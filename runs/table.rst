@@ -35,7 +35,11 @@ the ECO row the ECO stage's own extraction. ``3a4fc7f+`` is that commit with its
 guard turned into a message (trial T26p), and T26's hold of -1.9e5 ps is
 -186,267 ps at FF after its tree stage's repair. T29 has two sign-off runs on the
 same databases with equal figures, one row: the first, before P19, failed
-``levels``; the second, after P19, is OPEN on ``drc`` alone.
+``levels``; the second, after P19, is OPEN on ``drc`` alone. P20 and T30
+are the build of ``6dd3496`` from empty on a new machine (P20's views equal
+the committed ones); ``6dd3496m`` is that commit with an M1 end-of-line
+rule in a run-time copy of the technology LEF (trial P20m, section 12.5).
+T30's routed timing was not read before its ECO stage.
 
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
 Level      Commit   Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Area (um2) Utilization   Record
@@ -141,4 +145,7 @@ bsr_top    74a6953  ECO 3 (T28)  +12.9     0         +1.4   0        0     n/r  
 bsr_top    74a6953  sign-off T28 +12.9     0         +1.4   0        open  n/r        80.4%         ``runs/release12.rst``
 bsr_top    041badf  sign-off T29 +12.9     0         +1.4   0        open  n/r        80.4%         ``runs/release12.rst``
 bsr_part   041badf  sign-off P19 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
+bsr_part   6dd3496  final (P20)  +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
+bsr_part   6dd3496m final (P20m) +27.3     0         +5.5   0        0     n/r        n/r           ``runs/release12.rst``
+bsr_top    6dd3496  routed (T30) n/r       n/r       n/r    0        0     n/r        n/a           ``runs/release12.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================

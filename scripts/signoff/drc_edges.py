@@ -43,9 +43,11 @@ import sys
 import klayout.db as kdb
 import klayout.rdb as krdb
 
-# Layer numbers of the platform's layer map (KLayout/asap7.lyt)
-LAYERS = {"M1": (19, 0), "M2": (20, 0), "M3": (30, 0), "M4": (40, 0),
-          "M5": (50, 0), "M6": (60, 0), "M7": (70, 0)}
+# Layer numbers of the platform's layer map (KLayout/asap7.lyt). A pin
+# shape (datatype 251) counts as metal: a port that no cell reads has its
+# pin and no wire.
+LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
+DATATYPES = (0, 251)
 
 # Layers that every routed level has; a GDS without one of them is read wrong
 REQUIRED = ("M1", "M2", "M3", "M4")
@@ -68,10 +70,15 @@ def nm(value, dbu):
 
 
 def region(layout, cell, layer, dss):
-    index = layout.find_layer(*layer)
-    if index is None:
+    """The layer's drawing and pin shapes, or None where it has neither."""
+    indexes = [layout.find_layer(layer, datatype) for datatype in DATATYPES]
+    indexes = [index for index in indexes if index is not None]
+    if not indexes:
         return None
-    return kdb.Region(cell.begin_shapes_rec(index), dss)
+    metal = kdb.Region(cell.begin_shapes_rec(indexes[0]), dss)
+    for index in indexes[1:]:
+        metal += kdb.Region(cell.begin_shapes_rec(index), dss)
+    return metal
 
 
 def length_markers(metal, dbu, direction):
@@ -146,7 +153,8 @@ def main():
     tops = layout.top_cells()
     if len(tops) != 1 and not args.cells:
         raise SystemExit(f"{args.gds}: {len(tops)} top cells")
-    missing = [name for name, layer in LAYERS.items() if layout.find_layer(*layer) is None]
+    missing = [name for name, layer in LAYERS.items()
+               if all(layout.find_layer(layer, datatype) is None for datatype in DATATYPES)]
     if not args.cells and set(missing) & set(REQUIRED):
         raise SystemExit(f"{args.gds}: no shapes on {', '.join(sorted(set(missing) & set(REQUIRED)))}")
 

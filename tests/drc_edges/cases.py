@@ -16,7 +16,7 @@ import sys
 import klayout.db as kdb
 
 LAYERS = {"M1": (19, 0), "M2": (20, 0), "M3": (30, 0), "M4": (40, 0),
-          "M5": (50, 0), "M6": (60, 0), "M7": (70, 0)}
+          "M5": (50, 0), "M6": (60, 0), "M7": (70, 0), "M4.PIN": (40, 251)}
 
 
 def cases(good):
@@ -33,6 +33,8 @@ def cases(good):
     out.append(("M7", [(0, 0, 32, gap(40, 44))], "M7.W.5"))
     # A 24 nm pin with a via's 34 nm pad on it, both at the die edge
     out.append(("M4", [(0, 0, 24, 24), (0, 0, gap(34, 44), 24)], "M4.W.5"))
+    # A pin alone, on the pin datatype, as a port that no cell reads has it
+    out.append(("M4.PIN", [(0, 0, gap(24, 48), 24)], "M4.W.5"))
     # Side to side, both edges long: 18 nm
     out.append(("M2", [(0, 0, 200, 18), (0, 18 + gap(17, 18), 200, 36 + gap(17, 18))], "M2.S.1"))
     # A line end (18 nm) facing a long edge: 25 nm
@@ -60,7 +62,7 @@ def write(path, good):
             region.insert(kdb.Box(4 * (x1 + dx), 4 * y1, 4 * (x2 + dx), 4 * y2))
         shapes.insert(region.merged())
     # A shape on every checked layer far off, so that no layer is missing
-    for layer in LAYERS:
+    for layer in ("M1", "M2", "M3", "M4", "M5", "M6", "M7"):
         top.shapes(layout.layer(*LAYERS[layer])).insert(kdb.Box(0, 40000, 4000, 44000))
     layout.write(path)
 

@@ -23,6 +23,26 @@ T13) is in `runs/bsr_top_T13_final.png`.*
 
 ## Status
 
+The sign-off `drc` check reads a sample of 10 um windows of each level,
+and its deck leaves gaps at short edges of M1 to M3 unmeasured. T29's GDS
+breaks the deck's M4.W.5 (44 nm) at the 24 nm pins of the 22 west ports
+that no cell reads, outside its sample. The own check
+`scripts/signoff/drc_edges.py` (`make own-drc-edges-part`,
+`make own-drc-edges-top`; its test `tests/drc_edges` is in the test
+command) now measures the W.5 lengths of M4 to M7 and the design rule
+manual's edge-class spacing of M1 to M3 over the whole die. A new top
+stage after the flat-timing swaps (`flow/pin_lengths.tcl`) draws every
+edge pin 48 nm long with metal under it: on T30's route (the top rebuilt
+from empty on `6dd3496`, as T27) it took the W.5 markers from 22 to none
+(`runs/release12.rst`, section 12). The top with that stage is not yet
+built to its final GDS or signed off, so T29 stays the layout of record
+with these faults. Both levels break the manual's spacing at short edges:
+9,051 M1 markers in the partition (P20) at VIA12 pads, and in T30's route
+49,803 on M1 and 6,121 on M3 at the top's power-grid vias; a trial with
+an M1 end-of-line rule in a copy of the technology LEF (P20m) left 2,248
+in the partition. These are open (`signoff/pending`: `drc-windows`,
+`edge-spacing`, `pin-metal`).
+
 Four faults are mended in the RTL and the top's constraints on commits
 `75d78c4` to `3a4fc7f` (`runs/release12.rst`, section 10): STATUS.REF_FRAME
 is set again by unequal flags in the hunt that a framing error began, the
@@ -67,7 +87,7 @@ open on its `tool:` row alone (`runs/signoff_bsr_top_T29.txt`): setup
 +12.9 ps at SS, hold +1.4 ps at FF, 392.56 mW, the same figures as T28's,
 so `runs/signoff.csv` did not change; the summed drop is 2.56% / 2.57% at
 1.25 times the power (`runs/release12.rst`, sections 11.5 to 11.7). T29 is
-the mended top's layout of record. The two mutants that
+the mended top's layout of record (with the faults above). The two mutants that
 survived T27's sign-off are caught by new runs of `tests/mbist_status`
 and `tests/framing`. No earlier ECO script or metal patch is superseded
 by this change.
@@ -159,6 +179,23 @@ mended RTL.
 
 The open items are these (`signoff/pending` holds the sign-off rows):
 
+- `pin-metal`: T29's GDS breaks M4.W.5 at the pins of the 22 west ports
+  that no cell reads. The flow's new stage mends it (T30's route: 22
+  markers to none), but the top with it is not built to its final GDS or
+  signed off.
+- `edge-spacing`: gaps under the ASAP7 PDK Design Rule Manual's
+  edge-class spacing (section 3.12). M1 at VIA12 pads that the router puts
+  partly off a cell pin, since the platform's technology LEF has no M1
+  end-of-line rule: 9,051 in the partition (P20), 49,803 in T30's route.
+  M3 at the top's power-grid VIA34 arrays: 6,121 in T30's route. An M1
+  end-of-line rule in a run-time copy of the LEF (trial P20m) left 2,248
+  in the partition with timing unchanged; it is not in the flow, since it
+  changes both levels' routes.
+- `drc-windows` (`tool:`): the sign-off `drc` check reads a sample of
+  windows at both levels, and its deck's M1 to M3 spacing rules drop the
+  markers at short edges; `make own-drc-edges-part` and
+  `make own-drc-edges-top` stand in.
+
 - The flat-timing swaps are a list of three named registers read from
   T28's flat timing (`flow/bsr_top/flat_hold_swaps.txt`); a new layout
   needs the list read again. The flow's hold repair does not see the gap
@@ -228,7 +265,7 @@ the run of each figure.
 | IR drop, partition | 0.4% per rail | 0.30% VDD, 0.27% VSS | P7 |
 | IR drop, top | 2.0% per rail | 1.74% VDD, 1.78% VSS | T13 |
 | IR drop, both levels | 3% at 1.25 times power | 2.56% VDD, 2.57% VSS | P7, T13 |
-| Routing, DRC, LVS | clean | clean, top DRC open (above) | P7, T13 |
+| Routing, DRC, LVS | clean | routed clean; sign-off DRC open on the top (above); the full-die check finds 9,051 M1 gaps in the partition and 55,924 M1 and M3 gaps in the top's route with its pins drawn at length | P7, T13; P20, T30 route |
 | Cells | about 120,000 | 172,731 with taps (4 x 31,809 + 45,495) | P7, T13 |
 | Coverage | 90% of lines and branches | 99.06%, 95.63% | T13 sign-off |
 | Throughput | 2250 pixels per 1000 cycles | 2250 | T13 sign-off |
@@ -245,7 +282,7 @@ Python 3. The layout pictures are drawn by the OpenROAD viewer with
 ## Test command
 
 `bash .ci/run` runs `make -j2 ci`: the model and partition tests, the
-formal proofs, the testbench with coverage and mutants under `signoff`, the
+formal proofs, the full-die metal check's test (`tests/drc_edges`), the testbench with coverage and mutants under `signoff`, the
 placed partition's floorplan check, and `signoff run --early` on both
 levels.
 
