@@ -288,9 +288,9 @@ $(BUILD)/bsr_top/5_eco_flat.odb: $(BUILD)/bsr_top/.stamp/eco_flat $(BUILD)/bsr_t
 	  $(call RUN_STAGE,bsr_top,$(TOP_SDC),flow/eco_swap.tcl,5_eco_flat)
 
 # Each edge pin is drawn 48 nm long from the die edge, over the platform
-# deck's minimum length, with metal of its layer under it in its net's
-# wire, since a port that no cell reads has no other metal
-# (flow/pin_lengths.tcl); every wire is kept
+# deck's minimum length, and a net with a wire gets metal of the pin's
+# layer under it in that wire; a port that no cell reads keeps its pin
+# alone (flow/pin_lengths.tcl); every wire is kept
 $(BUILD)/bsr_top/.stamp/eco_pins: FORCE $(BUILD)/bsr_top/5_eco_flat.odb
 	@$(STAMP) $@ $(BUILD)/bsr_top/5_eco_flat.odb $(COMMON_TCL) flow/pin_lengths.tcl
 

@@ -10,6 +10,91 @@ source flow/checks.tcl
 load_stage $scratch_dir/2_1_floorplan.odb
 set block [ord::get_db_block]
 
+# M3 pads of the supply vias against the M3 tracks: a signal wire on a free
+# track (one that no pad overlaps or comes within the LEF's spacing of) must
+# stand 25 nm or more from every pad that it runs past (M3.S.2 of the ASAP7
+# PDK Design Rule Manual, section 3.12, the largest of its M3 edge-class
+# spacings for a wire's long edge). Each via position along x is read once;
+# the pads at one x are the union of its vias' M3 boxes.
+proc check_supply_pad_gaps {} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set dbu   [$tech getDbUnitsPerMicron]
+  set m3    [$tech findLayer M3]
+  set grid  [$block findTrackGrid $m3]
+  if {$grid eq "NULL" || [$m3 getDirection] ne "VERTICAL"} {
+    error "check_supply_pad_gaps: no vertical M3 tracks"
+  }
+  set tracks [lsort -integer -unique [$grid getGridX]]
+  set half_wire [expr {[$m3 getWidth] / 2}]
+  set lef_space [$m3 getSpacing]
+  set judged    [expr {round(0.025 * $dbu)}]
+  # x of each via with M3 pads, and the pads' x extents relative to it
+  set pads {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        set via [expr {$via eq "NULL" ? [$box getTechVia] : $via}]
+        set x [lindex [$box getViaXY] 0]
+        set name [$via getName]
+        if {[dict exists $pads $x $name]} {
+          continue
+        }
+        set extents {}
+        foreach shape [$via getBoxes] {
+          set layer [$shape getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq "M3"} {
+            lappend extents [list [expr {$x + [$shape xMin]}] [expr {$x + [$shape xMax]}]]
+          }
+        }
+        dict set pads $x $name $extents
+      }
+    }
+  }
+  set positions 0
+  set close {}
+  dict for {x vias} $pads {
+    set extents [concat {*}[dict values $vias]]
+    if {$extents eq {}} {
+      continue
+    }
+    incr positions
+    set lo [tcl::mathfunc::min {*}[lmap e $extents {lindex $e 0}]]
+    set hi [tcl::mathfunc::max {*}[lmap e $extents {lindex $e 1}]]
+    foreach track $tracks {
+      if {$track < $lo - 4 * $judged || $track > $hi + 4 * $judged} {
+        continue
+      }
+      set w1 [expr {$track - $half_wire}]
+      set w2 [expr {$track + $half_wire}]
+      set gap {}
+      foreach e $extents {
+        lassign $e p1 p2
+        lappend gap [expr {$w2 <= $p1 ? $p1 - $w2 : ($w1 >= $p2 ? $w1 - $p2 : -1)}]
+      }
+      set gap [tcl::mathfunc::min {*}$gap]
+      if {$gap >= $lef_space && $gap < $judged} {
+        lappend close [format "track x = %.3f um, %.1f nm from the pads at x = %.3f um" \
+          [expr {$track / double($dbu)}] [expr {$gap * 1e3 / $dbu}] [expr {$x / double($dbu)}]]
+      }
+    }
+  }
+  puts "Supply via positions with M3 pads: $positions, free tracks under [expr {$judged * 1e3 / $dbu}] nm from a pad: [llength $close]"
+  if {$positions == 0} {
+    error "check_supply_pad_gaps: no supply via with an M3 pad"
+  }
+  if {[llength $close] > 0} {
+    foreach line [lrange $close 0 9] {
+      puts "  $line"
+    }
+    error "[llength $close] free M3 tracks pass supply via pads closer than M3.S.2 allows"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Supply nets
 # ----------------------------------------------------------------------------
@@ -64,14 +149,27 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # as wide (the nearest widths of the layers), for about four times the cuts
 # at each crossing. M5 straps also run over the macros, which block M1 to
 # M4 only.
+#
+# The M3 pads of the M2 to M5 via stacks (VIA23 and VIA34) are as wide as
+# the strap lets them be, 90 nm under the top's straps. A signal wire on the
+# nearest free M3 track faces the pad's short edge, and the ASAP7 PDK Design
+# Rule Manual (section 3.12, M3.S.2) asks 25 nm there, where the technology
+# LEF gives the router its plain 18 nm: a 90 nm pad centred within 6 nm of
+# an M3 track leaves 18 to 24 nm. At an offset of 0.300 um the top's VDD
+# pads lay 3 nm off a track. At 0.348 um (one M5 track pitch further, so
+# that the straps keep their place among the M5 tracks) the VDD and VSS
+# pads lie 9 and 15 nm off one; check_supply_pad_gaps below stops the stage
+# otherwise. The partition's 198 nm pads leave no such gap at 0.300 um.
 if {$level eq "bsr_part"} {
-  set m5_width 0.216
-  set m6_width 0.544
+  set m5_width  0.216
+  set m6_width  0.544
+  set m5_offset 0.300
 } else {
-  set m5_width 0.12
-  set m6_width 0.288
+  set m5_width  0.12
+  set m6_width  0.288
+  set m5_offset 0.348
 }
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch 2.7 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch 2.7 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -128,5 +226,6 @@ pdngen
 
 global_connect
 check_supply_connections
+check_supply_pad_gaps
 
 finish_stage $build_dir/2_floorplan.odb

@@ -11,8 +11,10 @@
 # PIN_LENGTH along its layer's direction is drawn again PIN_LENGTH long,
 # inward from the die edge at the same place across it, and its net gets
 # the same rectangle of metal in its wire, as the router's own patches are
-# stored (a new wire for a net that had none). Where the net's wire already
-# covers that, the patch adds nothing. No wire moves.
+# stored. Where the net's wire already covers that, the patch adds nothing.
+# A net with no wire (a port that no cell reads) keeps none: its pin alone
+# is its metal, since a wire made of a patch alone, with no segment or via,
+# is one that extraction cannot order. No wire moves.
 #
 # The router's own rule check then runs over a strip along each edge with a
 # pin, and the stage stops on any violation whose box comes within 0.1 um
@@ -144,28 +146,26 @@ foreach change $changes {
   $new_pin setPlacementStatus $status
   odb::dbBPin_destroy $bpin
   # The metal under it: a path of one point, the pin's centre, with the
-  # patch around it, in the net's wire (a new wire for a port that no cell
-  # reads)
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set encoder [odb::dbWireEncoder]
+  # patch around it, appended to the net's wire
   if {[$net getWire] eq "NULL"} {
-    $encoder begin [odb::dbWire_create $net]
     incr unwired
   } else {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set encoder [odb::dbWireEncoder]
     $encoder append [$net getWire]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+    $encoder end
   }
-  $encoder newPath $layer ROUTED
-  $encoder addPoint $x $y
-  $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
-  $encoder end
   lappend new_boxes [list $x1 $y1 $x2 $y2]
   puts $report [format "%s %s %s %s %s" [$bterm getName] [$layer getName] $edge \
     [lmap value $pin {expr {$value / double($dbu)}}] \
     [lmap value [list $x1 $y1 $x2 $y2] {expr {$value / double($dbu)}}]]
 }
 close $report
-puts "Pins drawn again with their metal: [llength $new_boxes], $unwired of them on nets that had no wire"
+puts "Pins drawn again: [llength $new_boxes], with a patch in the net's wire on [expr {[llength $new_boxes] - $unwired}], the pin alone on $unwired nets that have no wire"
 
 set after [strip_violations $edges after]
 set near [expr {round(0.1 * $dbu)}]
