@@ -64,7 +64,7 @@ RUN_STAGE       = $(STAGE_ENV) $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(
         synth-top floorplan-top place-top ci-place ci clean FORCE \
         ci-function ci-layout model test-part bench signoff-function \
         check-floorplan early-part early-top test-shift-hold test-framing test-mbist-status \
-        test-drc-edges
+        test-drc-edges test-drc-deck
 
 all: place-top
 
@@ -94,7 +94,7 @@ views-part:     $(PART_VIEWS) $(PLACE_VIEWS)
 # side: make -j2 ci.
 ci: ci-function ci-layout
 
-ci-function: model test-part test-framing test-mbist-status test-formal test-drc-edges signoff-function
+ci-function: model test-part test-framing test-mbist-status test-formal test-drc-edges test-drc-deck signoff-function
 
 ci-layout: check-floorplan early-part early-top test-shift-hold
 
@@ -119,6 +119,11 @@ test-formal:
 # The full-die metal check against layouts that break each rule once
 test-drc-edges:
 	bash tests/drc_edges/run.sh
+
+# The platform deck over a whole die, on the layout that breaks each
+# metal length rule once
+test-drc-deck:
+	bash tests/drc_deck/run.sh
 
 signoff-function:
 	signoff lock

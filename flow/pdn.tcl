@@ -155,7 +155,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # nearest free M3 track faces the pad's short edge, and the ASAP7 PDK Design
 # Rule Manual (section 3.12, M3.S.2) asks 25 nm there, where the technology
 # LEF gives the router its plain 18 nm: a 90 nm pad centred within 6 nm of
-# an M3 track leaves 18 to 24 nm. At an offset of 0.300 um the top's VDD
+# an M3 track leaves 18 to 24 nm. At an offset of 0.300 um the top's VSS
 # pads lay 3 nm off a track. At 0.348 um (one M5 track pitch further, so
 # that the straps keep their place among the M5 tracks) the VDD and VSS
 # pads lie 9 and 15 nm off one; check_supply_pad_gaps below stops the stage

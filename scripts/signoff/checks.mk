@@ -99,6 +99,32 @@ own-drc-edges-top: $(OWN_TOP_GDS)
 own-layout-part: own-drc-edges-part
 own-layout-top: own-drc-edges-top
 
+# ----------------------------------------------------------------------------
+# The platform deck over the whole die
+# ----------------------------------------------------------------------------
+
+# Stands in for the sign-off drc check, which reads a sample of windows of
+# a large die: the same deck over every window at once, every macro's LEF
+# pins drawn in and pin shapes counted as metal. Rules that the flow's
+# stock design breaks are printed and not judged
+# (scripts/signoff/deck_stock_rules.txt, from deck_stock_rules.sh).
+OWN_DECK_LISTED = scripts/signoff/deck_stock_rules.txt
+OWN_PART_LEFS   = $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64, \
+                    $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+.PHONY: own-drc-deck-part own-drc-deck-top
+
+own-drc-deck-part: $(OWN_PART_GDS)
+	$(call OWN_RUN,FLOW_HOME=$(FLOW_HOME) $(OWN_PYTHON) scripts/signoff/drc_deck_die.py --threads $(THREADS) \
+	  $(OWN_PART_GDS) $(OWN_LOGS)/drc_deck_bsr_part $(OWN_DECK_LISTED) $(OWN_PART_LEFS),drc_deck_bsr_part)
+
+own-drc-deck-top: $(OWN_TOP_GDS)
+	$(call OWN_RUN,FLOW_HOME=$(FLOW_HOME) $(OWN_PYTHON) scripts/signoff/drc_deck_die.py --threads $(THREADS) \
+	  $(OWN_TOP_GDS) $(OWN_LOGS)/drc_deck_bsr_top $(OWN_DECK_LISTED) $(OWN_SRAM_LEFS),drc_deck_bsr_top)
+
+own-layout-part: own-drc-deck-part
+own-layout-top: own-drc-deck-top
+
 .PHONY: own-utilization-part own-channels-top
 
 own-utilization-part: $(OWN_PART_ODB)

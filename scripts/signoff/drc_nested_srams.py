@@ -61,6 +61,37 @@ def lef_pins(path):
     return name, kdb.DBox(0, 0, width, height), rects
 
 
+# The platform's KLayout deck
+DECK = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/drc/asap7.lydrc")
+
+
+def read_top(path):
+    """A GDS and its one top cell."""
+    layout = kdb.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise SystemExit(f"{path}: {len(tops)} top cells")
+    return layout, tops[0]
+
+
+def run_deck(deck, gds, out, name):
+    """The deck on a GDS, its report OUT/NAME.lyrdb and log OUT/deck.log;
+    a deck that does not finish or writes no report stops the check."""
+    report_file = os.path.join(out, f"{name}.lyrdb")
+    if os.path.exists(report_file):
+        os.remove(report_file)
+    log_file = os.path.join(out, "deck.log")
+    with open(log_file, "w") as log:
+        run = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={gds}",
+                              "-rd", f"report_file={report_file}"], stdout=log, stderr=subprocess.STDOUT)
+    if run.returncode != 0 or not os.path.exists(report_file):
+        raise SystemExit(f"the deck did not finish (exit {run.returncode}), see {log_file}")
+    report = krdb.ReportDatabase("")
+    report.load(report_file)
+    return report
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds")
@@ -68,18 +99,12 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--no-pins", action="store_true")
     parser.add_argument("--window", type=float, default=8.0)
-    parser.add_argument("--deck", default=os.path.join(
-        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/drc/asap7.lydrc"))
+    parser.add_argument("--deck", default=DECK)
     args = parser.parse_args()
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
 
-    layout = kdb.Layout()
-    layout.read(args.gds)
-    tops = layout.top_cells()
-    if len(tops) != 1:
-        raise SystemExit(f"{args.gds}: {len(tops)} top cells")
-    top = tops[0]
+    layout, top = read_top(args.gds)
 
     # Draw the pins into each macro's cell
     macros = {}
@@ -127,18 +152,7 @@ def main():
     clip_gds = os.path.join(args.out, "windows.gds")
     clip.write(clip_gds)
 
-    report_file = os.path.join(args.out, "windows.lyrdb")
-    if os.path.exists(report_file):
-        os.remove(report_file)
-    log_file = os.path.join(args.out, "deck.log")
-    with open(log_file, "w") as log:
-        run = subprocess.run(["klayout", "-b", "-r", args.deck, "-rd", f"in_gds={clip_gds}",
-                              "-rd", f"report_file={report_file}"], stdout=log, stderr=subprocess.STDOUT)
-    if run.returncode != 0 or not os.path.exists(report_file):
-        raise SystemExit(f"the deck did not finish (exit {run.returncode}), see {log_file}")
-
-    report = krdb.ReportDatabase("")
-    report.load(report_file)
+    report = run_deck(args.deck, clip_gds, args.out, "windows")
     counts = collections.Counter()
     for item in report.each_item():
         counts[report.category_by_id(item.category_id()).name()] += 1
