@@ -24,11 +24,18 @@ and not judged; those are the rules that a stock block of the flow breaks
 has a marker, and fails on any such marker, on a deck that does not finish
 or writes no report, or on a GDS that it cannot read.
 
-Usage: drc_deck_die.py GDS OUT LISTED [LEF...] [--threads N]
+The deck's rules run as it has them, hierarchically, but for its latch-up
+rules (ACTIVE.LUP.1, a 30 um sizing that does not end in that mode over a
+die): those run flat in tiles of --tile um (100 by default), each with the
+shapes within 31 um of it, as the sign-off check runs the deck flat on its
+windows.
+
+Usage: drc_deck_die.py GDS OUT LISTED [LEF...] [--threads N] [--tile UM]
 """
 
 import argparse
 import collections
+import html
 import os
 import re
 import sys
@@ -39,7 +46,55 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from drc_nested_srams import DECK, METAL, lef_pins, read_top, run_deck  # noqa: E402
 
 PIN_DATATYPE = 251
+# The deck's latch-up rules, which run flat in tiles
+LUP_OUTPUT = 'output("ACTIVE.LUP.1"'
+# Context of each tile, um: the deck's widest reach is its latch-up rules'
+# 30 um
+TILE_BORDER_UM = 31
 SHOWN = 5
+
+
+def split_deck(path, threads, tile):
+    """The deck's script as two: every rule but the latch-up rules, in the
+    deck's hierarchical mode, and the latch-up rules alone, flat in tiles;
+    each with the check's threads. A deck whose settings or latch-up rules
+    are not found as expected stops the check."""
+    text = open(path).read()
+    match = re.search(r"<text>(.*)</text>", text, re.S)
+    if not match:
+        raise SystemExit(f"{path}: no script")
+    script = html.unescape(match.group(1))
+    lines = script.split("\n")
+    lup = [n for n, line in enumerate(lines) if LUP_OUTPUT in line]
+    body = [n for n, line in enumerate(lines) if line.startswith('info("DRC section")')]
+    if len(lup) != 2 or len(body) != 1:
+        raise SystemExit(f"{path}: {len(lup)} latch-up rules and {len(body)} rule sections")
+
+    def setting(text, pattern, value):
+        text, count = re.subn(pattern, value, text, flags=re.M)
+        if count != 1:
+            raise SystemExit(f"{path}: {count} lines match {pattern}")
+        return text
+
+    hier = "\n".join(line for n, line in enumerate(lines) if n not in lup)
+    hier = setting(hier, r"^threads\(\d+\)", f"threads({threads})")
+    flat = "\n".join(lines[:body[0]] + [lines[n] for n in lup])
+    flat = setting(flat, r"^tiles\([^)]*\)", f"tiles({tile}.um)")
+    flat = setting(flat, r"^tile_borders\([^)]*\)", f"tile_borders({TILE_BORDER_UM}.um)")
+    flat = setting(flat, r"^deep\s*$", "")
+    flat = setting(flat, r"^threads\(\d+\)", f"threads({threads})")
+    return [("die", hier + "\n"), ("die_latchup", flat + "\n")]
+
+
+def place(item):
+    """Centre of a marker's first shape, in um."""
+    for value in item.each_value():
+        for kind in ("box", "polygon", "edge_pair", "edge"):
+            if getattr(value, f"is_{kind}")():
+                box = getattr(value, kind)()
+                box = box if kind == "box" else box.bbox()
+                return f"({box.center().x:.3f}, {box.center().y:.3f})"
+    return "(no shape)"
 
 
 def read_listed(path):
@@ -63,6 +118,7 @@ def main():
     parser.add_argument("listed")
     parser.add_argument("lefs", nargs="*")
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--tile", type=int, default=100, help="tile size, um")
     parser.add_argument("--deck", default=DECK)
     args = parser.parse_args()
     args.out = os.path.abspath(args.out)
@@ -101,38 +157,30 @@ def main():
     die_gds = os.path.join(args.out, "die.gds")
     layout.write(die_gds)
 
-    # The deck's own threads setting is replaced by the check's
-    deck = open(args.deck).read()
-    if not re.search(r"^threads\(\d+\)", deck, re.M):
-        raise SystemExit(f"{args.deck}: no threads setting")
-    deck = re.sub(r"^threads\(\d+\)", f"threads({args.threads})", deck, flags=re.M)
-    deck_file = os.path.join(args.out, "deck.lydrc")
-    with open(deck_file, "w") as stream:
-        stream.write(deck)
-
-    report = run_deck(deck_file, die_gds, args.out, "die")
+    # The deck runs in two parts. Its latch-up rules (ACTIVE.LUP.1) size
+    # the devices' active by 30 um, which in the deck's own hierarchical
+    # mode had not ended after 15 minutes on the partition alone: they run
+    # flat in tiles, each tile with the shapes within TILE_BORDER_UM of it,
+    # as the sign-off check runs the deck flat on its windows. Every other
+    # rule runs as the deck has it, hierarchically. Each part has its own
+    # report, and the check counts both.
+    reports = []
+    for name, script in split_deck(args.deck, args.threads, args.tile):
+        deck_file = os.path.join(args.out, f"{name}.drc")
+        with open(deck_file, "w") as stream:
+            stream.write(script)
+        reports.append(run_deck(deck_file, die_gds, args.out, name))
     counts = collections.Counter()
     places = collections.defaultdict(list)
-    for item in report.each_item():
-        category = report.category_by_id(item.category_id())
-        # The deck names one category with blanks: its description starts
-        # with the rule's name
-        rule = category.name().strip() or category.description.split(":")[0].strip()
-        counts[rule] += 1
-        if len(places[rule]) < SHOWN:
-            for value in item.each_value():
-                if value.is_box():
-                    box = value.box()
-                elif value.is_polygon():
-                    box = value.polygon().bbox()
-                elif value.is_edge_pair():
-                    box = value.edge_pair().bbox()
-                elif value.is_edge():
-                    box = value.edge().bbox()
-                else:
-                    continue
-                places[rule].append(f"({box.center().x:.3f}, {box.center().y:.3f})")
-                break
+    for report in reports:
+        for item in report.each_item():
+            category = report.category_by_id(item.category_id())
+            # The deck names one category with blanks: its description
+            # starts with the rule's name
+            rule = category.name().strip() or category.description.split(":")[0].strip()
+            counts[rule] += 1
+            if len(places[rule]) < SHOWN:
+                places[rule].append(place(item))
 
     judged = 0
     for rule, count in sorted(counts.items()):

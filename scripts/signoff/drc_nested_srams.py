@@ -76,12 +76,12 @@ def read_top(path):
 
 
 def run_deck(deck, gds, out, name):
-    """The deck on a GDS, its report OUT/NAME.lyrdb and log OUT/deck.log;
+    """The deck on a GDS, its report OUT/NAME.lyrdb and log OUT/NAME.log;
     a deck that does not finish or writes no report stops the check."""
     report_file = os.path.join(out, f"{name}.lyrdb")
     if os.path.exists(report_file):
         os.remove(report_file)
-    log_file = os.path.join(out, "deck.log")
+    log_file = os.path.join(out, f"{name}.log")
     with open(log_file, "w") as log:
         run = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={gds}",
                               "-rd", f"report_file={report_file}"], stdout=log, stderr=subprocess.STDOUT)
