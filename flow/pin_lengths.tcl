@@ -119,8 +119,8 @@ puts "Edge pins shorter than [expr {$pin_length / double($dbu) * 1e3}] nm: [llen
 set new_boxes {}
 set unwired 0
 set report [open $::env(ECO_REPORT) w]
-puts $report "# Edge pins drawn [expr {$pin_length / double($dbu)}] um long with metal under them (flow/pin_lengths.tcl)"
-puts $report "# pin layer edge old pin box (um) new pin box and patch (um)"
+puts $report "# Edge pins drawn [expr {$pin_length / double($dbu)}] um long, with a patch in the net's wire where it has one (flow/pin_lengths.tcl)"
+puts $report "# pin layer edge old pin box (um) new pin box (um) metal (patch, or pin alone)"
 foreach change $changes {
   lassign $change bterm bpin box edge
   set layer [$box getTechLayer]
@@ -149,7 +149,9 @@ foreach change $changes {
   # patch around it, appended to the net's wire
   if {[$net getWire] eq "NULL"} {
     incr unwired
+    set metal "pin alone"
   } else {
+    set metal patch
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set encoder [odb::dbWireEncoder]
@@ -160,9 +162,9 @@ foreach change $changes {
     $encoder end
   }
   lappend new_boxes [list $x1 $y1 $x2 $y2]
-  puts $report [format "%s %s %s %s %s" [$bterm getName] [$layer getName] $edge \
+  puts $report [format "%s %s %s %s %s %s" [$bterm getName] [$layer getName] $edge \
     [lmap value $pin {expr {$value / double($dbu)}}] \
-    [lmap value [list $x1 $y1 $x2 $y2] {expr {$value / double($dbu)}}]]
+    [lmap value [list $x1 $y1 $x2 $y2] {expr {$value / double($dbu)}}] $metal]
 }
 close $report
 puts "Pins drawn again: [llength $new_boxes], with a patch in the net's wire on [expr {[llength $new_boxes] - $unwired}], the pin alone on $unwired nets that have no wire"
