@@ -39,7 +39,9 @@ same databases with equal figures, one row: the first, before P19, failed
 are the build of ``6dd3496`` from empty on a new machine (P20's views equal
 the committed ones); ``6dd3496m`` is that commit with an M1 end-of-line
 rule in a run-time copy of the technology LEF (trial P20m, section 12.5).
-T30's routed timing was not read before its ECO stage.
+T30's routed timing was not read before its ECO stage. P21 and T31 are the
+build of ``1eaed1e`` from empty on another new machine (section 13.4);
+T31's ECO stage ran past the end of its session.
 
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
 Level      Commit   Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Area (um2) Utilization   Record
@@ -148,4 +150,8 @@ bsr_part   041badf  sign-off P19 +27.0     0         +5.6   0        0     n/r  
 bsr_part   6dd3496  final (P20)  +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
 bsr_part   6dd3496m final (P20m) +27.3     0         +5.5   0        0     n/r        n/r           ``runs/release12.rst``
 bsr_top    6dd3496  routed (T30) n/r       n/r       n/r    0        0     n/r        n/a           ``runs/release12.rst``
+bsr_part   1eaed1e  sign-off P21 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
+bsr_top    1eaed1e  clock tree   +13.3     0         +8.0   n/a      n/a   n/r        n/a           ``runs/release12.rst``
+bsr_top    1eaed1e  global route +20.1     0         +7.6   0        n/a   n/r        n/a           ``runs/release12.rst``
+bsr_top    1eaed1e  routed (T31) -0.8      -0.8      +0.4   0        0     n/r        n/a           ``runs/release12.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================

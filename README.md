@@ -24,24 +24,33 @@ T13) is in `runs/bsr_top_T13_final.png`.*
 ## Status
 
 The sign-off `drc` check reads a sample of 10 um windows of each level,
-and its deck leaves gaps at short edges of M1 to M3 unmeasured. T29's GDS
-breaks the deck's M4.W.5 (44 nm) at the 24 nm pins of the 22 west ports
-that no cell reads, outside its sample. The own check
-`scripts/signoff/drc_edges.py` (`make own-drc-edges-part`,
-`make own-drc-edges-top`; its test `tests/drc_edges` is in the test
-command) now measures the W.5 lengths of M4 to M7 and the design rule
-manual's edge-class spacing of M1 to M3 over the whole die. A new top
-stage after the flat-timing swaps (`flow/pin_lengths.tcl`) draws every
-edge pin 48 nm long with metal under it: on T30's route (the top rebuilt
-from empty on `6dd3496`, as T27) it took the W.5 markers from 22 to none
-(`runs/release12.rst`, section 12). The top with that stage is not yet
-built to its final GDS or signed off, so T29 stays the layout of record
-with these faults. Both levels break the manual's spacing at short edges:
-9,051 M1 markers in the partition (P20) at VIA12 pads, and in T30's route
-49,803 on M1 and 6,121 on M3 at the top's power-grid vias; a trial with
-an M1 end-of-line rule in a copy of the technology LEF (P20m) left 2,248
-in the partition. These are open (`signoff/pending`: `drc-windows`,
-`edge-spacing`, `pin-metal`).
+and its deck leaves gaps at short edges of M1 to M3 unmeasured. T29, the
+top's layout of record, breaks two judged rules outside its sample: the
+deck's M4.W.5 (44 nm) at the 24 nm pins of the 22 west ports that no cell
+reads, and the design rule manual's M3.S.2 (25 nm) where signal wires on
+M3 pass 21 nm from the M3 pads of the supply via stacks (6,121 in T30,
+its rebuild from empty). The flow now mends both. The top's M5 straps
+stand 48 nm further east (`1eaed1e`), where no free M3 track passes a
+pad under 25 nm, and the grid stage stops if one would
+(`flow/pdn.tcl`). The stage `flow/pin_lengths.tcl` draws every edge pin
+48 nm long, an unread port's pin alone, without the one-patch wire that
+stopped extraction on `8a081ac`. Two own checks read the whole die:
+`scripts/signoff/drc_edges.py` (W.5 lengths of M4 to M7, the manual's
+edge-class spacing of M1 to M3) and `scripts/signoff/drc_deck_die.py`
+(the platform deck with every SRAM's pins drawn; rules that the flow's
+unchanged `gcd` breaks are printed, not judged). This session built
+`1eaed1e` from empty. The partition (P21), whose views equal the
+committed ones byte for byte and whose timing and metal figures equal
+P20's, is signed off again (SIGNOFF PASS, 28 checks, `runs/signoff.csv`
+unchanged). The top's
+route (T31) routed clean; with its pins drawn in a scratch folder it reads
+no W.5, M2 or M3 marker (49,788 M1 gaps at VIA12 pads, as before) and
+extracts. T31's ECO stage could not end within this session and was
+stopped, so the new top has no final GDS and no sign-off, and T29 stays the layout
+of record with both faults (`runs/release12.rst`, section 13). The M1
+gaps at VIA12 pads (9,051 in each partition) stay a listed miss; the
+deck's M1.S.2 is among the rules that `gcd` breaks. These are open
+(`signoff/pending`: `drc-windows`, `edge-spacing`, `pin-metal`).
 
 Four faults are mended in the RTL and the top's constraints on commits
 `75d78c4` to `3a4fc7f` (`runs/release12.rst`, section 10): STATUS.REF_FRAME
@@ -180,21 +189,26 @@ mended RTL.
 The open items are these (`signoff/pending` holds the sign-off rows):
 
 - `pin-metal`: T29's GDS breaks M4.W.5 at the pins of the 22 west ports
-  that no cell reads. The flow's new stage mends it (T30's route: 22
-  markers to none), but the top with it is not built to its final GDS or
-  signed off.
+  that no cell reads. The pin stage mends it: on T31's route, in a
+  scratch folder, no W.5 marker is left and extraction completes. The top
+  with it is not built to its final GDS or signed off.
 - `edge-spacing`: gaps under the ASAP7 PDK Design Rule Manual's
-  edge-class spacing (section 3.12). M1 at VIA12 pads that the router puts
-  partly off a cell pin, since the platform's technology LEF has no M1
-  end-of-line rule: 9,051 in the partition (P20), 49,803 in T30's route.
-  M3 at the top's power-grid VIA34 arrays: 6,121 in T30's route. An M1
-  end-of-line rule in a run-time copy of the LEF (trial P20m) left 2,248
-  in the partition with timing unchanged; it is not in the flow, since it
-  changes both levels' routes.
+  edge-class spacing (section 3.12). M3 at the top's supply via stacks:
+  6,121 in T30's route, none in T31's with the straps moved; the layout
+  of record (T29) keeps them until the new top is signed off. M1 at VIA12
+  pads that the router puts partly off a cell pin, since the platform's
+  technology LEF has no M1 end-of-line rule: 9,051 in the partition (P20,
+  P21), 49,788 in T31's route (36,204 of them in the four partitions). An
+  M1 end-of-line rule in a run-time copy of the LEF (trial P20m) left
+  2,248 in the partition with timing unchanged; it is not in the flow,
+  since it changes both levels' routes.
 - `drc-windows` (`tool:`): the sign-off `drc` check reads a sample of
   windows at both levels, and its deck's M1 to M3 spacing rules drop the
-  markers at short edges; `make own-drc-edges-part` and
-  `make own-drc-edges-top` stand in.
+  markers at short edges. `make own-drc-deck-part` and
+  `make own-drc-deck-top` (the deck over the whole die) and
+  `make own-drc-edges-part` and `make own-drc-edges-top` stand in.
+- The whole-die deck has read the partition only (P21, section 13.3);
+  the top takes hours in it and is read with the new top's final GDS.
 
 - The flat-timing swaps are a list of three named registers read from
   T28's flat timing (`flow/bsr_top/flat_hold_swaps.txt`); a new layout
@@ -212,8 +226,8 @@ The open items are these (`signoff/pending` holds the sign-off rows):
   best routed figure is T17's (468.7 ps for the top's registers at the
   tree stage, 473.1 ps for the partitions'); T16's 444.9 ps rested on a
   trunk width that the layers do not allow (R51).
-- `bsr_top:drc` is a `tool:` row. The check reads the partition's SRAM pads
-  without the SRAMs' pins (1,557 M4.W.3 markers in T13's, T14's and
+- `bsr_top:drc:rule/M4.W.3` is a `tool:` row. The check reads the
+  partition's SRAM pads without the SRAMs' pins (1,557 M4.W.3 markers in T13's, T14's and
   T17's windows, T17's with signoff 1.6d, and again in T28's and T29's
   sign-off runs), and the own check
   `make own-drc-nested-top` finds none with the pins drawn (T17 too).
@@ -265,7 +279,7 @@ the run of each figure.
 | IR drop, partition | 0.4% per rail | 0.30% VDD, 0.27% VSS | P7 |
 | IR drop, top | 2.0% per rail | 1.74% VDD, 1.78% VSS | T13 |
 | IR drop, both levels | 3% at 1.25 times power | 2.56% VDD, 2.57% VSS | P7, T13 |
-| Routing, DRC, LVS | clean | routed clean; sign-off DRC open on the top (above); the full-die check finds 9,051 M1 gaps in the partition and 55,924 M1 and M3 gaps in the top's route with its pins drawn at length | P7, T13; P20, T30 route |
+| Routing, DRC, LVS | clean | routed clean; sign-off DRC open on the top (above); the full-die metal check finds 9,051 M1 gaps in the partition and 49,788 M1 gaps, no M3 gap and no W.5 marker in the top's route with its pins drawn at length | P7, T13; P21, T31 route |
 | Cells | about 120,000 | 172,731 with taps (4 x 31,809 + 45,495) | P7, T13 |
 | Coverage | 90% of lines and branches | 99.06%, 95.63% | T13 sign-off |
 | Throughput | 2250 pixels per 1000 cycles | 2250 | T13 sign-off |
@@ -282,7 +296,8 @@ Python 3. The layout pictures are drawn by the OpenROAD viewer with
 ## Test command
 
 `bash .ci/run` runs `make -j2 ci`: the model and partition tests, the
-formal proofs, the full-die metal check's test (`tests/drc_edges`), the testbench with coverage and mutants under `signoff`, the
+formal proofs, the tests of the full-die metal check and the whole-die
+deck (`tests/drc_edges`, `tests/drc_deck`), the testbench with coverage and mutants under `signoff`, the
 placed partition's floorplan check, and `signoff run --early` on both
 levels.
 
