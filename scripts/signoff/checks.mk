@@ -105,9 +105,12 @@ own-layout-top: own-drc-edges-top
 
 # Stands in for the sign-off drc check, which reads a sample of windows of
 # a large die: the same deck over every window at once, every macro's LEF
-# pins drawn in and pin shapes counted as metal. Rules that the flow's
-# stock design breaks are printed and not judged
-# (scripts/signoff/deck_stock_rules.txt, from deck_stock_rules.sh).
+# pins drawn in and pin shapes counted as metal, judged as the sign-off
+# check judges its windows. Rules that the flow's stock design breaks
+# (scripts/signoff/deck_stock_rules.txt, from deck_stock_rules.sh) and
+# those that the installed sign-off command counts as a stock block's
+# (--signoff-stock) are printed and not judged, and so are M4 spacing
+# markers inside a macro's outline, among its drawn LEF pins.
 OWN_DECK_LISTED = scripts/signoff/deck_stock_rules.txt
 OWN_PART_LEFS   = $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64, \
                     $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
@@ -115,11 +118,11 @@ OWN_PART_LEFS   = $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeregfile_1
 .PHONY: own-drc-deck-part own-drc-deck-top
 
 own-drc-deck-part: $(OWN_PART_GDS)
-	$(call OWN_RUN,FLOW_HOME=$(FLOW_HOME) $(OWN_PYTHON) scripts/signoff/drc_deck_die.py --threads $(THREADS) \
+	$(call OWN_RUN,FLOW_HOME=$(FLOW_HOME) $(OWN_PYTHON) scripts/signoff/drc_deck_die.py --threads $(THREADS) --signoff-stock \
 	  $(OWN_PART_GDS) $(OWN_LOGS)/drc_deck_bsr_part $(OWN_DECK_LISTED) $(OWN_PART_LEFS),drc_deck_bsr_part)
 
 own-drc-deck-top: $(OWN_TOP_GDS)
-	$(call OWN_RUN,FLOW_HOME=$(FLOW_HOME) $(OWN_PYTHON) scripts/signoff/drc_deck_die.py --threads $(THREADS) \
+	$(call OWN_RUN,FLOW_HOME=$(FLOW_HOME) $(OWN_PYTHON) scripts/signoff/drc_deck_die.py --threads $(THREADS) --signoff-stock \
 	  $(OWN_TOP_GDS) $(OWN_LOGS)/drc_deck_bsr_top $(OWN_DECK_LISTED) $(OWN_SRAM_LEFS),drc_deck_bsr_top)
 
 own-layout-part: own-drc-deck-part

@@ -17,12 +17,23 @@ on the supply bars of the SRAMs inside the partitions read M4.W.3
 * the pin shapes of the flow's GDS (datatype 251) are drawn as metal, since
   a pin counts as metal in the checks.
 
-Each rule with a marker is printed with its count and first places. A rule
-listed in the LISTED file (one rule name and its reason a line) is printed
-and not judged; those are the rules that a stock block of the flow breaks
-(scripts/signoff/deck_stock_rules.sh). The check passes when no other rule
-has a marker, and fails on any such marker, on a deck that does not finish
-or writes no report, or on a GDS that it cannot read.
+Each rule with a marker is printed with its count and first places, in one
+of four classes; only the first fails the check:
+
+* judged: every marker not in the classes below;
+* listed: a rule of the LISTED file (one rule name and its reason a line),
+  the rules that a stock block of the flow breaks
+  (scripts/signoff/deck_stock_rules.sh);
+* stock: with --signoff-stock, a rule that the sign-off command's ASAP7
+  rule set counts as a stock block's and does not judge, read at run time
+  from the installed command, so that the check judges the whole die as
+  sign-off judges its windows;
+* pins: a marker of an M4 spacing rule that lies inside the outline of a
+  macro whose LEF pins the check draws: the pins of a LEF abstract stand
+  closer than the metal rules allow, and the macros have no layout.
+
+The check fails on a judged marker, on a deck that does not finish or
+writes no report, or on a GDS that it cannot read.
 
 The deck's rules run as it has them, hierarchically, but for its latch-up
 rules (ACTIVE.LUP.1, a 30 um sizing that does not end in that mode over a
@@ -31,6 +42,7 @@ shapes within 31 um of it, as the sign-off check runs the deck flat on its
 windows.
 
 Usage: drc_deck_die.py GDS OUT LISTED [LEF...] [--threads N] [--tile UM]
+                       [--signoff-stock]
 """
 
 import argparse
@@ -38,6 +50,7 @@ import collections
 import html
 import os
 import re
+import shutil
 import sys
 
 import klayout.db as kdb
@@ -86,15 +99,66 @@ def split_deck(path, threads, tile):
     return [("die", hier + "\n"), ("die_latchup", flat + "\n")]
 
 
-def place(item):
-    """Centre of a marker's first shape, in um."""
+def place(item, cell, top):
+    """Centre of a marker's first shape, in um, in the frame of the cell
+    that holds it (named where it is not the top)."""
+    where = "" if cell == top else f" in {cell}"
     for value in item.each_value():
         for kind in ("box", "polygon", "edge_pair", "edge"):
             if getattr(value, f"is_{kind}")():
                 box = getattr(value, kind)()
                 box = box if kind == "box" else box.bbox()
-                return f"({box.center().x:.3f}, {box.center().y:.3f})"
-    return "(no shape)"
+                return f"({box.center().x:.3f}, {box.center().y:.3f}){where}"
+    return f"(no shape){where}"
+
+
+def signoff_stock():
+    """The rules that the installed sign-off command's ASAP7 rule set counts
+    as a stock block's (its STOCK set), with the command's own root found
+    from the signoff on PATH. A command that is not found, or a set that is
+    not there or is empty, stops the check."""
+    command = shutil.which("signoff")
+    if command is None:
+        raise SystemExit("no signoff command on PATH")
+    root = os.path.dirname(os.path.dirname(os.path.realpath(command)))
+    sys.path.insert(0, root)
+    try:
+        from signoff import asap7
+    except ImportError as error:
+        raise SystemExit(f"the sign-off command's ASAP7 rules cannot be read from {root}: {error}")
+    finally:
+        sys.path.remove(root)
+    stock = getattr(asap7, "STOCK", None)
+    if not stock:
+        raise SystemExit(f"{asap7.__file__}: no STOCK set of rules")
+    return set(stock), asap7.__file__
+
+
+def macro_outlines(layout, macros):
+    """Outline of every copy, at any depth, of the macro cells in the frame
+    of each cell, in um, from each macro's LEF size (MACROS: name to
+    outline). In the hierarchical mode a marker is given in the frame of the
+    cell that holds it, a macro cell's own among them."""
+    outlines = {}
+    for cell in layout.each_cell():
+        if cell.name in macros:
+            outlines[cell.name] = [macros[cell.name]]
+            continue
+        outlines[cell.name] = [
+            macros[path.inst_cell().name].transformed(path.dtrans() * path.inst_dtrans())
+            for path in cell.begin_instances_rec() if path.inst_cell().name in macros]
+    return outlines
+
+
+def marker_box(item):
+    """Bounding box of a marker's shapes, in um, or None."""
+    box = kdb.DBox()
+    for value in item.each_value():
+        for kind in ("box", "polygon", "edge_pair", "edge"):
+            if getattr(value, f"is_{kind}")():
+                shape = getattr(value, kind)()
+                box += shape if kind == "box" else shape.bbox()
+    return None if box.empty() else box
 
 
 def read_listed(path):
@@ -119,17 +183,25 @@ def main():
     parser.add_argument("lefs", nargs="*")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--tile", type=int, default=100, help="tile size, um")
+    parser.add_argument("--signoff-stock", action="store_true",
+                        help="print, not judge, the rules that sign-off counts as a stock block's")
     parser.add_argument("--deck", default=DECK)
     args = parser.parse_args()
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
     listed = read_listed(args.listed)
+    stock = set()
+    if args.signoff_stock:
+        stock, source = signoff_stock()
+        print(f"stock rules of the sign-off command: {len(stock)}, from {source}")
 
     layout, _ = read_top(args.gds)
 
     # Every macro's LEF pins in its cell
+    macros = {}
     for lef in args.lefs:
-        name, _, rects = lef_pins(lef)
+        name, outline, rects = lef_pins(lef)
+        macros[name] = outline
         cell = layout.cell(name)
         if cell is None:
             raise SystemExit(f"{name} is not in {args.gds}")
@@ -153,6 +225,10 @@ def main():
             moved += shapes.size()
             cell.shapes(metal).insert(shapes)
     print(f"pin shapes drawn as metal: {moved}")
+
+    top_name = layout.top_cells()[0].name
+    outlines = macro_outlines(layout, macros)
+    print(f"macro copies: {len(outlines[top_name])}")
 
     die_gds = os.path.join(args.out, "die.gds")
     layout.write(die_gds)
@@ -178,20 +254,39 @@ def main():
             # The deck names one category with blanks: its description
             # starts with the rule's name
             rule = category.name().strip() or category.description.split(":")[0].strip()
-            counts[rule] += 1
-            if len(places[rule]) < SHOWN:
-                places[rule].append(place(item))
+            box = marker_box(item)
+            # A cell name may carry a variant after a colon
+            cell = report.cell_by_id(item.cell_id()).name().split(":")[0]
+            if cell not in outlines:
+                raise SystemExit(f"a marker of {rule} in {cell}, which the layout does not have")
+            if (rule.startswith("M4.S.") and box is not None
+                    and any(outline.contains(box.p1) and outline.contains(box.p2)
+                            for outline in outlines[cell])):
+                kind = "pins"
+            elif rule in listed:
+                kind = "listed"
+            elif rule in stock:
+                kind = "stock"
+            else:
+                kind = "judged"
+            counts[kind, rule] += 1
+            if len(places[kind, rule]) < SHOWN:
+                places[kind, rule].append(place(item, cell, top_name))
 
+    reasons = {
+        "stock": "counted as a stock block's by the sign-off command's ASAP7 rule set",
+        "pins": "inside a macro's outline, among the LEF pins that the check draws",
+    }
     judged = 0
-    for rule, count in sorted(counts.items()):
-        kind = "listed" if rule in listed else "judged"
+    for (kind, rule), count in sorted(counts.items(), key=lambda entry: (entry[0][1], entry[0][0])):
         if kind == "judged":
             judged += count
-        print(f"{kind} {rule} {count} at {'; '.join(places[rule])}")
-        if kind == "listed":
-            print(f"    {listed[rule]}")
-    print(f"rules with markers: {len(counts)}, of them judged: "
-          f"{sum(1 for rule in counts if rule not in listed)}")
+        print(f"{kind} {rule} {count} at {'; '.join(places[kind, rule])}")
+        if kind != "judged":
+            print(f"    {listed[rule] if kind == 'listed' else reasons[kind]}")
+    for kind in ("judged", "listed", "stock", "pins"):
+        print(f"{kind}: {sum(1 for entry in counts if entry[0] == kind)} rules, "
+              f"{sum(count for entry, count in counts.items() if entry[0] == kind)} markers")
     print(f"DRC DECK DIE {'FAIL' if judged else 'PASS'}: {judged} judged markers")
     return 1 if judged else 0
 

@@ -47,6 +47,71 @@ else
   failed=1
 fi
 
+# With --signoff-stock, a rule of the sign-off command's stock set (M5.W.2,
+# the wide case) is printed as stock, and the others stay judged
+"$python" scripts/signoff/drc_deck_die.py "$scratch/bad.gds" "$scratch/stock" "$scratch/none.txt" \
+  --threads 1 --signoff-stock > "$scratch/stock.log" 2>&1
+status=$?
+found=$(grep -c -E '^judged M[4-7]\.W\.5 ' "$scratch/stock.log")
+if [ "$status" -ne 0 ] && grep -q '^judged M5\.W\.2 ' "$scratch/bad.log" \
+    && grep -q '^stock M5\.W\.2 ' "$scratch/stock.log" && ! grep -q '^judged M5\.W\.2 ' "$scratch/stock.log" \
+    && [ "$found" -eq 4 ] && grep -q '^judged M4\.W\.5 6 ' "$scratch/stock.log"; then
+  echo "PASS stock: M5.W.2 stock with --signoff-stock, judged without"
+else
+  echo "FAIL stock: exit $status, see $scratch/stock.log"
+  failed=1
+fi
+
+# Two M4 shapes 30 nm apart end to end (M4.S.2, 40 nm) as the LEF pins of a
+# macro, drawn into its empty cell, and the same two in the top's own metal:
+# the pair inside the macro's outline is printed as pins, the other judged;
+# with the macro's pair alone the check passes
+cat > "$scratch/macro.lef" <<'LEF'
+MACRO testmacro
+  SIZE 2.0 BY 2.0 ;
+  PIN a
+    PORT
+      LAYER M4 ;
+        RECT 0.2 0.504 0.4 0.528 ;
+    END
+  END a
+  PIN b
+    PORT
+      LAYER M4 ;
+        RECT 0.43 0.504 0.63 0.528 ;
+    END
+  END b
+END testmacro
+LEF
+for case in pair alone; do
+  "$python" - "$scratch/macro_$case.gds" "$case" <<'PY'
+import sys
+import klayout.db as kdb
+layout = kdb.Layout()
+layout.dbu = 0.00025
+top = layout.create_cell("top")
+macro = layout.create_cell("testmacro")
+top.insert(kdb.DCellInstArray(macro.cell_index(), kdb.DTrans(kdb.DVector(10.0, 0.0))))
+if sys.argv[2] == "pair":
+    m4 = layout.layer(40, 0)
+    for box in ((0.2, 0.504, 0.4, 0.528), (0.43, 0.504, 0.63, 0.528)):
+        top.shapes(m4).insert(kdb.DBox(*box))
+layout.write(sys.argv[1])
+PY
+  "$python" scripts/signoff/drc_deck_die.py "$scratch/macro_$case.gds" "$scratch/macro_$case" \
+    "$scratch/none.txt" "$scratch/macro.lef" --threads 1 > "$scratch/macro_$case.log" 2>&1
+  echo $? > "$scratch/macro_$case.status"
+done
+if [ "$(cat "$scratch/macro_pair.status")" -ne 0 ] && grep -q '^judged M4\.S\.2 ' "$scratch/macro_pair.log" \
+    && grep -q '^pins M4\.S\.2 ' "$scratch/macro_pair.log" \
+    && [ "$(cat "$scratch/macro_alone.status")" -eq 0 ] && grep -q '^pins M4\.S\.2 ' "$scratch/macro_alone.log" \
+    && grep -q '^DRC DECK DIE PASS: 0 judged' "$scratch/macro_alone.log"; then
+  echo "PASS macro pins: M4.S.2 inside the macro printed as pins, outside judged"
+else
+  echo "FAIL macro pins: see $scratch/macro_pair.log and $scratch/macro_alone.log"
+  failed=1
+fi
+
 # A GDS that is not there, and a listed rule without a reason, fail
 echo "M4.W.5" > "$scratch/noreason.txt"
 for case in "none.gds none.txt" "bad.gds noreason.txt"; do
