@@ -34,20 +34,25 @@ stand 48 nm further east (`1eaed1e`), where no free M3 track passes a
 pad under 25 nm, and the grid stage stops if one would
 (`flow/pdn.tcl`). The stage `flow/pin_lengths.tcl` draws every edge pin
 48 nm long, an unread port's pin alone, without the one-patch wire that
-stopped extraction on `8a081ac`. Two own checks read the whole die:
+stopped extraction on `8a081ac`; on the route of T31 (`1eaed1e`), with
+its pins so drawn in a scratch folder, `drc_edges.py` read no W.5, M2 or
+M3 marker. Two own checks read the whole die:
 `scripts/signoff/drc_edges.py` (W.5 lengths of M4 to M7, the manual's
 edge-class spacing of M1 to M3) and `scripts/signoff/drc_deck_die.py`
-(the platform deck with every SRAM's pins drawn; rules that the flow's
-unchanged `gcd` breaks are printed, not judged). This session built
-`1eaed1e` from empty. The partition (P21), whose views equal the
-committed ones byte for byte and whose timing and metal figures equal
-P20's, is signed off again (SIGNOFF PASS, 28 checks, `runs/signoff.csv`
-unchanged). The top's
-route (T31) routed clean; with its pins drawn in a scratch folder it reads
-no W.5, M2 or M3 marker (49,788 M1 gaps at VIA12 pads, as before) and
-extracts. T31's ECO stage could not end within this session and was
-stopped, so the new top has no final GDS and no sign-off, and T29 stays the layout
-of record with both faults (`runs/release12.rst`, section 13). The M1
+(the platform deck with every SRAM's pins drawn, judged as the sign-off
+check judges its windows: rules that the installed sign-off command counts
+as a stock block's, and M4 spacing among a macro's drawn LEF pins, are
+printed, not judged; `4d44411`). The sign-off check's draw favours windows
+with more wire, so further seeds of it would not soon read every window.
+The machine was replaced again before this session, and `cf81369` was
+built from empty. The partition (P22), whose views equal the committed
+ones byte for byte, is signed off again (SIGNOFF PASS, 28 checks,
+`runs/signoff.csv` unchanged, `runs/signoff_bsr_part_P22.txt`). The top's
+route (T32) routed clean; its ECO stage had just begun at this session's
+stop. A build from empty takes about five hours to the top's route here
+and each ECO round about two, so the new top has no final GDS and no
+sign-off yet, and T29 stays the layout of record with both faults
+(`runs/release12.rst`, sections 13 and 14). The M1
 gaps at VIA12 pads (9,051 in each partition) stay a listed miss; the
 deck's M1.S.2 is among the rules that `gcd` breaks. These are open
 (`signoff/pending`: `drc-windows`, `edge-spacing`, `pin-metal`).
@@ -179,12 +184,12 @@ mended RTL.
 | Insertion at SS, partitions' / top's registers | 496.1 / 478.3 ps | at most 400 ps each | 473.1 / 468.7 ps at the tree stage (T17; partition's own 190.2 ps, P14); 450.5 ps sign-off's mean `clk` arrival at SS, 320.3 ps at FF at the tree stage; missed, `signoff/pending` |
 | Buffers of the tree builder's net repair on the root | 87.6 ps (T9) | none | two of three taken out; the one left drives the register tree and the gates' tree |
 | Clock network power, virus workload (tree, gates, register clock pins) | top 10.59 mW, partition 10.12 mW (T14, P10, `scripts/power/clock_power.py`) | lower in 1.2 | top 10.59 mW (T17, `--only` sign-off; 87 spare flip-flops' clock pins among them), partition 10.26 mW (P13 = P14): missed at both levels |
-| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps (P14 to P19); top +12.0 ps (T17, `--only` sign-off), +10.4 ps (T27, mended RTL), +12.9 ps (T28, T29) |
-| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps (P14 to P19); top +5.3 ps at FF, +12.6 ps at SS (T17, `--only` sign-off), +1.4 ps (T27), +1.4 ps at FF and +7.5 ps at SS (T28, T29); flat +0.7 ps at FF (T29) |
+| Setup at SS, every mode (sign-off) | partition +22.1 ps, top +8.9 ps | at least 1.1's | partition +27.0 ps (P14 to P19, P21, P22); top +12.0 ps (T17, `--only` sign-off), +10.4 ps (T27, mended RTL), +12.9 ps (T28, T29) |
+| Hold at FF and SS (sign-off) | partition +9.0 ps, top +3.2 ps at FF | met | partition +5.6 ps (P14 to P19, P21, P22); top +5.3 ps at FF, +12.6 ps at SS (T17, `--only` sign-off), +1.4 ps (T27), +1.4 ps at FF and +7.5 ps at SS (T28, T29); flat +0.7 ps at FF (T29) |
 | Hold cells at the top | 1,927 | at most 2,500 | 1,621 after global route (1,439 at the tree stage, T17); the ECO stage added none. Mended RTL: 2,298 (1,815 tree, 483 global route, T27), 23 and 21 more in T28's first and second ECO rounds |
 | Summed drop at 1.25 times the power | 2.56% / 2.57% | at most 3%, not above 1.1's | partition 0.30% / 0.27% (P14, as P10); 2.56% / 2.57% summed over both levels (T27, T28 and T29, VDD / VSS) |
 | Outlines | 20,107 and 123,629 um2 | unchanged | partition 20,107 um2; top 123,629 um2 (T27, frozen at 1.1's since `96d0e63`) |
-| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition PASS (P14 to P19); top OPEN on `drc` (`tool:`) alone in T28 and in T29 after P19 (section 11.7) |
+| Sign-off verdict | partition PASS; top OPEN on `drc` (`tool:`) | the same or better | partition PASS (P14 to P19, P21, P22); top OPEN on `drc` (`tool:`) alone in T28 and in T29 after P19 (section 11.7) |
 
 The open items are these (`signoff/pending` holds the sign-off rows):
 
@@ -207,8 +212,16 @@ The open items are these (`signoff/pending` holds the sign-off rows):
   markers at short edges. `make own-drc-deck-part` and
   `make own-drc-deck-top` (the deck over the whole die) and
   `make own-drc-edges-part` and `make own-drc-edges-top` stand in.
-- The whole-die deck has read the partition only (P21, section 13.3);
-  the top takes hours in it and is read with the new top's final GDS.
+- The whole-die deck has read the partition only, before it judged as
+  sign-off judges (P21, section 13.3; every rule of its 2,075 judged
+  markers but `M4.S.2` inside the SRAM cells is in the sign-off command's
+  stock set). Its run on P22 with `--signoff-stock` had not ended at this
+  session's stop (section 14.4); the top takes hours in it and is read
+  with the new top's final GDS.
+- The new top (T32's route) needs its ECO rounds, the flat-timing swap
+  list read again, the pin and final stages, the GDS and both sign-offs;
+  a build from empty reaches only the top's route and the start of its
+  ECO stage within one session here.
 
 - The flat-timing swaps are a list of three named registers read from
   T28's flat timing (`flow/bsr_top/flat_hold_swaps.txt`); a new layout
