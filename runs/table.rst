@@ -43,7 +43,7 @@ T30's routed timing was not read before its ECO stage. P21 and T31 are the
 build of ``1eaed1e`` from empty on another new machine (section 13.4);
 T31's ECO stage ran past the end of its session. P22 and T32 are the
 build of ``cf81369`` from empty on a third new machine (section 14.3);
-T32's routed timing was not read before the session's stop.
+T32's ECO stage ran past the end of its session.
 
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================
 Level      Commit   Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Area (um2) Utilization   Record
@@ -159,5 +159,5 @@ bsr_top    1eaed1e  routed (T31) -0.8      -0.8      +0.4   0        0     n/r  
 bsr_part   cf81369  sign-off P22 +27.0     0         +5.6   0        0     n/r        53.4%         ``runs/release12.rst``
 bsr_top    cf81369  clock tree   +13.3     0         +8.0   n/a      n/a   n/r        n/a           ``runs/release12.rst``
 bsr_top    cf81369  global route +20.1     0         +7.6   0        n/a   n/r        n/a           ``runs/release12.rst``
-bsr_top    cf81369  routed (T32) n/r       n/r       n/r    0        0     n/r        n/a           ``runs/release12.rst``
+bsr_top    cf81369  routed (T32) -0.8      -0.8      +0.4   0        0     n/r        n/a           ``runs/release12.rst``
 ========== ======== ============ ========= ========= ====== ======== ===== ========== ============= =========================

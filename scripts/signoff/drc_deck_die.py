@@ -161,6 +161,18 @@ def marker_box(item):
     return None if box.empty() else box
 
 
+def rule_name(category):
+    """A marker category's rule. The deck names one category with blanks,
+    whose description starts with the rule's name, and gives 17 rules (the
+    LIG spacings and the via AUX.1 rules) their name and description with
+    no comma between them, so that the name is the rule's name followed by
+    the description, which starts with the name again."""
+    name = category.name().strip() or category.description.split(":")[0].strip()
+    name = name.split(" :")[0].strip()
+    half = len(name) // 2
+    return name[:half] if len(name) % 2 == 0 and name[:half] == name[half:] else name
+
+
 def read_listed(path):
     """Rule names that the check prints and does not judge, with reasons."""
     listed = {}
@@ -250,10 +262,7 @@ def main():
     places = collections.defaultdict(list)
     for report in reports:
         for item in report.each_item():
-            category = report.category_by_id(item.category_id())
-            # The deck names one category with blanks: its description
-            # starts with the rule's name
-            rule = category.name().strip() or category.description.split(":")[0].strip()
+            rule = rule_name(report.category_by_id(item.category_id()))
             box = marker_box(item)
             # A cell name may carry a variant after a colon
             cell = report.cell_by_id(item.cell_id()).name().split(":")[0]

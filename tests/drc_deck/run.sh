@@ -112,6 +112,33 @@ else
   failed=1
 fi
 
+# Rule names as the deck writes its categories: a blank name whose
+# description starts with the rule, and a name run into its description
+# with no comma between them (LIG.LISD.S.7 and 16 more)
+if "$python" - <<'PY' > "$scratch/names.log" 2>&1
+import sys
+sys.path.insert(0, "scripts/signoff")
+from drc_deck_die import rule_name
+class Category:
+    def __init__(self, name, description=""):
+        self._name, self.description = name, description
+    def name(self):
+        return self._name
+cases = [(("LIG.LISD.S.7LIG.LISD.S.7 : Min. corner-to-corner spacing : 15nm",), "LIG.LISD.S.7"),
+         (("  ", "M1.S.2 : Min. spacing between two M1' edges : 25nm"), "M1.S.2"),
+         (("V1.AUX.1V1.AUX.1 : V1 on grid",), "V1.AUX.1"),
+         (("M4.W.5", "M4.W.5 : Min. horizontal width of M4 : 44nm"), "M4.W.5")]
+wrong = [(args, rule_name(Category(*args)), want) for args, want in cases if rule_name(Category(*args)) != want]
+print(wrong)
+sys.exit(1 if wrong else 0)
+PY
+then
+  echo "PASS names: the deck's category names read as their rules"
+else
+  echo "FAIL names: see $scratch/names.log"
+  failed=1
+fi
+
 # A GDS that is not there, and a listed rule without a reason, fail
 echo "M4.W.5" > "$scratch/noreason.txt"
 for case in "none.gds none.txt" "bad.gds noreason.txt"; do

@@ -215,8 +215,9 @@ The open items are these (`signoff/pending` holds the sign-off rows):
 - The whole-die deck has read the partition only, before it judged as
   sign-off judges (P21, section 13.3; every rule of its 2,075 judged
   markers but `M4.S.2` inside the SRAM cells is in the sign-off command's
-  stock set). Its run on P22 with `--signoff-stock` had not ended at this
-  session's stop (section 14.4); the top takes hours in it and is read
+  stock set). On P22 with `--signoff-stock`, every rule but latch-up
+  reads no judged marker; the latch-up part had not ended at this
+  session's stop (section 14.4). The top takes hours in it and is read
   with the new top's final GDS.
 - The new top (T32's route) needs its ECO rounds, the flat-timing swap
   list read again, the pin and final stages, the GDS and both sign-offs;
